@@ -58,10 +58,19 @@
     "data": [
       "tests/cases/top"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=reset_core +seed=2",
+      "+test=reset_smp +seed=3",
+      "+test=xpol +seed=4",
+      "+test=abort +seed=5",
+      "+test=wake +seed=6",
+      "+test=singular +seed=7",
+      "+test=config +seed=8",
+      "+test=taps +seed=9",
+      "+test=forget +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -39,6 +39,7 @@ module capture (
   logic [15:0] v_i;
   logic [15:0] v_q;
   logic        wide;
+  logic [1:0]  free_now;
 
   assign fifo_rd_hold = ~smp_reset_sync_n;
   assign fifo_rd_en   = ~fifo_empty & smp_reset_sync_n;
@@ -63,9 +64,12 @@ module capture (
     word_q <= fifo_word;
   end
 
+  // the sequencer sees a finished pair one cycle late, so that pair is not free yet
+  assign free_now = pair_free & ~({2{block_done}} & {pair_q, ~pair_q});
+
   // block framing, where a sample reset or an abort wins over the word in hand
   assign sob   = word_valid & word_q[48] & smp_reset_sync_n & ~abort;
-  assign start = sob & accept_en & (|pair_free);
+  assign start = sob & accept_en & (|free_now);
   assign next  = word_valid & ~word_q[48] & in_block & smp_reset_sync_n & ~abort;
   assign last  = next & (count == 8'd255);
 
@@ -78,11 +82,11 @@ module capture (
       overrun           <= 1'b0;
       sample_reset_drop <= 1'b0;
     end else begin
-      in_block          <= start | (in_block & ~sob & ~last & ~abort & smp_reset_sync_n);
+      in_block          <= start | (in_block & ~sob & ~last & ~abort & smp_reset_sync_n & accept_en);
       cap_we            <= start | next;
       block_start       <= start;
       block_done        <= last;
-      overrun           <= sob & accept_en & ~(|pair_free);
+      overrun           <= sob & accept_en & ~(|free_now);
       sample_reset_drop <= in_block & ~smp_reset_sync_n;
     end
   end
@@ -101,7 +105,7 @@ module capture (
 
   always_ff @(posedge gclk) begin
     if (start) begin
-      pair_q <= ~pair_free[0];
+      pair_q <= ~free_now[0];
     end
     if (start | next) begin
       count  <= start ? 8'd1 : count + 8'd1;
