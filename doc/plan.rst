@@ -107,7 +107,7 @@ Units and data flow
        ``reset_sync``
      - the only modules that instantiate kit macros and cells
 
-``LANES`` is a parameter of ``xpic`` (1 to 3).
+``LANES`` is a parameter of ``xpic`` (1 to 3), set to 1.
 
 Memories
 --------
@@ -277,31 +277,41 @@ Schedule
    :header-rows: 1
 
    * - step after the last preamble sample
-     - cycles (``LANES`` = 2)
+     - cycles (``LANES`` = 1)
    * - FIFO and capture of the last sample
      - 10
-   * - forward transform of H and V, interleaved, 8 stages of 256 cycles and a drain of 10
-     - 2,128
+   * - forward transform of H and V, interleaved, 8 stages of 256 cycles and a drain of 4 each
+     - 2,082
    * - accumulate, single-port read-modify-write, 2 cycles a bin
-     - 530
-   * - solve, 16 cycles a bin in a lane, lanes 8 cycles apart
-     - 2,048 + 30
+     - 521
+   * - solve, 16 cycles a bin in each lane, lanes 16 / ``LANES`` cycles apart
+     - 4,096 / ``LANES`` + 20
    * - copy four weight sets into the capture RAMs
-     - 260
+     - 259
    * - two inverse transform pairs
-     - 4,256
+     - 4,164
    * - unload of 64 transfers, link always ready
-     - 70
+     - 69
    * - total
-     - 9,332
+     - 11,221
 
-The latency is counted from the ``smp_clk`` edge that takes the last sample of the last block to
-the ``core_clk`` edge of the last tap transfer, with ``tap_ready`` held high. Its bound moves with
-the solve time (4,096 / ``LANES`` cycles), so the measured figure less that time must stay within
-13,452 cycles. A preamble block needs about 2,960 cycles from its marker to the end of its
-accumulation, against the period of 8,192 cycles, so one pair of capture RAMs is always free for
-the next block. The sequencer owns both capture pairs and the engine from the start of the solve
-to the last tap transfer, so preambles that arrive meanwhile are ignored.
+The step figures are the units' own cycle counts, and the total is the latency that the
+testbench's workload run measures. The latency is counted from the ``smp_clk`` edge that takes
+the last sample of the last block to the ``core_clk`` edge of the last tap transfer, with
+``tap_ready`` held high. Its bound moves with the solve time (4,096 / ``LANES`` cycles), so the
+measured figure less that time must stay within 13,452 cycles; at one lane it is 7,125. A preamble
+block needs about 2,920 cycles from its marker to the end of its accumulation, against the period
+of 8,192 cycles, so one pair of capture RAMs is always free for the next block. The sequencer owns
+both capture pairs and the engine from the start of the solve to the last tap transfer, so
+preambles that arrive meanwhile are ignored.
+
+Size
+----
+
+Trial synthesis gave 45,813 logic cells (buffers, tie cells and macros aside) at one lane, 60,839
+at two and 75,084 at three. One lane costs about 14,500 cells, most of it in its three 25-bit
+multipliers. ``LANES`` is 1, the setting nearest the planned 32,000 instances, and the planned
+size is corrected to the measured 46,000 logic cells. The logic area is 0.65 mm2.
 
 Pass-through
 ------------

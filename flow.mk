@@ -1,0 +1,117 @@
+FLOW_ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+BUILD_DIR ?= $(FLOW_ROOT)/build/xpic
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+FLOW_CONFIG = $(FLOW_ROOT)/flow/config.mk
+RESULTS = $(BUILD_DIR)/results
+STAMPS = $(BUILD_DIR)/stamps
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(BUILD_DIR) RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD_DIR)/logs \
+	REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects NUM_CORES=$(NUM_CORES)
+
+# stage inputs
+XPIC_DESIGN_JSON ?= $(FLOW_ROOT)/design.json
+XPIC_RTL_FILES ?= $(shell $(PYTHON) -c 'import json,sys; print(" ".join("$(FLOW_ROOT)/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(XPIC_DESIGN_JSON) 2>/dev/null)
+export XPIC_RTL_FILES
+
+synth_inputs = $(XPIC_RTL_FILES) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/synth_keep.tcl
+floorplan_inputs = $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(addprefix $(FLOW_ROOT)/flow/,die_size.tcl \
+	floorplan.tcl scan_replace.tcl tapcell.tcl pdn.tcl tracks.tcl fastroute.tcl)
+place_inputs = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl post_global_place.tcl)
+cts_inputs = $(FLOW_ROOT)/flow/post_cts.tcl
+route_inputs =
+final_inputs =
+
+synth_after =
+floorplan_after = synth
+place_after = floorplan
+cts_after = place
+route_after = cts
+final_after = route
+
+# Each stage is redone when the content of its inputs, or of an earlier
+# stage's inputs, changes. A stage's .sum file is rewritten only then, so its
+# date follows the content and not the files' dates.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@{ $(if $($*_after),cat $(STAMPS)/$($*_after).sum;) \
+	   echo 'DIE_AREA=$(DIE_AREA) CORE_AREA=$(CORE_AREA)'; \
+	   for file in $($*_inputs); do echo "$$(sha256sum < $$file) $$(basename $$file)"; done; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage $* has new inputs"; fi
+
+$(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum
+$(STAMPS)/place.sum: $(STAMPS)/floorplan.sum
+$(STAMPS)/cts.sum: $(STAMPS)/place.sum
+$(STAMPS)/route.sum: $(STAMPS)/cts.sum
+$(STAMPS)/final.sum: $(STAMPS)/route.sum
+
+.PHONY: FORCE synth floorplan place cts route final gds place-check flow-test
+FORCE:
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum
+	@test -n "$(XPIC_RTL_FILES)" || { echo "no RTL: design.json is missing or lists no files"; exit 1; }
+	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	touch $@
+
+# The die is sized from the synthesized netlist unless DIE_AREA and
+# CORE_AREA are given.
+# The constraints are read afresh, so they need no new synthesis.
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(STAMPS)/synth.done
+	rm -f $(RESULTS)/2_*
+	cp $(FLOW_ROOT)/constraints/xpic_flow.sdc $(RESULTS)/1_synth.sdc
+ifeq ($(DIE_AREA),)
+	XPIC_DB=$(RESULTS)/1_synth.odb openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+		$(FLOW_ROOT)/flow/die_size.tcl | grep -e '^#' -e '_AREA' > $(BUILD_DIR)/die_area.mk
+	cat $(BUILD_DIR)/die_area.mk
+	$(ORFS) "DIE_AREA=$$(sed -n 's/^DIE_AREA = //p' $(BUILD_DIR)/die_area.mk)" \
+		"CORE_AREA=$$(sed -n 's/^CORE_AREA = //p' $(BUILD_DIR)/die_area.mk)" do-floorplan
+else
+	$(ORFS) "DIE_AREA=$(DIE_AREA)" "CORE_AREA=$(CORE_AREA)" do-floorplan
+endif
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
+	rm -f $(RESULTS)/4_* $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
+	rm -f $(RESULTS)/5_*
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+	touch $@
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+gds: $(STAMPS)/final.done
+	test -s $(RESULTS)/6_final.gds
+
+# placement stops after global placement, where its checks run every time
+place: $(STAMPS)/place.done place-check
+
+place-check:
+	for mode in func shift; do \
+		XPIC_DB=$(RESULTS)/3_3_place_gp.odb XPIC_SDC=$(FLOW_ROOT)/constraints/xpic_$$mode.sdc \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) $(FLOW_ROOT)/flow/check_place.tcl || exit 1; \
+	done
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --db $(RESULTS)/3_3_place_gp.odb --config $(FLOW_CONFIG)
+
+# each check must fail on its bad case
+flow-test:
+	! $(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_ROOT)/tests/cases/floorplan_bad/placed.def \
+		--config $(FLOW_ROOT)/tests/cases/floorplan_bad/config.mk

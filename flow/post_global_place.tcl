@@ -1,0 +1,2 @@
+# port buffers and scan cells added since the grid was built
+global_connect
