@@ -299,7 +299,8 @@ Commands and register access while a run goes on:
    * - ``ABORT`` while idle or done
      - ignored
    * - ``ABORT`` in accumulate, solve or convert
-     - the run stops within one cycle, the state goes to idle, ``DONE`` stays 0, and no tap is sent
+     - the state goes to idle in the second cycle after the write, every unit has stopped by the
+       third, ``DONE`` stays 0, and no tap is sent
    * - ``ABORT`` during the unload
      - the unload finishes with ``tap_last``, then the state goes to idle; ``BUSY`` stays 1 and
        a ``START`` is ignored until then; ``DONE`` is not set
@@ -309,8 +310,8 @@ Commands and register access while a run goes on:
    * - ``STATUS`` write of 1 to a sticky bit in the cycle that sets it
      - the bit is set (the event wins)
    * - ``START`` from idle or done
-     - ``STATE`` is 1 in the cycle after the write; the run takes ``BLOCKS``, ``FORGET`` and
-       ``LAMBDA`` in that cycle
+     - ``STATE`` is 1 from the second cycle after the write. The run takes ``BLOCKS``, ``FORGET``
+       and ``LAMBDA`` at the edge that starts that cycle, so values set by the same write are used
    * - a marker during the ``START`` write
      - the block is accepted only if its marker reaches capture after ``STATE`` is 1
 

@@ -71,6 +71,8 @@ module cfg_regs #(
   logic        out_last_q;
   logic        overrun_q;
   logic        sample_reset_q;
+  logic        start_q;
+  logic        abort_q;
 
   assign in_fire  = cfg_in_valid & cfg_in_ready;
   assign out_fire = out_valid_q & cfg_out_ready;
@@ -90,9 +92,12 @@ module cfg_regs #(
   logic       read_range_ok;
   logic       write_range_ok;
   logic [3:0] result;
+  logic       write_fits;
+  logic       write_fits_q;
   logic       write_ok;
   logic       read_ok;
   logic [4:1] hit;
+  logic [4:1] hit_q;
   logic       execute;
 
   assign op_bad         = (op_q != OP_WRITE) & (op_q != OP_READ);
@@ -114,7 +119,10 @@ module cfg_regs #(
   end
 
   assign execute  = (parse_q == EXECUTE);
-  assign write_ok = execute & (op_q == OP_WRITE) & (result == 4'd0);
+  assign write_fits = ~count_bad & write_range_ok;
+
+  // a passing write spends at least a cycle in DATA, so its checks come from flops loaded there
+  assign write_ok = execute & (op_q == OP_WRITE) & ~length_bad_q & write_fits_q;
   assign read_ok  = (op_q == OP_READ) & (result == 4'd0);
 
   // registers covered by a write whose range already checked out
@@ -133,6 +141,8 @@ module cfg_regs #(
       pointer_q           <= '0;
       index_q             <= '0;
       length_bad_q        <= 1'b0;
+      write_fits_q        <= 1'b0;
+      hit_q               <= '0;
       control_shadow_q    <= '0;
       clear_shadow_q      <= '0;
       run_config_shadow_q <= '0;
@@ -145,6 +155,9 @@ module cfg_regs #(
       response_pointer_q  <= '0;
       response_left_q     <= '0;
     end else begin
+      write_fits_q <= write_fits;
+      hit_q        <= hit;
+
       case (parse_q)
         HEADER: begin
           if (in_fire) begin
@@ -197,11 +210,11 @@ module cfg_regs #(
 
         EXECUTE: begin
           // writes land together, reads are sampled together
-          if (write_ok && hit[3]) begin
+          if (write_ok && hit_q[3]) begin
             blocks_q <= run_config_shadow_q[3:0];
             forget_q <= run_config_shadow_q[7:4];
           end
-          if (write_ok && hit[4]) begin
+          if (write_ok && hit_q[4]) begin
             lambda_q <= lambda_shadow_q;
           end
           status_snap_q      <= {blocks_done, sample_reset_q, overrun_q, done, busy, state};
@@ -281,9 +294,20 @@ module cfg_regs #(
       overrun_q      <= 1'b0;
       sample_reset_q <= 1'b0;
     end else begin
-      overrun_q      <= overrun_event | (overrun_q & ~(write_ok & hit[2] & clear_shadow_q[0]));
+      overrun_q      <= overrun_event | (overrun_q & ~(write_ok & hit_q[2] & clear_shadow_q[0]));
       sample_reset_q <= sample_reset_event
-                      | (sample_reset_q & ~(write_ok & hit[2] & clear_shadow_q[1]));
+                      | (sample_reset_q & ~(write_ok & hit_q[2] & clear_shadow_q[1]));
+    end
+  end
+
+  // commands, decoded in the write's cycle and driven from flops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_q <= 1'b0;
+      abort_q <= 1'b0;
+    end else begin
+      start_q <= write_ok & hit_q[1] & control_shadow_q[0];
+      abort_q <= write_ok & hit_q[1] & control_shadow_q[1];
     end
   end
 
@@ -293,8 +317,8 @@ module cfg_regs #(
   assign cfg_out_data  = out_data_q;
   assign cfg_out_last  = out_last_q;
 
-  assign start_cmd  = write_ok & hit[1] & control_shadow_q[0];
-  assign abort_cmd  = write_ok & hit[1] & control_shadow_q[1];
+  assign start_cmd  = start_q;
+  assign abort_cmd  = abort_q;
   assign blocks_cfg = blocks_q;
   assign forget_cfg = forget_q;
   assign lambda_cfg = lambda_q;

@@ -35,14 +35,14 @@ module fft_engine (
 );
 
   // Butterfly n of a stage (H RAM for even n, V RAM for odd n, pair n / 2)
-  // is read when cycle_q is n + 1 and written five cycles later, so each RAM
-  // reads on one parity and is written on the other. Stages start 260 cycles
+  // is read when cycle_q is n + 1 and written seven cycles later, so each RAM
+  // reads on one parity and is written on the other. Stages start 262 cycles
   // apart, so a stage reads only after the previous one has written its last
   // word. Its scale bits are taken at the end of its cycle 2, after the last
   // words are flagged and before its first butterfly reaches the multiplier.
 
-  localparam logic [8:0]  STAGE_LAST  = 9'd259;
-  localparam logic [8:0]  FINAL_WRITE = 9'd261;
+  localparam logic [8:0]  STAGE_LAST  = 9'd261;
+  localparam logic [8:0]  FINAL_WRITE = 9'd263;
   localparam logic [8:0]  SCALE_TAKE  = 9'd2;
   // minus 2^17 at the weight of each of the 16 Booth rows, whose sign bits are inverted
   localparam logic [33:0] SIGN_FIX    = 34'h2_aaac_0000;
@@ -62,8 +62,8 @@ module fft_engine (
   logic        big_v_q;
   logic [3:0]  exp_h_q;
   logic [3:0]  exp_v_q;
-  logic [4:0]  live_q;
-  logic [4:0]  side_q;
+  logic [6:0]  live_q;
+  logic [6:0]  side_q;
 
   logic        ha_en_q;
   logic        ha_we_q;
@@ -90,15 +90,19 @@ module fft_engine (
   logic [7:0]  wi_neg_q;
   logic [7:0]  nwi_neg_q;
 
+  logic [31:0] a_word_q;
+  logic [31:0] b_word_q;
   logic [16:0] ur_q;
   logic [16:0] ui_q;
   logic [16:0] vr_q;
   logic [16:0] vi_q;
   logic [31:0] u_out_q;
-  logic [33:0] tr_sum_q;
-  logic [33:0] tr_carry_q;
-  logic [33:0] ti_sum_q;
-  logic [33:0] ti_carry_q;
+  logic [31:0] u_hold_q;
+  logic [3:0][33:0] tr_part_q;
+  logic [3:0][33:0] ti_part_q;
+  logic [18:0] tr_top_q;
+  logic [18:0] ti_top_q;
+  logic        g_part_q;
   logic        g_out_q;
   logic [31:0] wdata_a_q;
   logic [31:0] wdata_b_q;
@@ -127,12 +131,8 @@ module fft_engine (
   logic        g_cur;
   logic [18:0][33:0] tr_rows;
   logic [18:0][33:0] ti_rows;
-  logic [33:0] tr_sum;
-  logic [33:0] tr_carry;
-  logic [33:0] ti_sum;
-  logic [33:0] ti_carry;
-  logic [18:0] tr_top;
-  logic [18:0] ti_top;
+  logic [3:0][33:0] tr_part;
+  logic [3:0][33:0] ti_part;
 
   clock_gate u_gate (
     .clk     (clk),
@@ -205,13 +205,12 @@ module fft_engine (
     return ((x & y) | (x & z) | (y & z)) << 1;
   endfunction
 
-  // 19 rows to 2: 13, 9, 6, 4, 3, 2
-  function automatic logic [67:0] reduce(input logic [18:0][33:0] rows);
+  // 19 rows to 4: 13, 9, 6, 4
+  function automatic logic [3:0][33:0] reduce(input logic [18:0][33:0] rows);
     logic [12:0][33:0] l1;
     logic [8:0][33:0]  l2;
     logic [5:0][33:0]  l3;
     logic [3:0][33:0]  l4;
-    logic [2:0][33:0]  l5;
     for (int n = 0; n < 6; n++) begin
       l1[2 * n]     = csa_sum(rows[3 * n], rows[3 * n + 1], rows[3 * n + 2]);
       l1[2 * n + 1] = csa_carry(rows[3 * n], rows[3 * n + 1], rows[3 * n + 2]);
@@ -230,18 +229,24 @@ module fft_engine (
       l4[2 * n]     = csa_sum(l3[3 * n], l3[3 * n + 1], l3[3 * n + 2]);
       l4[2 * n + 1] = csa_carry(l3[3 * n], l3[3 * n + 1], l3[3 * n + 2]);
     end
-    l5[0] = csa_sum(l4[0], l4[1], l4[2]);
-    l5[1] = csa_carry(l4[0], l4[1], l4[2]);
-    l5[2] = l4[3];
-    return {csa_carry(l5[0], l5[1], l5[2]), csa_sum(l5[0], l5[1], l5[2])};
+    return l4;
+  endfunction
+
+  // 4 rows to 3 and 2, then the carry-propagate sum from bit 15 up
+  function automatic logic [18:0] resolve(input logic [3:0][33:0] rows);
+    logic [33:0] sum;
+    logic [33:0] carry;
+    sum   = csa_sum(rows[0], rows[1], rows[2]);
+    carry = csa_carry(rows[0], rows[1], rows[2]);
+    return 19'((csa_sum(sum, carry, rows[3]) + csa_carry(sum, carry, rows[3])) >> 15);
   endfunction
 
   // control
   assign reading    = busy_q & ~cycle_q[8];
   assign rd_h       = reading & ~cycle_q[0];
   assign rd_v       = reading & cycle_q[0];
-  assign wr_h       = live_q[4] & ~side_q[4];
-  assign wr_v       = live_q[4] & side_q[4];
+  assign wr_h       = live_q[6] & ~side_q[6];
+  assign wr_v       = live_q[6] & side_q[6];
   assign scale_take = (cycle_q == SCALE_TAKE) & (stage_q != 3'd0);
   assign g_h_next   = big_h_q | (linked_q & big_v_q);
   assign g_v_next   = big_v_q | (linked_q & big_h_q);
@@ -286,8 +291,8 @@ module fft_engine (
       exp_v_q    <= {3'd0, flag0_v | (linked & flag0_h)};
       live_q     <= '0;
     end else begin
-      live_q <= {live_q[3:0], reading};
-      side_q <= {side_q[3:0], cycle_q[0]};
+      live_q <= {live_q[5:0], reading};
+      side_q <= {side_q[5:0], cycle_q[0]};
 
       if (cycle_q == STAGE_LAST && stage_q != 3'd7) begin
         cycle_q <= '0;
@@ -299,7 +304,7 @@ module fft_engine (
         busy_q <= 1'b0;
       end
 
-      if (live_q[4]) begin
+      if (live_q[6]) begin
         wr_count_q <= wr_count_q + 8'd1;
         if (wr_count_q == 8'hff) begin
           wr_stage_q <= wr_stage_q + 3'd1;
@@ -379,8 +384,9 @@ module fft_engine (
     end
   end
 
-  // twiddle: index with the H read, table position with the H request,
-  // Booth digits with the H read data; each holds for the V butterfly too
+  // twiddle: index with the H read, table position a cycle after the H
+  // request, Booth digits with the H sum and difference; each holds for the
+  // V butterfly too
   assign rd_k = 7'(cycle_q[7:1] << stage_q);
 
   always_comb begin
@@ -406,7 +412,7 @@ module fft_engine (
     if (rd_h) begin
       tw_k_q <= rd_k;
     end
-    if (live_q[0] && !side_q[0]) begin
+    if (live_q[1] && !side_q[1]) begin
       if (tw_k_q[6] && tw_k_q != 7'd64) begin
         tw_sin_q  <= 7'd0 - tw_k_q;
         tw_cos_q  <= tw_k_q - 7'd64;
@@ -417,7 +423,7 @@ module fft_engine (
         tw_flip_q <= 1'b0;
       end
     end
-    if (live_q[2] && !side_q[2]) begin
+    if (live_q[3] && !side_q[3]) begin
       c_one_q   <= cos_digits[0];
       c_two_q   <= cos_digits[1];
       c_neg_q   <= cos_digits[2] ^ {8{tw_flip_q}};
@@ -428,20 +434,26 @@ module fft_engine (
     end
   end
 
-  // offset 2: sum and difference
+  // offset 2: read words
   assign a_word = side_q[2] ? va_rdata : ha_rdata;
   assign b_word = side_q[2] ? vb_rdata : hb_rdata;
 
   always_ff @(posedge gclk) begin
-    ur_q <= {a_word[31], a_word[31:16]} + {b_word[31], b_word[31:16]};
-    ui_q <= {a_word[15], a_word[15:0]} + {b_word[15], b_word[15:0]};
-    vr_q <= {a_word[31], a_word[31:16]} - {b_word[31], b_word[31:16]};
-    vi_q <= {a_word[15], a_word[15:0]} - {b_word[15], b_word[15:0]};
+    a_word_q <= a_word;
+    b_word_q <= b_word;
   end
 
-  // offset 3: partial products and carry-save reduction
+  // offset 3: sum and difference
+  always_ff @(posedge gclk) begin
+    ur_q <= {a_word_q[31], a_word_q[31:16]} + {b_word_q[31], b_word_q[31:16]};
+    ui_q <= {a_word_q[15], a_word_q[15:0]} + {b_word_q[15], b_word_q[15:0]};
+    vr_q <= {a_word_q[31], a_word_q[31:16]} - {b_word_q[31], b_word_q[31:16]};
+    vi_q <= {a_word_q[15], a_word_q[15:0]} - {b_word_q[15], b_word_q[15:0]};
+  end
+
+  // offset 4: partial products, carry-save reduction to four rows
   // tr = vr C + vi (-Wi), ti = vr Wi + vi C, with the rounding half added
-  assign g_cur = side_q[3] ? g_v_q : g_h_q;
+  assign g_cur = side_q[4] ? g_v_q : g_h_q;
 
   always_comb begin
     for (int d = 0; d < 8; d++) begin
@@ -462,26 +474,29 @@ module fft_engine (
     ti_rows[16] = SIGN_FIX | (g_cur ? 34'h8000 : 34'h4000);
     ti_rows[17] = 34'(wi_neg_q[7]) << 14;
     ti_rows[18] = 34'(c_neg_q[7]) << 14;
-    {tr_carry, tr_sum} = reduce(tr_rows);
-    {ti_carry, ti_sum} = reduce(ti_rows);
+    tr_part = reduce(tr_rows);
+    ti_part = reduce(ti_rows);
   end
 
   always_ff @(posedge gclk) begin
-    u_out_q    <= {round_half(ur_q, g_cur), round_half(ui_q, g_cur)};
-    tr_sum_q   <= tr_sum;
-    tr_carry_q <= tr_carry;
-    ti_sum_q   <= ti_sum;
-    ti_carry_q <= ti_carry;
-    g_out_q    <= g_cur;
+    u_out_q   <= {round_half(ur_q, g_cur), round_half(ui_q, g_cur)};
+    tr_part_q <= tr_part;
+    ti_part_q <= ti_part;
+    g_part_q  <= g_cur;
   end
 
-  // offset 4: carry-propagate, scale, saturate
-  assign tr_top = 19'((tr_sum_q + tr_carry_q) >> 15);
-  assign ti_top = 19'((ti_sum_q + ti_carry_q) >> 15);
-
+  // offset 5: last carry-save levels and carry-propagate
   always_ff @(posedge gclk) begin
-    wdata_a_q <= u_out_q;
-    wdata_b_q <= {round_product(tr_top, g_out_q), round_product(ti_top, g_out_q)};
+    u_hold_q <= u_out_q;
+    tr_top_q <= resolve(tr_part_q);
+    ti_top_q <= resolve(ti_part_q);
+    g_out_q  <= g_part_q;
+  end
+
+  // offset 6: scale, saturate
+  always_ff @(posedge gclk) begin
+    wdata_a_q <= u_hold_q;
+    wdata_b_q <= {round_product(tr_top_q, g_out_q), round_product(ti_top_q, g_out_q)};
   end
 
   assign busy     = busy_q;

@@ -4,6 +4,7 @@ module recip_radix8 (
   input  logic        start,
   input  logic        finish,
   input  logic [15:0] divisor,
+  output logic [15:0] next_quotient,
   output logic [15:0] quotient
 );
 
@@ -149,12 +150,13 @@ module recip_radix8 (
   // sign of the last remainder, then the clamp of 2^16
   assign remainder = remainder_sum + remainder_carry;
   assign result = remainder[WIDTH-1] ? converted_less : converted;
+  assign next_quotient = result[16] ? 16'hffff : result[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quotient <= '0;
     end else if (finish) begin
-      quotient <= result[16] ? 16'hffff : result[15:0];
+      quotient <= next_quotient;
     end
   end
 

@@ -14,7 +14,11 @@ module sequencer (
   output logic [3:0]  pair_owner,
   output logic        accept_en,
   output logic [1:0]  pair_free,
-  output logic        abort_pulse,
+  output logic        abort_capture,
+  output logic        abort_fft,
+  output logic        abort_acc,
+  output logic        abort_solver,
+  output logic        abort_convert,
   input  logic        block_done,
   input  logic        block_pair,
   input  logic        block_flag0,
@@ -69,7 +73,11 @@ module sequencer (
   logic        busy_state;
   logic        start_run;
   logic        abort_now;
-  logic        load_q;
+  logic        abort_capture_q;
+  logic        abort_fft_q;
+  logic        abort_acc_q;
+  logic        abort_solver_q;
+  logic        abort_convert_q;
   logic [3:0]  run_blocks_q;
   logic [3:0]  run_forget_q;
   logic [22:0] run_lambda_q;
@@ -126,7 +134,6 @@ module sequencer (
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       state_q         <= IDLE;
-      load_q          <= 1'b0;
       run_blocks_q    <= 4'd1;
       run_forget_q    <= '0;
       run_lambda_q    <= '0;
@@ -166,11 +173,12 @@ module sequencer (
       solve_start_q  <= 1'b0;
       copy_start_q   <= 1'b0;
       unload_start_q <= 1'b0;
-      load_q         <= 1'b0;
 
       if (start_run) begin
         state_q         <= ACCUMULATE;
-        load_q          <= 1'b1;
+        run_blocks_q    <= (blocks_cfg == 4'd0) ? 4'd1 : blocks_cfg;
+        run_forget_q    <= forget_cfg;
+        run_lambda_q    <= lambda_cfg;
         captured_q      <= '0;
         blocks_done_q   <= '0;
         full_q          <= '0;
@@ -195,13 +203,6 @@ module sequencer (
       end else begin
         case (state_q)
           ACCUMULATE: begin
-            // the run's settings, taken once a write that also starts the run has landed
-            if (load_q) begin
-              run_blocks_q <= (blocks_cfg == 4'd0) ? 4'd1 : blocks_cfg;
-              run_forget_q <= forget_cfg;
-              run_lambda_q <= lambda_cfg;
-            end
-
             // a captured pair waits, owned by capture but not free
             if (block_done) begin
               full_q[block_pair]      <= 1'b1;
@@ -317,6 +318,25 @@ module sequencer (
     end
   end
 
+  // one abort flop per unit, on the free-running clock so that each clears after its pulse.
+  // keep stops synthesis from merging the copies back into one flop with the whole fanout.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_capture_q <= 1'b0;
+      abort_fft_q     <= 1'b0;
+      abort_acc_q     <= 1'b0;
+      abort_solver_q  <= 1'b0;
+      abort_convert_q <= 1'b0;
+    end else begin
+      abort_capture_q <= abort_now;
+      abort_fft_q     <= abort_now;
+      abort_acc_q     <= abort_now;
+      abort_solver_q  <= abort_now;
+      abort_convert_q <= abort_now;
+    end
+  end
+
   assign state        = state_q;
   assign busy         = busy_state;
   assign done         = (state_q == DONE);
@@ -324,7 +344,11 @@ module sequencer (
   assign pair_owner   = {owner_q[1], owner_q[0]};
   assign accept_en    = accept_en_q;
   assign pair_free    = pair_free_q;
-  assign abort_pulse  = abort_now;
+  assign abort_capture = abort_capture_q;
+  assign abort_fft     = abort_fft_q;
+  assign abort_acc     = abort_acc_q;
+  assign abort_solver  = abort_solver_q;
+  assign abort_convert = abort_convert_q;
   assign fft_start    = fft_start_q;
   assign fft_pair     = fft_pair_q;
   assign fft_inverse  = fft_inverse_q;

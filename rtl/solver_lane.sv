@@ -89,8 +89,9 @@ module solver_lane (
   end
 
   // multiplier operands, loaded for det in phase 1, the numerator terms in phases 3 to 10 and
-  // the weights in phases 13 to 15
+  // the weights in phases 12 to 14
   logic signed [24:0] norm_head [3];
+  logic        [15:0] recip_next;
   logic signed [24:0] x0;
   logic signed [24:0] y0;
   logic signed [24:0] x1;
@@ -103,17 +104,23 @@ module solver_lane (
   logic               odd_term;
 
   assign det_phase = phase[1];
-  assign weight_phase = phase[13] | phase[14] | phase[15];
+  assign weight_phase = phase[12] | phase[13] | phase[14];
   assign odd_term = phase[3] | phase[5] | phase[7] | phase[9];
 
+  // the weights take the quotient as recip_q loads it, a cycle ahead of that register, so that
+  // the last set of products has a cycle for its sum and another for its saturation
   always_ff @(posedge gclk) begin
-    if (weight_phase) begin
+    if (phase[12]) begin
       x0 <= norm_head[0];
-      y0 <= 25'(recip_q);
+      y0 <= 25'(recip_next);
       x1 <= norm_head[1];
-      y1 <= 24'(recip_q);
+      y1 <= 24'(recip_next);
       x2 <= norm_head[2];
-      y2 <= 24'(recip_q);
+      y2 <= 24'(recip_next);
+    end else if (weight_phase) begin
+      x0 <= norm_head[0];
+      x1 <= norm_head[1];
+      x2 <= norm_head[2];
     end else if (det_phase) begin
       x0 <= a_term;
       y0 <= d_term;
@@ -247,65 +254,81 @@ module solver_lane (
     end
   end
 
-  // N' of the eight terms, held for the multiplier that weights them
-  logic signed [24:0] chain0 [3];
-  logic signed [24:0] chain1 [2];
-  logic signed [24:0] chain2 [2];
+  // N' of the eight terms (n1 to n8, norm in phases 6 to 13), held for the multiplier that
+  // weights them: multiplier 0 takes n1, n4 and n7, multiplier 1 n2, n5 and n6, multiplier 2
+  // n3 and n8
+  logic signed [24:0] chain0 [2];
+  logic signed [24:0] chain1 [3];
+  logic signed [24:0] chain2;
 
   always_ff @(posedge gclk) begin
-    if (phase[6] | phase[9] | phase[12] | phase[13] | phase[14]) begin
+    if (phase[6] | phase[9] | phase[12] | phase[13]) begin
       chain0[0] <= chain0[1];
-      chain0[1] <= chain0[2];
-      chain0[2] <= norm;
+      chain0[1] <= norm;
     end
-    if (phase[7] | phase[10] | phase[13] | phase[14]) begin
+    if (phase[7] | phase[10] | phase[11] | phase[12] | phase[13]) begin
       chain1[0] <= chain1[1];
-      chain1[1] <= norm;
+      chain1[1] <= chain1[2];
+      chain1[2] <= norm;
     end
-    if (phase[8] | phase[11] | phase[13]) begin
-      chain2[0] <= chain2[1];
-      chain2[1] <= norm;
+    if (phase[8] | phase[13]) begin
+      chain2 <= norm;
     end
   end
 
   assign norm_head[0] = chain0[0];
   assign norm_head[1] = chain1[0];
-  assign norm_head[2] = chain2[0];
+  assign norm_head[2] = chain2;
 
   // reciprocal of the mantissa
   recip_radix8 u_recip (
-    .clk      (gclk),
-    .rst_n    (rst_n),
-    .start    (phase[5]),
-    .finish   (phase[12]),
-    .divisor  (det_m),
-    .quotient (recip_q)
+    .clk           (gclk),
+    .rst_n         (rst_n),
+    .start         (phase[5]),
+    .finish        (phase[12]),
+    .divisor       (det_m),
+    .next_quotient (recip_next),
+    .quotient      (recip_q)
   );
 
-  // weights: products 17 bits down, saturated to 16 bits
+  // weights: products 17 bits down, saturated to 16 bits. The sum takes one cycle and the
+  // saturation the next, in phase 15 for n1 to n3, 16 for n4 and n5 and 17 for n6 to n8.
   logic [40:0] weight_product [3];
+  logic [23:0] weight_top [3];
   logic [15:0] weight [3];
-  logic [15:0] staged [6];
+  logic [15:0] staged [5];
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       weight_product[k] = prod_sum[k][40:0] + prod_carry[k][40:0];
-      if (weight_product[k][40:32] == {9{weight_product[k][40]}}) begin
-        weight[k] = weight_product[k][32:17];
-      end else begin
-        weight[k] = {weight_product[k][40], {15{!weight_product[k][40]}}};
-      end
     end
   end
 
   always_ff @(posedge gclk) begin
     for (int k = 0; k < 3; k++) begin
-      if (phase[15]) begin
-        staged[k] <= weight[k];
+      weight_top[k] <= weight_product[k][40:17];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      if (weight_top[k][23:15] == {9{weight_top[k][23]}}) begin
+        weight[k] = weight_top[k][15:0];
+      end else begin
+        weight[k] = {weight_top[k][23], {15{!weight_top[k][23]}}};
       end
-      if (phase[16]) begin
-        staged[k+3] <= weight[k];
-      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (phase[15]) begin
+      staged[0] <= weight[0];
+      staged[1] <= weight[1];
+      staged[2] <= weight[2];
+    end
+    if (phase[16]) begin
+      staged[3] <= weight[0];
+      staged[4] <= weight[1];
     end
   end
 
@@ -317,7 +340,7 @@ module solver_lane (
     end else if (phase[17]) begin
       w_addr <= addr_hold;
       w0_data <= {staged[0], staged[1], staged[2], staged[3]};
-      w1_data <= {staged[4], staged[5], weight[0], weight[1]};
+      w1_data <= {staged[4], weight[1], weight[0], weight[2]};
     end
   end
 

@@ -151,7 +151,11 @@ module xpic #(
   logic [3:0]  pair_owner;
   logic        accept_en;
   logic [1:0]  pair_free;
-  logic        abort_pulse;
+  logic        abort_capture;
+  logic        abort_fft;
+  logic        abort_acc;
+  logic        abort_solver;
+  logic        abort_convert;
   logic        block_done;
   logic        block_pair;
   logic        block_flag0;
@@ -239,7 +243,11 @@ module xpic #(
     .pair_owner    (pair_owner),
     .accept_en     (accept_en),
     .pair_free     (pair_free),
-    .abort_pulse   (abort_pulse),
+    .abort_capture (abort_capture),
+    .abort_fft     (abort_fft),
+    .abort_acc     (abort_acc),
+    .abort_solver  (abort_solver),
+    .abort_convert (abort_convert),
     .block_done    (block_done),
     .block_pair    (block_pair),
     .block_flag0   (block_flag0),
@@ -298,7 +306,7 @@ module xpic #(
     .fifo_word         (fifo_word),
     .accept_en         (accept_en),
     .pair_free         (pair_free),
-    .abort             (abort_pulse),
+    .abort             (abort_capture),
     .cap_we            (capture_we),
     .cap_addr          (capture_addr),
     .cap_h_wdata       (capture_h_wdata),
@@ -366,7 +374,7 @@ module xpic #(
     .linked    (fft_linked),
     .flag0_h   (fft_flag0_h),
     .flag0_v   (fft_flag0_v),
-    .abort     (abort_pulse),
+    .abort     (abort_fft),
     .busy      (fft_busy),
     .done      (fft_done),
     .exp_h     (fft_exp_h),
@@ -426,7 +434,7 @@ module xpic #(
     .exp_b        (acc_exp_b),
     .exp_0        (acc_exp_0),
     .forget       (acc_forget),
-    .abort        (abort_pulse),
+    .abort        (abort_acc),
     .busy         (acc_busy),
     .done         (acc_done),
     .cap_en       (acc_cap_en),
@@ -467,7 +475,7 @@ module xpic #(
     .test_mode    (test_mode),
     .start        (solve_start),
     .lambda       (solve_lambda),
-    .abort        (abort_pulse),
+    .abort        (abort_solver),
     .busy         (solve_busy),
     .done         (solve_done),
     .acc_en       (solve_acc_en),
@@ -512,7 +520,7 @@ module xpic #(
     .exp_hv         (exp_hv),
     .exp_vh         (exp_vh),
     .exp_vv         (exp_vv),
-    .abort_now      (abort_pulse),
+    .abort_now      (abort_convert),
     .busy           (convert_busy),
     .unload_done    (unload_done),
     .wt_en          (convert_wt_en),
