@@ -280,27 +280,27 @@ Schedule
      - cycles (``LANES`` = 1)
    * - FIFO and capture of the last sample
      - 10
-   * - forward transform of H and V, interleaved, 8 stages of 256 cycles and a drain of 4 each
-     - 2,082
-   * - accumulate, single-port read-modify-write, 2 cycles a bin
-     - 521
+   * - forward transform of H and V, interleaved, 8 stages of 262 cycles (256 and a drain)
+     - 2,098
+   * - accumulate, single-port read-modify-write, 2 cycles a bin and a 12-cycle pipeline
+     - 524
    * - solve, 16 cycles a bin in each lane, lanes 16 / ``LANES`` cycles apart
      - 4,096 / ``LANES`` + 20
    * - copy four weight sets into the capture RAMs
      - 259
    * - two inverse transform pairs
-     - 4,164
+     - 4,196
    * - unload of 64 transfers, link always ready
      - 69
    * - total
-     - 11,221
+     - 11,272
 
 The step figures are the units' own cycle counts, and the total is the latency that the
 testbench's workload run measures. The latency is counted from the ``smp_clk`` edge that takes
 the last sample of the last block to the ``core_clk`` edge of the last tap transfer, with
 ``tap_ready`` held high. Its bound moves with the solve time (4,096 / ``LANES`` cycles), so the
-measured figure less that time must stay within 13,452 cycles; at one lane it is 7,125. A preamble
-block needs about 2,920 cycles from its marker to the end of its accumulation, against the period
+measured figure less that time must stay within 13,452 cycles; at one lane it is 7,176. A preamble
+block needs about 2,940 cycles from its marker to the end of its accumulation, against the period
 of 8,192 cycles, so one pair of capture RAMs is always free for the next block. The sequencer owns
 both capture pairs and the engine from the start of the solve to the last tap transfer, so
 preambles that arrive meanwhile are ignored.
@@ -364,9 +364,11 @@ an ungated leaf.
 Test
 ----
 
-Full scan is inserted by the flow in 8 chains balanced within 2%. The ``smp_clk`` registers form
-their own chain, and no chain ends on a synchronizer's first stage. The scan ports are in the RTL
-with ``scan_out`` tied low.
+Full scan is inserted by the flow in 8 chains balanced within 2%. The 520 ``smp_clk`` registers
+are too few for a chain of their own at that balance, so they form one segment in the middle of a
+chain, behind a lockup latch at each end, and every scan port stays on ``core_clk``. Every chain
+ends on a register with a real reset, so ``scan_out`` is known right after reset, and never on a
+synchronizer's first stage. The scan ports are in the RTL with ``scan_out`` tied low.
 
 Provision for the determinant floor
 -----------------------------------

@@ -1,0 +1,73 @@
+Placed timing and the RTL fixes
+===============================
+
+Both runs are the full design (``LANES`` = 1, twelve SRAMs, scan flops stitched into 8 chains)
+through global placement, timed at the slow corner in mode ``func`` with the specification's
+uncertainty, 5% derates, ideal clocks and placement parasitics, after the placer's
+``repair_design``. The bar for this stage is a worst setup slack of -0.36 ns (5% of the period).
+
+First placement
+---------------
+
+The first placement of the complete RTL failed the bar by far: 482 failing endpoints, worst
+-1.73 ns (``runs/excerpts/place1-worst-endpoints.txt``). Grouped by start and end unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - from, to
+     - cause
+   * - 230
+     - configuration parser to every unit
+     - START and ABORT were decoded combinationally from the parser's length compare and passed on
+       combinationally by the sequencer as one abort net to all units (5.98 ns before the first
+       unit's logic, ``runs/excerpts/place1-command-path.txt``)
+   * - 167
+     - accumulator to accumulator
+     - the forgetting sum ``A - rsh(A, k) + n`` with saturation in one 8 ns stage, and one stage
+       flag driving hundreds of loads through a 2.8 ns buffer chain
+   * - 17
+     - SRAM to its read register
+     - 0.18 ns short with ideal clocks; the early SRAM clock of the tree adds 0.35 ns
+   * - 20
+     - transform engine
+     - the butterfly's Booth rows and carry-save tree in one stage, spread across the 900 um
+       between the capture RAMs
+   * - 55
+     - solver lane
+     - the weight sum, add and saturation in one stage
+
+Fixes
+-----
+
+All fixes are in the RTL. The commands are registers and each unit has its own abort flop; the
+accumulator adds in registered 13-bit halves, with saturation in a stage of its own and per-lane
+copies of its control (524 cycles a block instead of 521); the butterfly pipeline is 7 deep
+instead of 5 (2,098 cycles a pair instead of 2,082); the lane registers its weight sum inside its
+fixed output edges. The testbench's ten runs and the lane unit bench pass on the new RTL.
+
+Second placement
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - failing endpoints
+     - worst setup slack (ns)
+     - total negative slack (ns)
+   * - first placement
+     - 482
+     - -1.73
+     - -258
+   * - after the RTL fixes
+     - 16
+     - -0.34
+     - -2.17
+
+The remaining paths are the butterfly's carry-propagate stage (-0.34 ns), one lane product sum
+(-0.28 ns), the reset's recovery at the lane's weight registers (-0.10 ns, a fan-out that the
+clock tree step's repair buffers) and lambda into the lane's first adder (-0.08 ns)
+(``runs/excerpts/place2-worst-endpoints.txt``). The bar is met. Hold was not judged at this stage,
+since the clocks are ideal.

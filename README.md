@@ -1,0 +1,63 @@
+# cliffside-xpic
+
+The XPIC initializer of a microwave backhaul modem. It captures QPSK preamble blocks of both
+polarizations, transforms them with a 256-point block-floating-point FFT, accumulates the 2x2
+correlation matrix and its cross-correlation with the preamble in every bin, solves the
+regularized least-squares canceller weights, and returns 32 center taps of each of the four weight
+sets to the tracking canceller. A 160-bit soft-decision bus crosses the block through two register
+stages. It is one flat block in IHP SG13G2 at 140 MHz with twelve SRAM macros.
+
+![placed layout](runs/layout-placed.png)
+
+The design is **not signed off**. The figures below come from the runs named in each row;
+`runs/runs.rst` lists every run.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 140 MHz (7.1428 ns), slow corner, 5% OCV | placed WNS PLACEHOLDER | PLACEHOLDER |
+| block period | one block per 8,192 cycles | 2,938 cycles from marker to accumulated | bench `workload` |
+| latency less solve time | at most 13,452 cycles | 7,176 (11,272 at one lane) | bench `workload` |
+| solver lanes | 1 to 3, nearest 32,000 instances | 1 (45,813 logic cells) | trial synthesis, `runs/synth-lanes.rst` |
+| outline | 2.2:1, 50% utilization | PLACEHOLDER | PLACEHOLDER |
+| IR drop | 3% per rail | not measured yet | |
+| scan | 8 chains | 8 chains, 0.15% apart | flow `place` |
+
+## Build and test
+
+Tools, all used where they are installed: OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2
+kit (`$PDK_ROOT`), Yosys with its slang front end, Verilator, Icarus Verilog, KLayout, Python 3
+and the `signoff` command, which is the project's sign-off. Only its verdict SIGNOFF PASS counts
+as signed off.
+
+The test command, which CI runs:
+
+    make check
+
+It runs `signoff run signoff/xpic.toml --only lock,design,bench,mutants` (specification checks,
+the ten testbench runs and mutants), the solver lane's cycle-exact unit bench, the flow through
+global placement with its constraint, macro and supply checks, `signoff run --early` on the
+placed database, and the floorplan check against its bad input.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
+`make final`, `make bench`, `make lane-bench`, `make vectors` (regenerates the test vectors
+from the reference model). `build/` holds every product; a stage is redone when the content of
+its inputs changes.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/gen/` generates the two ROM tables |
+| `model/` | bit-exact reference model and the lane vector generator |
+| `tb/` | top-level testbench and the lane unit bench |
+| `tests/` | vector generator for the testbench and the vectors in `tests/cases/` |
+| `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
+| `flow/` | ORFS configuration and hook scripts: floorplan, pins, power grid, scan, clock tree |
+| `signoff/` | sign-off configuration, the specification's limits, and open items in `signoff/pending` |
+| `doc/` | the plan (specification), the interface, the design review |
+| `runs/` | run table, run records, layout pictures and report excerpts |
+| `scripts/` | the project's own checks |
+
+## Open items
+
+PLACEHOLDER
