@@ -1,22 +1,86 @@
 # Stitches the scan flops into the chains on scan_in and scan_out by their
 # places after the first global placement. The smp_clk flops sit in the
-# middle of chain 0 between two lockup latches, so every scan port stays on
-# core_clk, and no chain ends on a synchronizer's first stage.
+# middle of one chain between two lockup latches, so every scan port stays
+# on core_clk. Each chain ends on a flop with a reset that is no
+# synchronizer's first stage.
 set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
 
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { lappend flops $inst }
 }
-# hooks run inside a procedure, so this table is global
-set ::smp_names {}
-foreach cell [all_registers -clock [get_clocks smp_clk] -cells] { dict set ::smp_names [get_full_name $cell] 1 }
 
-proc is_smp {inst} {
-    return [dict exists $::smp_names [$inst getName]]
+# hooks run inside a procedure, so the tables the procedures share are global
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# clock domain: the port behind buffers, inverters and clock gates
+set ::clock_port {}
+proc clock_port {net} {
+    set id [$net getId]
+    if {![dict exists $::clock_port $id]} {
+        set port ""
+        set iterm [driver $net]
+        if {$iterm eq ""} {
+            foreach bterm [$net getBTerms] { set port [$bterm getName] }
+        } else {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_*lgcp* $master]} {
+                set port [clock_port [[$inst findITerm CLK] getNet]]
+            } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+                set port [clock_port [[$inst findITerm A] getNet]]
+            }
+        }
+        dict set ::clock_port $id $port
+    }
+    return [dict get $::clock_port $id]
+}
+
+set ::domain {}
+foreach inst $flops {
+    set port [clock_port [[$inst findITerm CLK] getNet]]
+    if {$port ni {core_clk smp_clk}} {
+        utl::error FLW 911 "[$inst getName] is clocked from '$port', neither core_clk nor smp_clk"
+    }
+    dict set ::domain $inst $port
+}
+
+# A synchronizer's first stage takes its D from a constant, a port or a flop
+# of the other clock.
+proc is_first_stage {inst} {
+    set net [[$inst findITerm D] getNet]
+    while {1} {
+        if {$net eq "NULL"} { return 1 }
+        set iterm [driver $net]
+        if {$iterm eq ""} { return 1 }
+        set source [$iterm getInst]
+        set master [[$source getMaster] getName]
+        if {![string match sg13g2_buf* $master]} break
+        set net [[$source findITerm A] getNet]
+    }
+    if {[string match sg13g2_tie* $master]} { return 1 }
+    return [expr {[dict exists $::domain $source] && [dict get $::domain $source] ne [dict get $::domain $inst]}]
+}
+
+# a chain ends on a flop with a reset that is not tied off, so that
+# scan_out is defined after reset
+set chain_ends {}
+foreach inst $flops {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} continue
+    set iterm [driver $net]
+    if {$iterm ne "" && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} continue
+    if {[dict get $::domain $inst] eq "core_clk" && ![is_first_stage $inst]} { lappend chain_ends $inst }
+}
+puts "scan_stitch: [llength $chain_ends] core_clk flops with a reset can end a chain"
+if {[llength $chain_ends] < $chain_count} {
+    utl::error FLW 912 "only [llength $chain_ends] flops can end a scan chain"
 }
 
 proc center {inst} {
@@ -24,27 +88,13 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A synchronizer's first stage takes its D from a constant, a port or a flop
-# of the other clock.
-proc is_first_stage {inst} {
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { return 1 }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        set master [[$driver getMaster] getName]
-        if {[string match sg13g2_tie* $master]} { return 1 }
-        if {[string match sg13g2_sdf* $master] && [is_smp $driver] != [is_smp $inst]} { return 1 }
-    }
-    return 0
-}
-
 # serpentine through 40 um bands, so that each link is short
 proc snake {insts} {
     set keyed {}
+    set band_height [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
     foreach inst $insts {
         lassign [center $inst] x y
-        set band [expr {$y / (40 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+        set band [expr {$y / $band_height}]
         lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
     }
     set ordered {}
@@ -59,32 +109,75 @@ for {set k 0} {$k < $chain_count} {incr k} {
     lappend lengths [expr {$total / $chain_count + ($k < $total % $chain_count)}]
 }
 
-# stripes of core flops from west to east, chain 0 west, where the smp_clk flops are
+# stripes of core flops from west to east, and the smp_clk flops in the
+# chain whose stripe holds their mean place
 set smp_flops {}
 set core_keyed {}
+set smp_x 0
 foreach inst $flops {
-    if {[is_smp $inst]} {
+    set x [lindex [center $inst] 0]
+    if {[dict get $::domain $inst] eq "smp_clk"} {
         lappend smp_flops $inst
+        incr smp_x $x
     } else {
-        lappend core_keyed [list [lindex [center $inst] 0] $inst]
+        lappend core_keyed [list $x $inst]
     }
 }
 set core_flops {}
 foreach item [lsort -integer -index 0 $core_keyed] { lappend core_flops [lindex $item 1] }
-set start 0
-set chains {}
+set smp_chain 0
+if {[llength $smp_flops] > 0} {
+    set smp_x [expr {$smp_x / [llength $smp_flops]}]
+    set west 0
+    foreach item $core_keyed {
+        if {[lindex $item 0] < $smp_x} { incr west }
+    }
+    set smp_chain [expr {min($chain_count - 1, $west * $chain_count / [llength $core_flops])}]
+}
+set core_counts {}
 for {set k 0} {$k < $chain_count} {incr k} {
     set count [lindex $lengths $k]
-    if {$k == 0} { set count [expr {$count - [llength $smp_flops]}] }
-    lappend chains [snake [lrange $core_flops $start [expr {$start + $count - 1}]]]
+    if {$k == $smp_chain} { set count [expr {$count - [llength $smp_flops]}] }
+    lappend core_counts $count
+}
+
+# Each chain ends on the flop with a reset nearest the end of its stripe's
+# serpentine, which is set aside before the stripes are drawn again.
+set ends {}
+set start 0
+for {set k 0} {$k < $chain_count} {incr k} {
+    set stripe [lrange $core_flops $start [expr {$start + [lindex $core_counts $k] - 1}]]
+    incr start [lindex $core_counts $k]
+    lassign [center [lindex [snake $stripe] end]] x0 y0
+    set best ""
+    foreach inst $chain_ends {
+        if {[dict exists $ends $inst]} continue
+        lassign [center $inst] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    dict set ends $best $k
+}
+set remaining {}
+foreach inst $core_flops {
+    if {![dict exists $ends $inst]} { lappend remaining $inst }
+}
+set start 0
+set chains {}
+dict for {end k} $ends {
+    set count [expr {[lindex $core_counts $k] - 1}]
+    lappend chains [concat [snake [lrange $remaining $start [expr {$start + $count - 1}]]] [list $end]]
     incr start $count
 }
 
-# the smp_clk segment goes into the middle of chain 0
-set chain0 [lindex $chains 0]
-set half [expr {[llength $chain0] / 2}]
-lset chains 0 [concat [lrange $chain0 0 [expr {$half - 1}]] LOCKUP [snake $smp_flops] LOCKUP \
-    [lrange $chain0 $half end]]
+# the smp_clk segment goes into the middle of its chain
+set chain [lindex $chains $smp_chain]
+set half [expr {[llength $chain] / 2}]
+lset chains $smp_chain [concat [lrange $chain 0 [expr {$half - 1}]] LOCKUP [snake $smp_flops] LOCKUP \
+    [lrange $chain $half end]]
 
 proc new_net {name} {
     return [odb::dbNet_create [ord::get_db_block] $name]
@@ -111,17 +204,6 @@ proc add_cell {master name near} {
 set latches 0
 for {set k 0} {$k < $chain_count} {incr k} {
     set chain [lindex $chains $k]
-
-    # keep a synchronizer's first stage off the chain's end
-    set last [expr {[llength $chain] - 1}]
-    set other $last
-    while {[is_first_stage [lindex $chain $other]]} { incr other -1 }
-    if {$other != $last} {
-        set tail [lindex $chain $other]
-        lset chain $other [lindex $chain $last]
-        lset chain $last $tail
-    }
-
     set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
     set previous_flop ""
     foreach element $chain {
@@ -138,6 +220,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
             [$latch findITerm GATE_N] connect [[$previous_flop findITerm CLK] getNet]
             set previous [new_net "${name}_q"]
             [$latch findITerm Q] connect $previous
+            puts "scan chain $k: $name after [$previous_flop getName] ([dict get $::domain $previous_flop])"
             incr latches
             continue
         }
@@ -167,6 +250,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set buffer [add_cell sg13g2_buf_2 "scan_out_buffer_$k" $previous_flop]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $port_net
-    puts "scan chain $k: [expr {[llength $chain] - [llength [lsearch -all $chain LOCKUP]]}] flops"
+    set length [expr {[llength $chain] - [llength [lsearch -all $chain LOCKUP]]}]
+    puts "scan chain $k: $length flops, ends on [$previous_flop getName]"
 }
-puts "scan_stitch: $total flops in $chain_count chains, $latches lockup latches"
+puts "scan_stitch: $total flops in $chain_count chains, [llength $smp_flops] smp_clk flops in chain $smp_chain,\
+    $latches lockup latches"

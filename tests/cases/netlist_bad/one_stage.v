@@ -1,0 +1,23 @@
+module xpic (core_clk, soft_in_valid, soft_in_data, soft_out_valid, soft_out_data);
+  input core_clk;
+  input soft_in_valid;
+  input [3:0] soft_in_data;
+  output soft_out_valid;
+  output [3:0] soft_out_data;
+  wire high;
+  wire in_valid, in_bit0, in_bit0_n;
+  wire stage1_clk, stage1_valid;
+  wire [3:0] stage1_data;
+  sg13g2_tiehi tie_high (.L_HI(high));
+  sg13g2_buf_2 input_valid_buffer (.A(soft_in_valid), .X(in_valid));
+  sg13g2_inv_1 input_bit0_inverter (.A(soft_in_data[0]), .Y(in_bit0_n));
+  sg13g2_inv_2 input_bit0_restore (.A(in_bit0_n), .Y(in_bit0));
+  sg13g2_slgcp_1 stage1_gate (.CLK(core_clk), .GATE(in_valid), .SCE(1'b0), .GCLK(stage1_clk));
+  sg13g2_dfrbpq_1 stage1_valid_reg (.CLK(core_clk), .D(in_valid), .RESET_B(high), .Q(stage1_valid));
+  sg13g2_dfrbpq_1 \stage1_data_reg[0]  (.CLK(stage1_clk), .D(in_bit0), .RESET_B(high), .Q(stage1_data[0]));
+  sg13g2_dfrbpq_1 \stage1_data_reg[1]  (.CLK(stage1_clk), .D(soft_in_data[1]), .RESET_B(high), .Q(stage1_data[1]));
+  sg13g2_dfrbpq_1 \stage1_data_reg[2]  (.CLK(stage1_clk), .D(soft_in_data[2]), .RESET_B(high), .Q(stage1_data[2]));
+  sg13g2_dfrbpq_1 \stage1_data_reg[3]  (.CLK(stage1_clk), .D(soft_in_data[3]), .RESET_B(high), .Q(stage1_data[3]));
+  sg13g2_buf_1 output_valid_buffer (.A(stage1_valid), .X(soft_out_valid));
+  assign soft_out_data = stage1_data;
+endmodule
