@@ -160,6 +160,7 @@ module xpic #(
   logic        block_pair;
   logic        block_flag0;
   logic        overrun;
+  logic        overrun_in_run;
   logic        sample_reset_drop;
   logic        fft_start;
   logic        fft_pair;
@@ -194,6 +195,9 @@ module xpic #(
   logic [3:0]  exp_vh;
   logic [3:0]  exp_vv;
 
+  // capture decides on a marker before the sequencer has counted the run's last block
+  assign overrun_in_run = overrun & accept_en;
+
   cfg_regs #(
     .LANES (LANES)
   ) u_cfg (
@@ -218,7 +222,7 @@ module xpic #(
     .busy               (seq_busy),
     .done               (seq_done),
     .blocks_done        (blocks_done),
-    .overrun_event      (overrun),
+    .overrun_event      (overrun_in_run),
     .sample_reset_event (sample_reset_drop),
     .exp_block0         (exp_block0),
     .exp_hh             (exp_hh),

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench with Verilator and runs every run of the list.
 # Usage: scripts/run_bench.sh [run name ...]   (default: all runs)
+# BENCH_BUILD names the build folder (default build/bench).
 set -u
 cd "$(dirname "$0")/.."
 
-BUILD=build/bench
+BUILD=${BENCH_BUILD:-build/bench}
 KIT=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 
 RUNS=(

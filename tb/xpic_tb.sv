@@ -1128,13 +1128,31 @@ module xpic_tb;
     wait_samples_done();
   endtask
 
-  task automatic full_case_run(input int gap);
+  // the inverse transform exponents can change only in convert, and BLOCK_EXP is known by solve
+  task automatic case_run(input int first_tag, input int gap);
+    logic [31:0] status;
+    logic [31:0] at_start;
+    logic [31:0] in_solve;
     configure_case();
     start_run();
+    read_reg(REG_EXPONENT, at_start);
     arm_taps();
-    send_case_blocks(0, gap);
+    send_case_blocks(first_tag, gap);
+    poll_state(ST_SOLVE, 20000, status);
+    read_reg(REG_EXPONENT, in_solve);
+    if (in_solve[23:8] !== at_start[23:8]) begin
+      fail($sformatf("EXPONENT %h in solve, %h after START: an inverse exponent changed before convert",
+                     in_solve, at_start));
+    end
+    if (in_solve[3:0] !== case_exponent[3:0]) begin
+      fail($sformatf("EXPONENT %h in solve, model BLOCK_EXP %0d", in_solve, case_exponent[3:0]));
+    end
     wait_taps(60000);
     check_done();
+  endtask
+
+  task automatic full_case_run(input int gap);
+    case_run(0, gap);
   endtask
 
   // start-up: random stimulus, then both resets at the minimum length
@@ -1473,6 +1491,31 @@ module xpic_tb;
       end
     end
 
+    // a read takes STATUS in the cycle after its header, however long its response is held
+    queue_block(2, 40, 256, 0);
+    wait_sample_taken(40, 100);
+    cfg_ready_mode = READY_LOW;
+    fork
+      read_status(status);
+      begin
+        while (!cfg_out_valid) begin
+          @(posedge core_clk);
+        end
+        pulse_resets(1'b0, 1'b1, 0);
+        core_cycles(30);
+        cfg_ready_mode = READY_HIGH;
+      end
+    join
+    if (status[17]) begin
+      fail($sformatf("STATUS %h: a read shows SAMPLE_RESET set after the read was taken", status));
+    end
+    wait_samples_done();
+    status_now(status);
+    if (!status[17]) begin
+      fail($sformatf("STATUS %h: SAMPLE_RESET not set by a sample reset in mid-block", status));
+    end
+    write_reg(REG_STATUS, 32'h0002_0000);
+
     // a block in the middle, a marker during the reset, a marker one edge too early
     queue_block(2, 9, 132, 0);
     wait_sample_taken(9, 128);
@@ -1528,43 +1571,53 @@ module xpic_tb;
     logic [31:0] values [$];
     load_case("abort");
     bring_up(1);
-    configure_case();
 
-    // abort while the second block is accumulated
-    start_run();
-    queue_block(2, 1, 256, 0);
-    queue_idle(int'(pick(1, 10)));
-    queue_block(3, 2, 256, 0);
-    wait_samples_done();
-    poll_blocks(1, 20000);
-    core_cycles(int'(pick(1500, 2300)));
-    abort_and_check("accumulate");
-
-    // abort in the middle of a block's capture, then in solve and convert
-    start_run();
-    queue_block(4, 3, 256, 0);
-    wait_sample_taken(3, 120);
-    abort_and_check("capture");
-    wait_samples_done();
-    values = '{32'h0000_0001 | (32'(case_forget) << 8), 32'h0000_0040};
+    // accumulate: a block in capture while the one before it is transformed
+    values = '{32'h0000_0002 | (32'(case_forget) << 8), 32'(case_lambda)};
     reg_write(REG_RUN_CONFIG, values);
     start_run();
-    queue_block(4, 4, 256, 0);
-    poll_state(ST_SOLVE, 20000, status);
-    core_cycles(int'(pick(0, 800)));
-    abort_and_check("solve");
-    start_run();
-    queue_block(3, 5, 256, 0);
-    poll_state(ST_CONVERT, 30000, status);
-    core_cycles(int'(pick(0, 3000)));
-    abort_and_check("convert");
+    queue_block(1, 1, 256, 0);
+    queue_block(2, 2, 256, 0);
+    wait_sample_taken(2, int'(pick(20, 230)));
+    abort_then_run("capture", ST_ACCUMULATE, 10);
 
-    // a fresh run, aborted during a stalled unload: it must finish with tap_last
+    // forward transform
+    start_run();
+    queue_block(3, 3, 256, 0);
+    wait_sample_taken(3, 255);
+    core_cycles(int'(pick(30, 1500)));
+    abort_then_run("forward transform", ST_ACCUMULATE, 11);
+
+    // accumulation
+    start_run();
+    queue_block(4, 4, 256, 0);
+    wait_sample_taken(4, 255);
+    core_cycles(int'(pick(2160, 2540)));
+    abort_then_run("accumulation", ST_ACCUMULATE, 12);
+
+    // solve, copy and inverse transforms
+    start_run();
+    queue_block(1, 5, 256, 0);
+    poll_state(ST_SOLVE, 20000, status);
+    core_cycles(int'(pick(0, 600)));
+    abort_then_run("solve", ST_SOLVE, 13);
+    start_run();
+    queue_block(2, 6, 256, 0);
+    poll_state(ST_CONVERT, 30000, status);
+    core_cycles(int'(pick(0, 150)));
+    abort_then_run("copy", ST_CONVERT, 14);
+    start_run();
+    queue_block(3, 7, 256, 0);
+    poll_state(ST_CONVERT, 30000, status);
+    core_cycles(int'(pick(400, 3900)));
+    abort_then_run("inverse transform", ST_CONVERT, 15);
+
+    // a run aborted during a stalled unload must finish with tap_last
     configure_case();
     start_run();
     arm_taps();
     tap_ready_mode = READY_LOW;
-    send_case_blocks(6, 0);
+    send_case_blocks(16, 0);
     poll_state(ST_UNLOAD, 30000, status);
     core_cycles(int'(pick(5, 40)));
     write_reg(REG_CONTROL, 32'h2);
@@ -1604,8 +1657,15 @@ module xpic_tb;
     run_tracking = 1'b0;
   endtask
 
-  task automatic abort_and_check(input string where);
+  // The run after the abort starts at once with its block right behind, so that a unit still
+  // working for the aborted run would meet it. Its taps must be exact.
+  task automatic abort_then_run(input string where, input int state, input int first_tag);
     logic [31:0] status;
+    read_status(status);
+    if (int'(status[2:0]) != state) begin
+      fatal($sformatf("STATUS %h: the run is not in state %0d for its abort in %s", status, state,
+                      where));
+    end
     run_tracking = 1'b0;
     write_reg(REG_CONTROL, 32'h2);
     read_status(status);
@@ -1613,12 +1673,10 @@ module xpic_tb;
       fail($sformatf("STATUS %h after ABORT in %s, expected idle, not busy, not done", status,
                      where));
     end
-    run_tracking = 1'b0;
-    core_cycles(int'(pick(10, 200)));
-    read_status(status);
-    if (status[2:0] != ST_IDLE) begin
-      fail($sformatf("STATUS %h some cycles after ABORT in %s", status, where));
+    if (trace) begin
+      note($sformatf("aborted in %s", where));
     end
+    case_run(first_tag, 0);
   endtask
 
   task automatic test_wake();
@@ -1632,13 +1690,16 @@ module xpic_tb;
     start_run();
     arm_taps();
 
-    // three blocks back to back, no packet in flight: the third finds no pair
+    // three blocks back to back, each marker on the edge after the last sample before it,
+    // and no packet in flight: the third finds no pair
     queue_block(0, 0, 256, 0);
-    queue_idle(int'(pick(1, 10)));
     queue_block(1, 1, 256, 0);
-    queue_idle(int'(pick(1, 10)));
     queue_block(3, 2, 256, 0);
     wait_samples_done();
+    if (marker_time[1] - last_time[0] > 1.5 * SMP_PERIOD ||
+        marker_time[2] - last_time[1] > 1.5 * SMP_PERIOD) begin
+      fail("wake blocks were not sent back to back");
+    end
     core_cycles(200);
     poll_blocks(2, 20000);
     status_now(status);
@@ -1654,8 +1715,17 @@ module xpic_tb;
       fail($sformatf("STATUS %h: OVERRUN not cleared by writing 1", status));
     end
     core_cycles(500);
+
+    // the run's last block, then two more: with BLOCKS reached they are ignored, no OVERRUN
     queue_block(2, 3, 256, 0);
+    queue_idle(int'(pick(2, 4)));
+    queue_block(3, 4, 256, 0);
+    queue_block(3, 5, 256, 0);
     wait_samples_done();
+    status_now(status);
+    if (status[16]) begin
+      fail($sformatf("STATUS %h: OVERRUN set by markers after the run's last block", status));
+    end
     wait_taps(60000);
     check_done();
 
@@ -1879,7 +1949,19 @@ module xpic_tb;
     start_run();
     arm_taps();
     tap_ready_mode = READY_LOW;
-    send_case_blocks(0, 20);
+
+    // with BLOCKS blocks captured and no pair free, a marker a few samples after the last
+    // block is ignored and sets no OVERRUN
+    queue_block(0, 0, 256, 20);
+    queue_idle(int'(pick(1, 40)));
+    queue_block(1, 1, 256, 20);
+    queue_idle(int'(pick(2, 4)));
+    queue_block(4, 5, 256, 0);
+    wait_samples_done();
+    status_now(status);
+    if (status[16]) begin
+      fail($sformatf("STATUS %h: OVERRUN set by a marker after the run's last block", status));
+    end
 
     // preambles during solve, convert and a stalled unload are ignored
     poll_state(ST_SOLVE, 20000, status);
@@ -1970,8 +2052,8 @@ module xpic_tb;
         forever #(SMP_PERIOD / 2.0) smp_clk = ~smp_clk;
       end
       begin
-        #(120000.0 * core_period);
-        fatal("watchdog: run did not end within 120000 core cycles");
+        #(200000.0 * core_period);
+        fatal("watchdog: run did not end within 200000 core cycles");
       end
     join_none
 

@@ -162,9 +162,10 @@ def main():
     blocks = xm.channel_blocks(2, hmat, 40.0, seed=41)
     results['xpol'] = write_case('xpol', blocks, 2, 0, 64)
 
+    # one block a run, so that a run started right after an abort meets any unit still busy
     channel = multipath(1.0, 0.4, seed=50)
-    blocks = xm.channel_blocks(2, channel, 22.0, seed=51) + [random_block(52 + j) for j in range(3)]
-    results['abort'] = write_case('abort', blocks, 2, 4, 0x2000)
+    blocks = xm.channel_blocks(1, channel, 22.0, seed=51) + [random_block(52 + j) for j in range(4)]
+    results['abort'] = write_case('abort', blocks, 1, 4, 0x2000)
 
     channel = multipath(0.8, 0.3, seed=60)
     blocks = xm.channel_blocks(3, channel, 30.0, seed=61) + [random_block(62)]
