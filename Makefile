@@ -13,7 +13,7 @@ check:
 	scripts/ci_steps.sh
 
 function:
-	$(SIGNOFF) run signoff/xpic.toml --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/xpic.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 lane-bench:
 	scripts/run_lane_bench.sh

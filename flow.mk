@@ -19,9 +19,9 @@ synth_inputs = $(XPIC_RTL_FILES) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/synth_keep.tcl
 floorplan_inputs = $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(addprefix $(FLOW_ROOT)/flow/,die_size.tcl \
 	floorplan.tcl scan_replace.tcl tapcell.tcl pdn.tcl tracks.tcl fastroute.tcl)
 place_inputs = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl post_global_place.tcl)
-cts_inputs = $(FLOW_ROOT)/flow/post_cts.tcl
-route_inputs =
-final_inputs =
+cts_inputs = $(addprefix $(FLOW_ROOT)/flow/,pre_detail_place.tcl pre_cts.tcl post_cts.tcl)
+route_inputs = $(addprefix $(FLOW_ROOT)/flow/,route_diodes.tcl route_antennas.tcl)
+final_inputs = $(FLOW_ROOT)/flow/final_report.tcl
 
 synth_after =
 floorplan_after = synth
@@ -78,20 +78,27 @@ $(STAMPS)/place.done: $(STAMPS)/place.sum $(STAMPS)/floorplan.done
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
+# From the tree on, test_mode gates clocks ahead of the ports' reference
+# pin, where the metrics' report_checks never ends, so metrics are skipped.
 $(STAMPS)/cts.done: $(STAMPS)/cts.sum $(STAMPS)/place.done
 	rm -f $(RESULTS)/4_* $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.*
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+	$(ORFS) SKIP_REPORT_METRICS=1 do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+	$(call clock_report,$(RESULTS)/4_cts.odb,$(BUILD_DIR)/reports/clock_cts.txt)
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 	rm -f $(RESULTS)/5_*
-	$(ORFS) do-route
+	$(ORFS) SKIP_REPORT_METRICS=1 do-route
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
 	rm -f $(RESULTS)/6_*
-	$(ORFS) do-finish
+	$(ORFS) SKIP_REPORT_METRICS=1 do-finish do-gds
+	$(call clock_report,$(RESULTS)/6_final.odb,$(BUILD_DIR)/reports/clock_final.txt)
 	touch $@
+
+clock_report = XPIC_DB=$(1) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	$(FLOW_ROOT)/scripts/clock_report.tcl > $(2) && cat $(2)
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done

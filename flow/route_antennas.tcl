@@ -1,0 +1,5 @@
+# diodes with a margin of 30% on the ratio, so that detailed routing's
+# detours stay within the rule
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

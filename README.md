@@ -33,8 +33,8 @@ The test command, which CI runs:
 
     make check
 
-It runs `signoff run signoff/xpic.toml --only lock,design,bench,mutants` (specification checks,
-the ten testbench runs and mutants), the solver lane's cycle-exact unit bench, the flow through
+It runs `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants` (the locked
+limits, the design description, the ten testbench runs, line and branch coverage, and mutants), the solver lane's cycle-exact unit bench, the flow through
 global placement with its constraint, macro and supply checks, `signoff run --early` on the
 placed database, and the floorplan check against its bad input.
 
