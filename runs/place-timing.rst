@@ -61,13 +61,20 @@ Second placement
      - 482
      - -1.73
      - -258
-   * - after the RTL fixes
+   * - place-2, after the RTL fixes
      - 16
      - -0.34
      - -2.17
+   * - place-3, chains restitched, OVERRUN fix
+     - 29
+     - -0.37
+     - -4.33
 
 The remaining paths are the butterfly's carry-propagate stage (-0.34 ns), one lane product sum
 (-0.28 ns), the reset's recovery at the lane's weight registers (-0.10 ns, a fan-out that the
 clock tree step's repair buffers) and lambda into the lane's first adder (-0.08 ns)
-(``runs/excerpts/place2-worst-endpoints.txt``). The bar is met. Hold was not judged at this stage,
-since the clocks are ideal.
+(``runs/excerpts/place2-worst-endpoints.txt``). The bar is met in place-2. Place-3, the database that went on to the clock tree, has the same RTL
+but one gate more and restitched chains, and misses the bar by 7 ps: its worst paths start at the
+transform engine's scale-bit register ``g_v_q``, which drives the rounding select of all 36 output
+bits (``runs/excerpts/place3-worst-endpoints.txt``). Hold was not judged at this stage, since the
+clocks are ideal.

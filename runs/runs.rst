@@ -1,0 +1,63 @@
+Runs
+====
+
+Every run is the full design at ``LANES`` = 1 on 8 threads. Slack is setup at the slow corner in
+mode ``func``; "n/j" means the stage did not judge the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2, cells)
+     - record
+   * - synth-lanes
+     - synthesis at 1, 2 and 3 lanes
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 647,488 logic (1 lane)
+     - ``synth-lanes.rst``
+   * - place-1
+     - global placement, repair_design
+     - -1.73
+     - -258
+     - n/j
+     - n/j
+     - n/j
+     - 0.726 mm2 cells with scan flops
+     - ``place-timing.rst``
+   * - place-2
+     - global placement, repair_design
+     - -0.34
+     - -2.17
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - ``place-timing.rst``
+   * - place-3
+     - global placement, repair_design
+     - -0.37
+     - -4.33
+     - n/j
+     - n/j
+     - n/j
+     - 0.779 mm2 cells, 54% of the core
+     - ``place-timing.rst``
+   * - cts-1
+     - clock tree, repair (sign-off SDC, placement parasitics)
+     - -1.07
+     - -2.63
+     - +0.030
+     - n/j
+     - n/j
+     - n/j
+     - ``cts-1.rst``

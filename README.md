@@ -9,18 +9,25 @@ stages. It is one flat block in IHP SG13G2 at 140 MHz with twelve SRAM macros.
 
 ![placed layout](runs/layout-placed.png)
 
+The placed design (run `place-2`): capture and weight RAMs in two rows at the north edge around the
+transform channel, accumulator RAMs in two rows at the south edge around the solver channel, the
+soft bus entering on the west edge and leaving on the east.
+
 The design is **not signed off**. The figures below come from the runs named in each row;
 `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 140 MHz (7.1428 ns), slow corner, 5% OCV | placed WNS PLACEHOLDER | PLACEHOLDER |
+| core clock, placed | worst setup slack -0.36 ns at most (5%), slow corner, 5% OCV | -0.34 ns (place-2), -0.37 ns (place-3) | `runs/place-timing.rst` |
+| core clock, after the tree | 0 ns | -1.07 ns, 5 endpoints; hold +0.03 ns | `runs/cts-1.rst` |
 | block period | one block per 8,192 cycles | 2,938 cycles from marker to accumulated | bench `workload` |
 | latency less solve time | at most 13,452 cycles | 7,176 (11,272 at one lane) | bench `workload` |
 | solver lanes | 1 to 3, nearest 32,000 instances | 1 (45,813 logic cells) | trial synthesis, `runs/synth-lanes.rst` |
-| outline | 2.2:1, 50% utilization | PLACEHOLDER | PLACEHOLDER |
+| outline | 2.2:1, 50% utilization | die 2893.44 x 1315.44 um (2.200:1), 49.9% as sized, 54% placed | flow `floorplan`, place-3 |
 | IR drop | 3% per rail | not measured yet | |
-| scan | 8 chains | 8 chains, 0.15% apart | flow `place` |
+| scan | 8 chains within 2% | 8 chains of 812 to 813 flops (0.12%) | flow `place`, place-3 |
+| SRAM clock lead | about 0.35 ns | 0.39 ns slow, 0.21 ns fast (mean) | `runs/cts-1.rst` |
+| spare clock sinks near `cfg_regs` | 8, one ungated | 16 ungated | `runs/cts-1.rst` |
 
 ## Build and test
 
