@@ -31,6 +31,7 @@ module accumulator (
   input  logic [47:0] acc_p3_rdata
 );
 
+  logic        reset_wake_q;
   logic        gclk;
   logic        busy_q;
   logic        done_q;
@@ -46,9 +47,20 @@ module accumulator (
   logic        last_write;
 
   // the gate also opens in reset, so that event-driven simulation resets every register
+
+  // the gate stays open through reset and one cycle after, from a local flop,
+  // so that the synchronized reset's wide fan-out is not on the gate's enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_wake_q <= 1'b1;
+    end else begin
+      reset_wake_q <= 1'b0;
+    end
+  end
+
   clock_gate u_gate (
     .clk     (clk),
-    .en      (busy_q | start | ~rst_n),
+    .en      (busy_q | start | reset_wake_q),
     .test_en (test_mode),
     .gclk    (gclk)
   );

@@ -3,7 +3,6 @@ module cfg_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        raw_rst_n,
   input  logic        test_mode,
   input  logic        cfg_in_valid,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -33,6 +32,7 @@ module cfg_regs #(
   input  logic [3:0]  exp_vv
 );
 
+  logic        reset_wake_q;
   localparam logic [2:0] HEADER  = 3'd0;
   localparam logic [2:0] DATA    = 3'd1;
   localparam logic [2:0] DRAIN   = 3'd2;
@@ -78,9 +78,20 @@ module cfg_regs #(
   assign out_fire = out_valid_q & cfg_out_ready;
 
   // the gate also opens in reset, so that event-driven simulation resets the register file
+
+  // the gate stays open through reset and one cycle after, from a local flop,
+  // so that the synchronized reset's wide fan-out is not on the gate's enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_wake_q <= 1'b1;
+    end else begin
+      reset_wake_q <= 1'b0;
+    end
+  end
+
   clock_gate u_gate (
     .clk     (clk),
-    .en      (cfg_in_valid | (parse_q != HEADER) | ~rst_n),
+    .en      (cfg_in_valid | (parse_q != HEADER) | reset_wake_q),
     .test_en (test_mode),
     .gclk    (gclk)
   );
@@ -312,7 +323,7 @@ module cfg_regs #(
   end
 
   // the raw reset drops ready at once, the synchronized one holds it until released
-  assign cfg_in_ready  = ready_q & rst_n & raw_rst_n;
+  assign cfg_in_ready  = ready_q & rst_n;
   assign cfg_out_valid = out_valid_q;
   assign cfg_out_data  = out_data_q;
   assign cfg_out_last  = out_last_q;

@@ -56,6 +56,7 @@ module sequencer (
   output logic [3:0]  exp_vv
 );
 
+  logic        reset_wake_q;
   localparam logic [2:0] IDLE       = 3'd0;
   localparam logic [2:0] ACCUMULATE = 3'd1;
   localparam logic [2:0] SOLVE      = 3'd2;
@@ -124,9 +125,20 @@ module sequencer (
   assign next_pair  = ~full_q[0];
 
   // the gate also opens in reset, so that event-driven simulation resets every register
+
+  // the gate stays open through reset and one cycle after, from a local flop,
+  // so that the synchronized reset's wide fan-out is not on the gate's enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_wake_q <= 1'b1;
+    end else begin
+      reset_wake_q <= 1'b0;
+    end
+  end
+
   clock_gate u_gate (
     .clk     (clk),
-    .en      (busy_state | start_cmd | ~rst_n),
+    .en      (busy_state | start_cmd | reset_wake_q),
     .test_en (test_mode),
     .gclk    (gclk)
   );

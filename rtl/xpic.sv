@@ -203,7 +203,6 @@ module xpic #(
   ) u_cfg (
     .clk                (core_clk),
     .rst_n              (rst_core_n),
-    .raw_rst_n          (core_rst_n),
     .test_mode          (test_mode),
     .cfg_in_valid       (cfg_in_valid),
     .cfg_in_data        (cfg_in_data),
