@@ -61,7 +61,9 @@ pointer reaches ``smp_clk`` through two flops.
 The minimum reset length is 16 cycles of ``smp_clk``. It covers the two synchronizers on each
 side, the four-flop pointer path (4 core cycles, under 4 sample cycles) and the FIFO's eight words,
 with margin. Output valids are cleared by the synchronized reset on a ``core_clk`` edge.
-``cfg_in_ready`` is also forced low by the raw reset, so that no request is taken during reset.
+``cfg_in_ready`` is the ready register ANDed with the synchronized reset, which asserts
+asynchronously, so it falls at once and no request is taken during reset. Clock gates stay open
+through reset and for one cycle after it, from a flop of their own unit.
 
 Units and data flow
 -------------------

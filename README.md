@@ -67,4 +67,22 @@ its inputs changes.
 
 ## Open items
 
-PLACEHOLDER
+- Not signed off. The flow has reached the clock tree (`runs/cts-1.rst`); detailed routing, the
+  GDS and the full `signoff run` have not yet completed, so no routed figure, DRC count, IR drop,
+  power or LVS result exists.
+- After the tree, five setup endpoints failed at the slow corner, worst -1.07 ns. The three on
+  reset paths into clock-gate enables and `cfg_in_ready` are fixed in the RTL (commit "Clock-gate
+  wake-ups from local flops"), which has not yet been through the flow.
+- The tree's skew at the registers is 0.77 ns at the slow corner, between gated and ungated
+  leaves; the sign-off rule for registers on port paths allows 300 ps from the mean.
+- place-3 missed the placement bar by 7 ps (`runs/place-timing.rst`).
+- The planned size of 32,000 instances is missed by 43% at one lane; the plan's size is corrected
+  to the measured 46,000 logic cells (`runs/synth-lanes.rst`). The limits' `cells` setting is
+  64,000.
+- Static IR drop has not been measured. The power-grid script's estimate of 0.9% assumes 0.2 W.
+- Mutants that survive change only power (clock-gate enables held open, read registers reloaded),
+  timing, or state that no port can show (a reset value of a flop that is rewritten before use);
+  each is listed in the mutants report of `make function`.
+- The scan flush (`scripts/scan_shift.sh`) and the four-state reset check
+  (`scripts/xprop_reset.sh`) pass on a stitched placed database of an earlier RTL, not yet on a
+  final netlist.
