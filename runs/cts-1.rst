@@ -59,3 +59,22 @@ The RTL change that follows drives each gate's wake-up from a local flop that is
 cleared one cycle after it, and takes ``cfg_in_ready`` from the synchronized reset alone, which
 asserts asynchronously as well. The skew of 0.77 ns between gated and ungated leaves is larger
 than the port-register rule of the sign-off clocks check allows and is open.
+
+Second pass
+-----------
+
+The RTL with the gate wake-up flops and ``cfg_in_ready`` from the synchronized reset went again
+through synthesis, placement and the tree in a build of its own. The reset paths into the gate
+enables and ``cfg_in_ready`` no longer fail. The skew at the registers fell to 0.50 ns, and the
+SRAM lead is 0.36 ns at the slow corner and 0.22 ns at the fast one, with 16 free ungated sinks near
+``cfg_regs`` and 570 hold buffers (``runs/excerpts/cts2-clock-report.txt``).
+
+Its placement came out worse for the datapath: 96 setup endpoints fail at the slow corner, worst
+-1.30 ns, total -33.9 ns (``runs/excerpts/cts2-failing-endpoints.txt``). They are the capture RAM
+read register into convert's tap scaling (-1.30 ns), the transform engine's scale-bit registers
+``g_h_q`` and ``g_v_q`` driving the rounding select of all output bits (-1.12 ns), the twiddle ROM
+read (-0.90 ns), and the solver lane's products. The first pass showed the same scale-bit path at
+-0.37 ns after placement, so these paths have little margin and move with the placement. The next
+RTL changes are a copy of each scale bit for each half of the output word, a register between the
+capture RAM read register and convert's shifter, and a registered twiddle address; the clock tree
+skew of 0.5 ns between gated and ungated leaves also needs to come down.

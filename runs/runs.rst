@@ -61,3 +61,12 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - n/j
      - ``cts-1.rst``
+   * - cts-2
+     - clock tree of the second pass (sign-off SDC, placement parasitics)
+     - -1.30
+     - -33.9
+     - +0.031
+     - n/j
+     - n/j
+     - n/j
+     - ``cts-1.rst``

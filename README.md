@@ -19,7 +19,7 @@ The design is **not signed off**. The figures below come from the runs named in 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, placed | worst setup slack -0.36 ns at most (5%), slow corner, 5% OCV | -0.34 ns (place-2), -0.37 ns (place-3) | `runs/place-timing.rst` |
-| core clock, after the tree | 0 ns | -1.07 ns, 5 endpoints; hold +0.03 ns | `runs/cts-1.rst` |
+| core clock, after the tree | 0 ns | first pass -1.07 ns (5 endpoints), second pass -1.30 ns (96); hold +0.03 ns | `runs/cts-1.rst` |
 | block period | one block per 8,192 cycles | 2,938 cycles from marker to accumulated | bench `workload` |
 | latency less solve time | at most 13,452 cycles | 7,176 (11,272 at one lane) | bench `workload` |
 | solver lanes | 1 to 3, nearest 32,000 instances | 1 (45,813 logic cells) | trial synthesis, `runs/synth-lanes.rst` |
@@ -70,11 +70,15 @@ its inputs changes.
 - Not signed off. The flow has reached the clock tree (`runs/cts-1.rst`); detailed routing, the
   GDS and the full `signoff run` have not yet completed, so no routed figure, DRC count, IR drop,
   power or LVS result exists.
-- After the tree, five setup endpoints failed at the slow corner, worst -1.07 ns. The three on
-  reset paths into clock-gate enables and `cfg_in_ready` are fixed in the RTL (commit "Clock-gate
-  wake-ups from local flops"), which has not yet been through the flow.
-- The tree's skew at the registers is 0.77 ns at the slow corner, between gated and ungated
-  leaves; the sign-off rule for registers on port paths allows 300 ps from the mean.
+- After the tree, five setup endpoints failed at the slow corner in the first pass, worst
+  -1.07 ns. The three on reset paths into clock-gate enables and `cfg_in_ready` are fixed in the
+  RTL (commit "Clock-gate wake-ups from local flops"). The second pass, with that RTL, fails 96
+  endpoints, worst -1.30 ns, on datapath stages whose margin moves with the placement: convert's
+  tap scaling, the transform's scale-bit fan-out, the twiddle ROM and the lane products
+  (`runs/cts-1.rst`). These need further RTL pipelining.
+- The tree's skew at the registers is 0.77 ns (first pass) and 0.50 ns (second pass) at the slow
+  corner, between gated and ungated leaves; the sign-off rule for registers on port paths allows
+  300 ps from the mean.
 - place-3 missed the placement bar by 7 ps (`runs/place-timing.rst`).
 - The planned size of 32,000 instances is missed by 43% at one lane; the plan's size is corrected
   to the measured 46,000 logic cells (`runs/synth-lanes.rst`). The limits' `cells` setting is
