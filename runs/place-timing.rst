@@ -69,6 +69,10 @@ Second placement
      - 29
      - -0.37
      - -4.33
+   * - place-4, gate wake-up flops (second pass)
+     - 52
+     - -1.11
+     - -18.6
 
 The remaining paths are the butterfly's carry-propagate stage (-0.34 ns), one lane product sum
 (-0.28 ns), the reset's recovery at the lane's weight registers (-0.10 ns, a fan-out that the
@@ -78,3 +82,11 @@ but one gate more and restitched chains, and misses the bar by 7 ps: its worst p
 transform engine's scale-bit register ``g_v_q``, which drives the rounding select of all 36 output
 bits (``runs/excerpts/place3-worst-endpoints.txt``). Hold was not judged at this stage, since the
 clocks are ideal.
+
+Place-4 carries only the small reset change of the second pass, yet the same scale-bit paths
+read -1.11 ns, and convert's path from the capture RAM read register into its tap shifter -1.02 ns
+(``runs/excerpts/place4-worst-endpoints.txt``). These stages depend on where the placer puts a
+single select register among the 36 bits that it drives, between RAMs 900 um apart, so the bar
+is not held by the current RTL. The fix is in the RTL: a registered copy of the scale bit next to
+each half of the output word, or the two rounded candidates computed ahead and selected in the
+next stage, and a register ahead of convert's shifter.

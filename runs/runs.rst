@@ -52,6 +52,15 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - 0.779 mm2 cells, 54% of the core
      - ``place-timing.rst``
+   * - place-4
+     - global placement, repair_design
+     - -1.11
+     - -18.6
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - ``place-timing.rst``
    * - cts-1
      - clock tree, repair (sign-off SDC, placement parasitics)
      - -1.07

@@ -18,7 +18,7 @@ The design is **not signed off**. The figures below come from the runs named in 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, placed | worst setup slack -0.36 ns at most (5%), slow corner, 5% OCV | -0.34 ns (place-2), -0.37 ns (place-3) | `runs/place-timing.rst` |
+| core clock, placed | worst setup slack -0.36 ns at most (5%), slow corner, 5% OCV | -0.34 ns (place-2), -0.37 ns (place-3), -1.11 ns (place-4, current RTL) | `runs/place-timing.rst` |
 | core clock, after the tree | 0 ns | first pass -1.07 ns (5 endpoints), second pass -1.30 ns (96); hold +0.03 ns | `runs/cts-1.rst` |
 | block period | one block per 8,192 cycles | 2,938 cycles from marker to accumulated | bench `workload` |
 | latency less solve time | at most 13,452 cycles | 7,176 (11,272 at one lane) | bench `workload` |
@@ -79,7 +79,9 @@ its inputs changes.
 - The tree's skew at the registers is 0.77 ns (first pass) and 0.50 ns (second pass) at the slow
   corner, between gated and ungated leaves; the sign-off rule for registers on port paths allows
   300 ps from the mean.
-- place-3 missed the placement bar by 7 ps (`runs/place-timing.rst`).
+- The placement bar of -0.36 ns was met by place-2 but not by the current RTL (place-4, -1.11 ns):
+  the transform's scale-bit select and convert's tap shifter need another register stage
+  (`runs/place-timing.rst`).
 - The planned size of 32,000 instances is missed by 43% at one lane; the plan's size is corrected
   to the measured 46,000 logic cells (`runs/synth-lanes.rst`). The limits' `cells` setting is
   64,000.
