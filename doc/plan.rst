@@ -292,16 +292,16 @@ Schedule
      - 259
    * - two inverse transform pairs
      - 4,196
-   * - unload of 64 transfers, link always ready
-     - 69
+   * - unload of 64 transfers, link always ready (read, word and scale stages ahead of the link)
+     - 70
    * - total
-     - 11,272
+     - 11,273
 
 The step figures are the units' own cycle counts, and the total is the latency that the
 testbench's workload run measures. The latency is counted from the ``smp_clk`` edge that takes
 the last sample of the last block to the ``core_clk`` edge of the last tap transfer, with
 ``tap_ready`` held high. Its bound moves with the solve time (4,096 / ``LANES`` cycles), so the
-measured figure less that time must stay within 13,452 cycles; at one lane it is 7,176. A preamble
+measured figure less that time must stay within 13,452 cycles; at one lane it is 7,177. A preamble
 block needs about 2,940 cycles from its marker to the end of its accumulation, against the period
 of 8,192 cycles, so one pair of capture RAMs is always free for the next block. The sequencer owns
 both capture pairs and the engine from the start of the solve to the last tap transfer, so

@@ -48,30 +48,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XPIC_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(XPIC_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(XPIC_FLOW)/post_global_place.tcl
 
-# clock tree and repair
-# The fences are snapped to whole sites and rows, and the SRAMs' ties
-# moved beside their pins, before the first legalization.
-export PRE_DETAIL_PLACE_TCL = $(XPIC_FLOW)/pre_detail_place.tcl
-# The SRAMs' clock pins leave the tree while it is built and are tapped
-# ahead of the registers after it, in post_cts.tcl.
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(XPIC_FLOW)/pre_cts.tcl
-export POST_CTS_TCL = $(XPIC_FLOW)/post_cts.tcl
-export XPIC_FLOW_SDC = $(XPIC_CONSTRAINTS)/xpic_flow.sdc
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
-export SETUP_SLACK_MARGIN = 0.0
-
-# routing
-# Global routing leaves a few hundred gcells over by one or two tracks at
-# the SRAM edges, which detailed routing clears, so it goes on with them
-# rather than dropping the clock rules net by net for another 30 rounds.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
-export PRE_GLOBAL_ROUTE_TCL = $(XPIC_FLOW)/route_diodes.tcl
-export POST_GLOBAL_ROUTE_TCL = $(XPIC_FLOW)/route_antennas.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# clock tree, routing and final settings, each hashed by its own stage
+include $(XPIC_FLOW)/cts.mk
+include $(XPIC_FLOW)/route.mk
 
 # final
 export POST_FINAL_REPORT_TCL = $(XPIC_FLOW)/final_report.tcl

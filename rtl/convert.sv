@@ -66,8 +66,8 @@ module convert (
   logic [6:0]  read_next_q;
   logic [6:0]  expect_q;
   logic        miss_q;
-  logic [2:0]  read_live_q;
-  logic [5:0]  read_tag_q [3];
+  logic [3:0]  read_live_q;
+  logic [5:0]  read_tag_q [4];
   logic        scaled_live_q;
   logic [5:0]  scaled_tag_q;
   logic [63:0] scaled_q;
@@ -96,6 +96,10 @@ module convert (
   logic [3:0]  land_set_q;
   logic [4:0]  land_up_q;
   logic [3:0]  land_down_q;
+  logic [31:0] word_a_q;
+  logic [31:0] word_b_q;
+  logic [4:0]  word_up_q;
+  logic [3:0]  word_down_q;
 
   clock_gate u_gate (
     .clk     (clk),
@@ -221,8 +225,8 @@ module convert (
       if (read_issue) begin
         read_next_q <= read_pick + 7'd1;
       end
-      read_live_q   <= {read_live_q[1:0], read_issue};
-      scaled_live_q <= read_live_q[2];
+      read_live_q   <= {read_live_q[2:0], read_issue};
+      scaled_live_q <= read_live_q[3];
       miss_q        <= miss;
       if (take) begin
         expect_q <= expect_q + 7'd1;
@@ -255,6 +259,7 @@ module convert (
     read_tag_q[0] <= read_pick[5:0];
     read_tag_q[1] <= read_tag_q[0];
     read_tag_q[2] <= read_tag_q[1];
+    read_tag_q[3] <= read_tag_q[2];
   end
 
   // set and shift of the words landing next cycle
@@ -281,15 +286,25 @@ module convert (
            | ({32{land_set_q[2]}} & cap_h1_b_rdata) | ({32{land_set_q[3]}} & cap_v1_b_rdata);
   end
 
-  assign scaled_next = read_live_q[2];
+  // the landed words are registered beside the shifter, away from the RAMs
+  always_ff @(posedge gclk) begin
+    if (read_live_q[2]) begin
+      word_a_q    <= word_a;
+      word_b_q    <= word_b;
+      word_up_q   <= land_up_q;
+      word_down_q <= land_down_q;
+    end
+  end
+
+  assign scaled_next = read_live_q[3];
 
   always_ff @(posedge gclk) begin
     if (scaled_next) begin
-      scaled_tag_q <= read_tag_q[2];
-      scaled_q     <= {tap_scale(word_a[31:16], land_up_q, land_down_q),
-                       tap_scale(word_a[15:0], land_up_q, land_down_q),
-                       tap_scale(word_b[31:16], land_up_q, land_down_q),
-                       tap_scale(word_b[15:0], land_up_q, land_down_q)};
+      scaled_tag_q <= read_tag_q[3];
+      scaled_q     <= {tap_scale(word_a_q[31:16], word_up_q, word_down_q),
+                       tap_scale(word_a_q[15:0], word_up_q, word_down_q),
+                       tap_scale(word_b_q[31:16], word_up_q, word_down_q),
+                       tap_scale(word_b_q[15:0], word_up_q, word_down_q)};
     end
   end
 

@@ -96,7 +96,8 @@ module fft_engine (
   logic [16:0] ui_q;
   logic [16:0] vr_q;
   logic [16:0] vi_q;
-  logic [31:0] u_out_q;
+  logic [33:0] u_out_q;
+  (* keep *) logic g_u_q;
   logic [31:0] u_hold_q;
   logic [3:0][33:0] tr_part_q;
   logic [3:0][33:0] ti_part_q;
@@ -124,6 +125,8 @@ module fft_engine (
   logic        big_v_word;
   logic [14:0] t_sin;
   logic [14:0] t_cos;
+  logic [14:0] t_sin_q;
+  logic [14:0] t_cos_q;
   logic [7:0]  cos_digits [3];
   logic [7:0]  sin_digits [3];
   logic [31:0] a_word;
@@ -385,16 +388,16 @@ module fft_engine (
   end
 
   // twiddle: index with the H read, table position a cycle after the H
-  // request, Booth digits with the H sum and difference; each holds for the
-  // V butterfly too
+  // request, table value a cycle later, Booth digits with the H sum and
+  // difference; each holds for the V butterfly too
   assign rd_k = 7'(cycle_q[7:1] << stage_q);
 
   always_comb begin
     for (int d = 0; d < 8; d++) begin
       {cos_digits[2][d], cos_digits[1][d], cos_digits[0][d]} =
-        booth_digit(3'({1'b0, t_cos, 1'b0} >> (2 * d)));
+        booth_digit(3'({1'b0, t_cos_q, 1'b0} >> (2 * d)));
       {sin_digits[2][d], sin_digits[1][d], sin_digits[0][d]} =
-        booth_digit(3'({1'b0, t_sin, 1'b0} >> (2 * d)));
+        booth_digit(3'({1'b0, t_sin_q, 1'b0} >> (2 * d)));
     end
   end
 
@@ -422,6 +425,11 @@ module fft_engine (
         tw_cos_q  <= 7'd64 - tw_k_q;
         tw_flip_q <= 1'b0;
       end
+    end
+    // the table values are registered a cycle before their Booth digits
+    if (live_q[2] && !side_q[2]) begin
+      t_sin_q <= t_sin;
+      t_cos_q <= t_cos;
     end
     if (live_q[3] && !side_q[3]) begin
       c_one_q   <= cos_digits[0];
@@ -479,15 +487,17 @@ module fft_engine (
   end
 
   always_ff @(posedge gclk) begin
-    u_out_q   <= {round_half(ur_q, g_cur), round_half(ui_q, g_cur)};
+    u_out_q   <= {ur_q, ui_q};
+    g_u_q     <= g_cur;
     tr_part_q <= tr_part;
     ti_part_q <= ti_part;
     g_part_q  <= g_cur;
   end
 
-  // offset 5: last carry-save levels and carry-propagate
+  // offset 5: last carry-save levels and carry-propagate; the sum is rounded
+  // here, from a copy of the scale bit of its own
   always_ff @(posedge gclk) begin
-    u_hold_q <= u_out_q;
+    u_hold_q <= {round_half(u_out_q[33:17], g_u_q), round_half(u_out_q[16:0], g_u_q)};
     tr_top_q <= resolve(tr_part_q);
     ti_top_q <= resolve(ti_part_q);
     g_out_q  <= g_part_q;

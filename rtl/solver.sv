@@ -102,6 +102,16 @@ module solver #(
     op_addr <= pending_addr;
   end
 
+  // lambda is held from the run's start; a copy is taken here at the solve's
+  // start, two cycles before the first operands, next to the lanes' adders
+  logic [22:0] lambda_q;
+
+  always_ff @(posedge gclk) begin
+    if (start) begin
+      lambda_q <= lambda;
+    end
+  end
+
   // lanes
   logic [LANES-1:0] w_valid;
   logic [7:0]       w_addr [LANES];
@@ -115,7 +125,7 @@ module solver #(
       .test_mode   (test_mode),
       .op_valid    (op_valid[l]),
       .op_addr     (op_addr),
-      .lambda      (lambda),
+      .lambda      (lambda_q),
       .acc_d       (acc_d_rdata),
       .acc_o       (acc_o_rdata),
       .acc_p0      (acc_p0_rdata),

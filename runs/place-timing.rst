@@ -73,6 +73,10 @@ Second placement
      - 52
      - -1.11
      - -18.6
+   * - place-5, three more pipeline stages
+     - 2
+     - -0.29
+     - -0.30
 
 The remaining paths are the butterfly's carry-propagate stage (-0.34 ns), one lane product sum
 (-0.28 ns), the reset's recovery at the lane's weight registers (-0.10 ns, a fan-out that the
@@ -90,3 +94,25 @@ single select register among the 36 bits that it drives, between RAMs 900 um apa
 is not held by the current RTL. The fix is in the RTL: a registered copy of the scale bit next to
 each half of the output word, or the two rounded candidates computed ahead and selected in the
 next stage, and a register ahead of convert's shifter.
+
+Place-5
+-------
+
+Three register stages, each in a stage that had no logic of its own or a cycle to spare, and one
+local copy:
+
+- the transform's upper butterfly output is rounded one stage later, in the stage that only
+  delayed it, from a copy of the scale bit kept for it alone (``g_u_q``); the write to the RAM
+  keeps its cycle;
+- the twiddle table's value is registered a cycle before its Booth digits, in the cycle between
+  the table position and the digits that had no register;
+- convert registers the landed capture words beside its tap shifter, so the read and tag pipeline
+  is a cycle longer (the tap link's order and its restart after a refused transfer are unchanged);
+- the solver takes its own copy of lambda at the solve's start, beside the lanes' first adders.
+
+The testbench's ten runs and the lane unit bench pass on this RTL; the workload's latency is
+11,273 cycles (one more, from convert). The die, sized again from the new netlist, is
+2902.08 x 1319.22 um with 6,603 scan flops. Place-5 meets the bar: two endpoints fail, worst
+-0.29 ns, both in the rounding of the upper butterfly output (a 17-bit increment that synthesis
+builds as a ripple chain, then a long wire to the register) and the reciprocal's remainder
+(-0.01 ns) (``runs/excerpts/place5-worst-endpoints.txt``).

@@ -61,6 +61,15 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - n/j
      - ``place-timing.rst``
+   * - place-5
+     - global placement, repair_design
+     - -0.29
+     - -0.30
+     - n/j
+     - n/j
+     - n/j
+     - 1.911 mm2 with macros, 53% of the core
+     - ``place-timing.rst``
    * - cts-1
      - clock tree, repair (sign-off SDC, placement parasitics)
      - -1.07

@@ -1,0 +1,20 @@
+# clock tree and repair
+# The fences are snapped to whole sites and rows, and the SRAMs' ties
+# moved beside their pins, before the first legalization.
+export PRE_DETAIL_PLACE_TCL = $(XPIC_FLOW)/pre_detail_place.tcl
+# The SRAMs' clock pins leave the tree while it is built and are tapped
+# ahead of the registers after it, in post_cts.tcl.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(XPIC_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(XPIC_FLOW)/post_cts.tcl
+export XPIC_FLOW_SDC = $(XPIC_CONSTRAINTS)/xpic_flow.sdc
+# CTS_ARGS replaces CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so the IHP fanout
+# limit of 8 is repeated here as the cluster size. Levels are balanced across
+# the clock gates, since gated against free leaves set the skew of the
+# earlier trees. The root nets get no non-default rule: global routing
+# otherwise spends a round of 15 iterations on each before dropping it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+	-distance_between_buffers 100 -balance_levels -apply_ndr none
+export HOLD_SLACK_MARGIN = 0.03
+export SETUP_SLACK_MARGIN = 0.0
+

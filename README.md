@@ -18,10 +18,10 @@ The design is **not signed off**. The figures below come from the runs named in 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, placed | worst setup slack -0.36 ns at most (5%), slow corner, 5% OCV | -0.34 ns (place-2), -0.37 ns (place-3), -1.11 ns (place-4, current RTL) | `runs/place-timing.rst` |
+| core clock, placed | worst setup slack -0.36 ns at most (5%), slow corner, 5% OCV | -0.29 ns, 2 endpoints (place-5, current RTL); earlier -0.34 (place-2), -0.37 (place-3), -1.11 (place-4) | `runs/place-timing.rst` |
 | core clock, after the tree | 0 ns | first pass -1.07 ns (5 endpoints), second pass -1.30 ns (96); hold +0.03 ns | `runs/cts-1.rst` |
 | block period | one block per 8,192 cycles | 2,938 cycles from marker to accumulated | bench `workload` |
-| latency less solve time | at most 13,452 cycles | 7,176 (11,272 at one lane) | bench `workload` |
+| latency less solve time | at most 13,452 cycles | 7,177 (11,273 at one lane) | bench `workload`, commit "Pipeline stages for the transform rounding, twiddle table, tap shifter and lambda" |
 | solver lanes | 1 to 3, nearest 32,000 instances | 1 (45,813 logic cells) | trial synthesis, `runs/synth-lanes.rst` |
 | outline | 2.2:1, 50% utilization | die 2893.44 x 1315.44 um (2.200:1), 49.9% as sized, 54% placed | flow `floorplan`, place-3 |
 | IR drop | 3% per rail | not measured yet | |
