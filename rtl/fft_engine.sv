@@ -96,7 +96,7 @@ module fft_engine (
   logic [16:0] ui_q;
   logic [16:0] vr_q;
   logic [16:0] vi_q;
-  logic [33:0] u_out_q;
+  logic [63:0] u_out_q;
   (* keep *) logic g_u_q;
   logic [31:0] u_hold_q;
   logic [3:0][33:0] tr_part_q;
@@ -487,17 +487,19 @@ module fft_engine (
   end
 
   always_ff @(posedge gclk) begin
-    u_out_q   <= {ur_q, ui_q};
+    // both roundings of the upper output, selected by the scale bit next stage
+    u_out_q   <= {round_half(ur_q, 1'b1), round_half(ur_q, 1'b0),
+                  round_half(ui_q, 1'b1), round_half(ui_q, 1'b0)};
     g_u_q     <= g_cur;
     tr_part_q <= tr_part;
     ti_part_q <= ti_part;
     g_part_q  <= g_cur;
   end
 
-  // offset 5: last carry-save levels and carry-propagate; the sum is rounded
-  // here, from a copy of the scale bit of its own
+  // offset 5: last carry-save levels and carry-propagate; the upper output's
+  // rounding is chosen here, by a copy of the scale bit of its own
   always_ff @(posedge gclk) begin
-    u_hold_q <= {round_half(u_out_q[33:17], g_u_q), round_half(u_out_q[16:0], g_u_q)};
+    u_hold_q <= g_u_q ? {u_out_q[63:48], u_out_q[31:16]} : {u_out_q[47:32], u_out_q[15:0]};
     tr_top_q <= resolve(tr_part_q);
     ti_top_q <= resolve(ti_part_q);
     g_out_q  <= g_part_q;

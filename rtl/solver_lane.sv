@@ -27,12 +27,17 @@ module solver_lane (
   // phase[k] is high in the k-th cycle after the edge that takes the op
   logic [18:0] phase;
   logic        gclk;
+  // active_q equals |phase[17:0]: it takes the same inputs a cycle earlier,
+  // so the gate's enable comes from one flop instead of an OR of 18
+  logic        active_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
+      active_q <= 1'b0;
     end else begin
       phase <= {phase[17:0], op_valid};
+      active_q <= op_valid | (|phase[16:0]);
     end
   end
 
@@ -42,7 +47,7 @@ module solver_lane (
 
   clock_gate u_gate (
     .clk     (clk),
-    .en      (op_valid | (|phase[17:0])),
+    .en      (op_valid | active_q),
     .test_en (test_mode),
     .gclk    (gclk)
   );

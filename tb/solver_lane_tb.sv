@@ -252,6 +252,8 @@ module solver_lane_tb;
       @(posedge clk);
       @(negedge clk);
       check_outputs();
+      // the clock gate's enable flop stands for the OR of the phase bits it replaced
+      check_field("active_q", 64'(|dut.phase[17:0]), 64'(dut.active_q), 0);
       drive(cycle + 1);
     end
 
