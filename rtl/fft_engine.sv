@@ -101,8 +101,8 @@ module fft_engine (
   logic [31:0] u_hold_q;
   logic [3:0][33:0] tr_part_q;
   logic [3:0][33:0] ti_part_q;
-  logic [18:0] tr_top_q;
-  logic [18:0] ti_top_q;
+  logic [38:0] tr_top_q;
+  logic [38:0] ti_top_q;
   logic        g_part_q;
   logic        g_out_q;
   logic [31:0] wdata_a_q;
@@ -235,13 +235,25 @@ module fft_engine (
     return l4;
   endfunction
 
-  // 4 rows to 3 and 2, then the carry-propagate sum from bit 15 up
-  function automatic logic [18:0] resolve(input logic [3:0][33:0] rows);
+  // 4 rows to 3 and 2, and the carry into bit 15 of their sum:
+  // {sum[33:15], carry[33:15], carry into bit 15}
+  function automatic logic [38:0] resolve(input logic [3:0][33:0] rows);
     logic [33:0] sum;
     logic [33:0] carry;
-    sum   = csa_sum(rows[0], rows[1], rows[2]);
-    carry = csa_carry(rows[0], rows[1], rows[2]);
-    return 19'((csa_sum(sum, carry, rows[3]) + csa_carry(sum, carry, rows[3])) >> 15);
+    logic [33:0] sum2;
+    logic [33:0] carry2;
+    logic [15:0] low;
+    sum    = csa_sum(rows[0], rows[1], rows[2]);
+    carry  = csa_carry(rows[0], rows[1], rows[2]);
+    sum2   = csa_sum(sum, carry, rows[3]);
+    carry2 = csa_carry(sum, carry, rows[3]);
+    low    = {1'b0, sum2[14:0]} + {1'b0, carry2[14:0]};
+    return {sum2[33:15], carry2[33:15], low[15]};
+  endfunction
+
+  // bits 33 to 15 of the two rows' sum
+  function automatic logic [18:0] resolved_top(input logic [38:0] top);
+    return top[38:20] + top[19:1] + 19'(top[0]);
   endfunction
 
   // control
@@ -496,7 +508,7 @@ module fft_engine (
     g_part_q  <= g_cur;
   end
 
-  // offset 5: last carry-save levels and carry-propagate; the upper output's
+  // offset 5: last carry-save levels and the low carry-propagate; the upper output's
   // rounding is chosen here, by a copy of the scale bit of its own
   always_ff @(posedge gclk) begin
     u_hold_q <= g_u_q ? {u_out_q[63:48], u_out_q[31:16]} : {u_out_q[47:32], u_out_q[15:0]};
@@ -505,10 +517,11 @@ module fft_engine (
     g_out_q  <= g_part_q;
   end
 
-  // offset 6: scale, saturate
+  // offset 6: high carry-propagate, scale, saturate
   always_ff @(posedge gclk) begin
     wdata_a_q <= u_hold_q;
-    wdata_b_q <= {round_product(tr_top_q, g_out_q), round_product(ti_top_q, g_out_q)};
+    wdata_b_q <= {round_product(resolved_top(tr_top_q), g_out_q),
+                  round_product(resolved_top(ti_top_q), g_out_q)};
   end
 
   assign busy     = busy_q;
