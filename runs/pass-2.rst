@@ -1,0 +1,64 @@
+Second full pass: tree, routing and sign-off
+============================================
+
+Every run is the full design at ``LANES`` = 1 through the flow of ``make`` on 8 threads. Slack is
+setup at the slow corner in mode ``func`` unless a row says otherwise.
+
+cts-3: the tree with balanced levels
+------------------------------------
+
+Commit 87f268f (place-5, -0.29 ns at placement). The tree is built with ``-balance_levels`` and
+no non-default rule on its root nets (``flow/cts.mk``), so that gated and free leaves get the
+same number of levels (``runs/excerpts/cts3-clock-report.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - core_clk insertion at the registers, mean (ns)
+     - 3.31
+     - 1.77
+   * - core_clk skew at the registers (ns)
+     - 0.41 (0.77 in cts-1, 0.50 in cts-2)
+     - 0.29
+   * - smp_clk skew at the registers (ns)
+     - 0.23
+     - 0.15
+   * - SRAM clock lead on the registers' mean (ns), DR-13
+     - 0.34 (0.31 to 0.41)
+     - 0.21 (0.14 to 0.30)
+   * - free sinks on ungated leaves near ``cfg_regs``, DR-8
+     - 18
+     -
+   * - hold buffers
+     - 503
+     -
+
+Timed with the sign-off SDC of ``func`` after the flow's repair, five endpoints fail, worst
+-0.38 ns: the rounding select of the transform's upper output, the solver lane's clock-gate
+enable (an OR of 18 phase bits against the gate's early clock, -0.31 ns) and three reciprocal
+remainder bits (under -0.08 ns) (``runs/excerpts/cts3-failing-endpoints.txt``).
+
+The flow's own repair reported -2.22 ns and a total of -204 ns: its SDC leaves ``test_mode``
+free, so the raw ``core_rst_n`` reached every flop through the reset synchronizers' scan bypass
+and was held to one functional period. That path exists in no sign-off mode (``func`` holds
+``test_mode`` at 0, ``shift`` holds both resets at 1), so the flow SDC now bounds the raw resets
+at the shift period, and at the functional period only into the synchronizers.
+
+RTL changes after cts-3: the lane's gate enable comes from one flop, ``active_q``, which the lane
+unit bench compares with the OR that it replaced in every cycle (and fails on a mutant of it);
+the transform computes both roundings of its upper output a stage ahead, so that the scale bit
+only selects.
+
+place-6
+-------
+
+Commit aa77a6a. At placement, 39 endpoints fail, worst -1.68 ns
+(``runs/excerpts/place6-worst-endpoints.txt``). The worst is the transform's lower output, whose
+34-bit carry-propagate (40 gate levels) and a 1 ns wire ended in one stage; in place-5 the same
+stage was at -0.31 ns, so its margin moves with the placement. The sequencer's pair owner to the
+capture RAM enables (-1.09 ns) is a net of 0.14 pF on an ``inv_1`` before repair. The RTL change
+that follows ends offset 5 with the two carry-save rows and the carry into bit 15, and adds the top
+19 bits in offset 6, which only shifted and saturated.
