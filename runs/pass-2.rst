@@ -62,3 +62,44 @@ stage was at -0.31 ns, so its margin moves with the placement. The sequencer's p
 capture RAM enables (-1.09 ns) is a net of 0.14 pF on an ``inv_1`` before repair. The RTL change
 that follows ends offset 5 with the two carry-save rows and the carry into bit 15, and adds the top
 19 bits in offset 6, which only shifted and saturated.
+
+place-7 and cts-4: the tree that went on to routing
+---------------------------------------------------
+
+Commit with the transform's carry split. The die, sized from this netlist, is 2902.08 x 1319.22 um
+(2.200:1) with a core of 2841.60 x 1258.74 um at 30.24 um margins; cells are 788,634 um2 with
+6,674 scan flops and macros 996,527 um2, 49.9% of the core as sized and 54% after placement.
+
+At placement 7 endpoints fail, worst -0.46 ns, all in the solver lane's sum of its three
+products (two carry-save levels and a 49-bit carry-propagate into ``result``). This misses the
+placement bar of -0.36 ns by 0.10 ns; place-5 met it at -0.29 ns on an earlier RTL.
+
+After the tree and the flow's repair one endpoint fails, by 5 ps, the same lane sum, both in the
+flow's own report and with the sign-off SDC of ``func`` (``runs/excerpts/place7-cts4-endpoints.txt``).
+Hold after repair is +0.035 ns slow and +0.022 ns fast, with 455 hold buffers. Clock figures
+(``runs/excerpts/cts4-clock-report.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - core_clk insertion at the registers, mean (ns)
+     - 3.39
+     - 1.80
+   * - core_clk skew at the registers (ns)
+     - 0.49
+     - 0.41
+   * - smp_clk skew at the registers (ns)
+     - 0.20
+     - 0.15
+   * - SRAM clock lead on the registers' mean (ns), DR-13
+     - 0.37 (0.31 to 0.45)
+     - 0.21 (0.09 to 0.28)
+   * - free sinks on ungated leaves near ``cfg_regs``, DR-8
+     - 22
+     -
+   * - hold buffers
+     - 455
+     -
