@@ -20,7 +20,7 @@ floorplan_inputs = $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(addprefix $(FLOW
 	floorplan.tcl scan_replace.tcl tapcell.tcl pdn.tcl tracks.tcl fastroute.tcl)
 place_inputs = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl post_global_place.tcl)
 cts_inputs = $(addprefix $(FLOW_ROOT)/flow/,cts.mk pre_detail_place.tcl pre_cts.tcl post_cts.tcl)
-route_inputs = $(addprefix $(FLOW_ROOT)/flow/,route.mk route_diodes.tcl route_antennas.tcl)
+route_inputs = $(addprefix $(FLOW_ROOT)/flow/,route.mk pre_global_route.tcl route_diodes.tcl route_antennas.tcl)
 final_inputs = $(FLOW_ROOT)/flow/final_report.tcl
 
 synth_after =

@@ -103,3 +103,31 @@ Hold after repair is +0.035 ns slow and +0.022 ns fast, with 455 hold buffers. C
    * - hold buffers
      - 455
      -
+
+route-1: global routing
+-----------------------
+
+Global routing of cts-4 took 3 min 52 s (18 min 43 s on the earlier trial, which dropped the
+tree's root rules one net at a time) and ended with an overflow of 45 on 42 global-routing cells:
+10 on Metal3 and 35 on Metal5, all horizontal, none on Metal2 or Metal4. Usage is Metal2 49.6%,
+Metal3 61.5%, Metal4 18.5%, Metal5 40.1%.
+
+``runs/congestion-route1.png`` draws the congested cells in red over the placement
+(``scripts/layout_picture.sh`` with ``CONGESTION`` set to the router's report). 29 of the 42 lie
+at the west exit of the north channel, x 800 to 1000 um and y 1000 to 1200 um, where the channel
+between the two rows of capture and weight RAMs meets the gap east of the west RAM pair (DR-12);
+four more at the middle pair's west end (x 1100 to 1300 um), and five in the west band beside the
+sample inputs (x 200 to 300 um). The south channel has none.
+
+The incremental global route after the flow's repair, which runs without ``-allow_congestion``,
+then spent 25 minutes and stopped on that overflow (GRT-0232). Metal3 and Metal5 carry the
+horizontal tracks, so ``flow/pre_global_route.tcl`` now gives them more of their capacity
+(adjustments 0.30 and 0.05 in place of 0.5 and 0.15; Metal2 stays at 0.65 and Metal4 at 0.15).
+
+route-2: global routing with the new adjustments
+------------------------------------------------
+
+The same cts-4 database routed globally in 2 min 11 s with no overflow on any layer: usage
+Metal2 51.6%, Metal3 53.3%, Metal4 15.1%, Metal5 27.4%. The router's congestion report is empty,
+so the north channel's exits (DR-12) and every other region route within capacity; the picture of
+route-1 shows where the demand stood.

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# layout_picture.sh DB.odb OUT.png [routing]: writes a DEF of the database and renders it in KLayout
+# layout_picture.sh DB.odb OUT.png [routing]: writes a DEF of the database and renders it in KLayout.
+# With CONGESTION set to a global_route congestion report, its congested cells are drawn in red.
 set -euo pipefail
 db=$1
 png=$2
