@@ -128,6 +128,6 @@ route-2: global routing with the new adjustments
 ------------------------------------------------
 
 The same cts-4 database routed globally in 2 min 11 s with no overflow on any layer: usage
-Metal2 51.6%, Metal3 53.3%, Metal4 15.1%, Metal5 27.4%. The router's congestion report is empty,
+Metal2 51.6%, Metal3 53.3%, Metal4 15.1%, Metal5 27.4%. With no overflow the router writes no final congestion report,
 so the north channel's exits (DR-12) and every other region route within capacity; the picture of
 route-1 shows where the demand stood.
