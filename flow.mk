@@ -21,6 +21,7 @@ floorplan_inputs = $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(addprefix $(FLOW
 place_inputs = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl post_global_place.tcl)
 cts_inputs = $(addprefix $(FLOW_ROOT)/flow/,cts.mk pre_detail_place.tcl pre_cts.tcl post_cts.tcl)
 route_inputs = $(addprefix $(FLOW_ROOT)/flow/,route.mk pre_global_route.tcl route_diodes.tcl route_antennas.tcl)
+eco_inputs = $(FLOW_ROOT)/flow/eco.tcl
 final_inputs = $(FLOW_ROOT)/flow/final_report.tcl
 
 synth_after =
@@ -28,7 +29,8 @@ floorplan_after = synth
 place_after = floorplan
 cts_after = place
 route_after = cts
-final_after = route
+eco_after = route
+final_after = eco
 
 # Each stage is redone when the content of its inputs, or of an earlier
 # stage's inputs, changes. A stage's .sum file is rewritten only then, so its
@@ -44,9 +46,10 @@ $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.sum
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum
-$(STAMPS)/final.sum: $(STAMPS)/route.sum
+$(STAMPS)/eco.sum: $(STAMPS)/route.sum
+$(STAMPS)/final.sum: $(STAMPS)/eco.sum
 
-.PHONY: FORCE synth floorplan place cts route final gds place-check flow-test
+.PHONY: FORCE synth floorplan place cts route eco final gds place-check flow-test
 FORCE:
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
@@ -91,7 +94,15 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 	$(ORFS) SKIP_REPORT_METRICS=1 do-route
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/route.done
+# The ECO reads the routed and filled database and writes 5_route.odb, which
+# the final stage reads, so a new ECO starts again from the router's result.
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
+	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(RESULTS)/5_route.odb
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done
 	rm -f $(RESULTS)/6_*
 	$(ORFS) SKIP_REPORT_METRICS=1 do-finish do-gds
 	$(call clock_report,$(RESULTS)/6_final.odb,$(BUILD_DIR)/reports/clock_final.txt)
@@ -104,6 +115,7 @@ synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 gds: $(STAMPS)/final.done
 	test -s $(RESULTS)/6_final.gds
