@@ -21,7 +21,7 @@ floorplan_inputs = $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(addprefix $(FLOW
 place_inputs = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl post_global_place.tcl)
 cts_inputs = $(addprefix $(FLOW_ROOT)/flow/,cts.mk pre_detail_place.tcl pre_cts.tcl post_cts.tcl)
 route_inputs = $(addprefix $(FLOW_ROOT)/flow/,route.mk pre_global_route.tcl route_diodes.tcl route_antennas.tcl)
-eco_inputs = $(FLOW_ROOT)/flow/eco.tcl
+eco_inputs = $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco.tcl
 final_inputs = $(FLOW_ROOT)/flow/final_report.tcl
 
 synth_after =
@@ -98,6 +98,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 # the final stage reads, so a new ECO starts again from the router's result.
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -s $(RESULTS)/5_route.odb
 	touch $@

@@ -66,7 +66,8 @@ names refer to the top-level testbench (``+test=NAME``) and to the flow's stages
        join existing leaves.
      - high
      - The leaves around ``cfg_regs`` keep room for eight more sinks, one on an ungated leaf.
-     - clock-tree leaf report of the first full pass (not yet run)
+     - clock-tree leaf report of cts-4 (``runs/excerpts/cts4-clock-report.txt``, 22 free sinks on
+       ungated leaves near ``cfg_regs``) and of the final database (``runs/pass-2.rst``)
    * - DR-9
      - A core reset holds the soft bus, and an asynchronous reset drops output valids between
        edges.
@@ -88,13 +89,16 @@ names refer to the top-level testbench (``+test=NAME``) and to the flow's stages
      - About 310 nets leave the north channel through narrow gaps.
      - medium
      - A 200 um north-west window and wide gaps between the north macros.
-     - global route overflow and congestion map of the first full pass (not yet run)
+     - global routes route-1 (overflow 45 at the north channel's west exit,
+       ``runs/congestion-route1.png``) and route-2 (no overflow after more horizontal capacity),
+       ``runs/pass-2.rst``
    * - DR-13
      - SRAM inputs need 0.29 to 0.42 ns of hold at the fast corner, about 800 delay cells on a
        balanced clock.
      - medium
      - SRAM clock pins are tapped about 0.35 ns ahead of the registers.
-     - fast-corner hold report of the first full pass (not yet run)
+     - SRAM clock lead and hold buffers of cts-4 (0.37 ns slow, 0.21 ns fast, 455 hold buffers)
+       and the hold repair of the routed database, ``runs/pass-2.rst``
    * - R2-1
      - A sample reset asserted near a core edge clears the FIFO's read pointer and synchronized
        write pointer at different moments while capture runs, so a stale word can complete a

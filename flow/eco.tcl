@@ -1,27 +1,27 @@
 # ECO on the routed database
 #
 # Reads the routed and filled database (5_3_fillcell.odb), times it on
-# parasitics extracted from its wires, repairs what is still short (slew,
+# the parasitics that eco_extract.tcl extracted from its wires, repairs what is still short (slew,
 # capacitance, setup, hold), legalizes with every unchanged cell locked, and
 # routes again only the nets whose pins changed. Writes 5_route.odb, which
 # the final stage reads. Run through ORFS's 'run' target, so that the
 # platform's variables are set.
 source $::env(SCRIPTS_DIR)/load.tcl
+# The timer's threads crashed once here, on the ports' reference-pin input
+# delays (sta::ArrivalVisitor::enqueueRefPinInputDelays), so timing and repair
+# run on one thread and only the router gets them all.
+set_thread_count 1
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(XPIC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extracted parasitics, one nominal extraction read for both corners. The
-# sign-off corners scale it (slow with maximum RC), so setup is repaired
-# with a margin.
-define_process_corner -ext_model_index 0 X
-proc xpic_extract {} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-    read_spef $::env(RESULTS_DIR)/5_4_eco.spef
-}
+# Extracted parasitics (eco_extract.tcl), one nominal extraction for both
+# corners. The sign-off corners scale it (slow with maximum RC), so setup is
+# repaired with a margin. Nets that the repair changes are estimated by the
+# resizer.
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
 
 proc xpic_summary {label} {
     foreach corner {slow fast} {
@@ -32,7 +32,6 @@ proc xpic_summary {label} {
     }
 }
 
-xpic_extract
 xpic_summary before
 
 # what each cell and net is before the repair
@@ -109,6 +108,17 @@ foreach net [$block getNets] {
         dict set changed $name 1
     }
 }
+# The router reads its own stubs at off-grid pins (SRAM pins, block pins)
+# back as diagonal wires (DRT-1010), so nets on those pins are routed again
+# as well.
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set offgrid [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set offgrid 1 }
+    }
+    if {$offgrid} { dict set changed [$net getName] 1 }
+}
 set rerouted 0
 foreach name [dict keys $changed] {
     set net [$block findNet $name]
@@ -122,11 +132,12 @@ foreach name [dict keys $changed] {
 puts "eco: $added cells added, $resized resized or moved, [dict size $changed] nets changed, $rerouted wires removed"
 
 global_route -end_incremental
+set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-xpic_extract
-xpic_summary after
+# written before any extraction, which would drop the router's patches; the
+# final stage extracts and times the result
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
