@@ -94,14 +94,20 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 	$(ORFS) SKIP_REPORT_METRICS=1 do-route
 	touch $@
 
-# The ECO reads the routed and filled database and writes 5_route.odb, which
-# the final stage reads, so a new ECO starts again from the router's result.
+# The ECO's two rounds read the routed and filled database and write
+# 5_route.odb, which the final stage reads, so a new ECO starts again from
+# the router's result.
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call eco_round,5_3_fillcell.odb,5_4_eco1.spef,5_4_eco1.odb,1)
+	$(call eco_round,5_4_eco1.odb,5_4_eco2.spef,5_route.odb,2)
 	test -s $(RESULTS)/5_route.odb
 	touch $@
+
+eco_round = XPIC_ECO_IN=$(1) XPIC_ECO_SPEF=$(2) $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco$(4)_extract && \
+	XPIC_ECO_IN=$(1) XPIC_ECO_SPEF=$(2) XPIC_ECO_OUT=$(3) $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco$(4)
 
 $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done
 	rm -f $(RESULTS)/6_*

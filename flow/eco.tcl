@@ -1,17 +1,19 @@
 # ECO on the routed database
 #
-# Reads the routed and filled database (5_3_fillcell.odb), times it on
-# the parasitics that eco_extract.tcl extracted from its wires, repairs what is still short (slew,
+# One round: reads a routed and filled database (XPIC_ECO_IN), times it on
+# the parasitics that eco_extract.tcl extracted from its wires (XPIC_ECO_SPEF), repairs what is still short (slew,
 # capacitance, setup, hold), legalizes with every unchanged cell locked, and
-# routes again only the nets whose pins changed. Writes 5_route.odb, which
-# the final stage reads. Run through ORFS's 'run' target, so that the
+# routes again only the nets whose pins changed, and repairs antennas on the
+# new wires. Writes XPIC_ECO_OUT. flow.mk runs two rounds, since the second
+# sees the nets that the first routed again; the last writes 5_route.odb,
+# which the final stage reads. Run through ORFS's 'run' target, so that the
 # platform's variables are set.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The timer's threads crashed once here, on the ports' reference-pin input
 # delays (sta::ArrivalVisitor::enqueueRefPinInputDelays), so timing and repair
 # run on one thread and only the router gets them all.
 set_thread_count 1
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(XPIC_ECO_IN) 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(XPIC_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -21,7 +23,7 @@ set block [ord::get_db_block]
 # corners. The sign-off corners scale it (slow with maximum RC), so setup is
 # repaired with a margin. Nets that the repair changes are estimated by the
 # resizer.
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef $::env(RESULTS_DIR)/$::env(XPIC_ECO_SPEF)
 
 proc xpic_summary {label} {
     foreach corner {slow fast} {
@@ -133,11 +135,19 @@ puts "eco: $added cells added, $resized resized or moved, [dict size $changed] n
 
 global_route -end_incremental
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+# new wires to ports and hold buffers can break the antenna rule
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
 # written before any extraction, which would drop the router's patches; the
 # final stage extracts and times the result
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(XPIC_ECO_OUT)

@@ -27,18 +27,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [power]
 workload = "test=workload"
 
-# reset entries first, since the test modes bypass the synchronizers
+# The reset entry is for func alone. The shift mode holds both resets at 1 by
+# case analysis, so no reset crossing exists there to list.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "smp_rst_n"]
 modes = ["func"]
 reason = "outside resets, asserted asynchronously and released through a reset synchronizer in each domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "smp_rst_n"]
-modes = ["shift"]
-reason = "test_mode passes the raw resets around the synchronizers for scan"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -47,7 +42,7 @@ reason = "Gray-coded FIFO pointers, four flops into core_clk and two into smp_cl
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_smp_fifo.mem"]
+from = ["u_smp_fifo.g_word[*].word_q"]
 reason = "FIFO words are read only below the synchronized write pointer"
 
 [[inserted]]
@@ -55,6 +50,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_in_data[24]", "cfg_in_data[25]", "cfg_in_data[26]", "cfg_in_data[27]"]
+reason = "bits 27 to 24 of a configuration header are reserved and ignored (interface, packet format)"
 
 [[allow]]
 what = "latch"
