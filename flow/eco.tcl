@@ -63,9 +63,89 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 remove_fillers
 global_route -start_incremental
 
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+# Clock buffers over the fanout limit of 8 (the tree left 16 on the roots of
+# the soft-bus stage clocks) get a twin of the same cell on the same parent
+# net, which takes half of their sinks, the farther half in x.
+proc sink_iterms {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    return $sinks
+}
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+proc split_clock_net {net why} {
+    set block [ord::get_db_block]
+    set sinks [sink_iterms $net]
+    set driver [clock_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        puts "eco: [$net getName] ($why) not split, no buffer drives it"
+        return 0
+    }
+    if {[llength $sinks] < 2} {
+        puts "eco: [$net getName] ($why) not split, it has one sink"
+        return 0
+    }
+    set parent [[$driver findITerm A] getNet]
+    if {[llength [sink_iterms $parent]] >= 8} {
+        puts "eco: [$net getName] ($why) not split, its parent [$parent getName] is full"
+        return 0
+    }
+    set name "eco_clock_twin_$::twins"
+    set twin [odb::dbInst_create $block [$driver getMaster] $name]
+    $twin setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block "${name}_clk"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $parent
+    [$twin findITerm X] connect $twin_net
+    set ordered {}
+    foreach iterm $sinks { lappend ordered [list [[$iterm getInst] getLocation] $iterm] }
+    set ordered [lsort -integer -index {0 0} $ordered]
+    foreach item [lrange $ordered [expr {[llength $ordered] / 2}] end] {
+        set iterm [lindex $item 1]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    puts "eco: [$driver getName] split ($why, [llength $sinks] sinks), twin $name"
+    incr ::twins
+    return 1
+}
+set ::twins 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set count [llength [sink_iterms $net]]
+    if {$count > 8} { split_clock_net $net "fanout $count" }
+}
+# Sign-off allows 150 ps of clock slew at the registers at the typical
+# corner, about 0.93 of the slow corner's here; nets whose sinks see more
+# than 0.13 ns at the slow corner are split likewise.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {[string match eco_clock_twin_* [$net getName]]} continue
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} continue
+    set worst 0.0
+    foreach pin [get_pins -of_objects $sta_net] {
+        if {[get_property $pin direction] ne "input"} continue
+        set slew [get_property $pin slew_max_rise]
+        if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst > 0.13} { split_clock_net $net [format "slew %.3f ns" $worst] }
+}
+global_connect
+
+# Sign-off times the slow corner with maximum RC and the fast one with
+# minimum RC, about 11% from this nominal extraction, so the repair keeps
+# margins: 20% on slew and capacitance, 0.2 ns on setup, 0.05 ns on hold.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 
 # only new and resized cells move
 set locked {}

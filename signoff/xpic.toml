@@ -25,7 +25,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 # The reset entry is for func alone. The shift mode holds both resets at 1 by
 # case analysis, so no reset crossing exists there to list.
