@@ -48,6 +48,6 @@ own-checks:
 	@failed=""; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.odb || failed="$$failed scan_shift"; \
 	scripts/xprop_reset.sh $(RESULTS)/6_final.v || failed="$$failed xprop_reset"; \
-	$(PYTHON) scripts/check_netlist.py $(RESULTS)/6_final.odb || failed="$$failed check_netlist"; \
+	$(PYTHON) scripts/check_netlist.py $(RESULTS)/6_final.odb --planned 46000 || failed="$$failed check_netlist"; \
 	$(PYTHON) scripts/check_floorplan.py --db $(RESULTS)/6_final.odb --config $(FLOW_CONFIG) || failed="$$failed check_floorplan"; \
 	echo "own checks: failed:$${failed:- none}"; test -z "$$failed"

@@ -154,7 +154,7 @@ def overlaps(a, b):
 
 
 def trace_chains(design):
-    """Follows each chain from scan_in through SCD pins, lockup latches and buffers to scan_out."""
+    """Follows each chain from scan_in through SCD pins, lockup latches, buffers and hold delay cells to scan_out."""
     by_pin = {}
     for net, terms in design["nets"].items():
         for term in terms:
@@ -183,7 +183,7 @@ def trace_chains(design):
                     visited.add(inst)
                     return by_pin.get((inst, "Q")), 0
             for inst, pin in terms:
-                if pin == "A" and master(inst).startswith("sg13g2_buf"):
+                if pin == "A" and master(inst).startswith(("sg13g2_buf", "sg13g2_dlygate")):
                     queue.append(by_pin.get((inst, "X")))
         return None, 0
 
