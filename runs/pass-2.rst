@@ -131,3 +131,47 @@ The same cts-4 database routed globally in 2 min 11 s with no overflow on any la
 Metal2 51.6%, Metal3 53.3%, Metal4 15.1%, Metal5 27.4%. With no overflow the router writes no final congestion report,
 so the north channel's exits (DR-12) and every other region route within capacity; the picture of
 route-1 shows where the demand stood.
+
+route-2 detailed routing and the first ECO
+------------------------------------------
+
+Detailed routing of route-2 took 35 min 37 s on 8 threads and ended with no violation, after
+two rounds of antenna repair (68, 4, 0). Timed on a nominal extraction of its wires, setup at the
+slow corner was -1.43 ns (total -23.1 ns), hold -0.18 ns at the slow corner (SRAM data inputs,
+whose hold time is 0.79 ns) and -0.10 ns at the fast one.
+
+The first ECO stage (``flow/eco.tcl``, commit 22ae037) repaired on that extraction, added 138
+cells, resized or moved 56, and routed 4,531 nets again, clean in 5 iterations. Two attempts
+before it failed and are the reason for its form: extraction in the ECO's own session dropped the
+router's patches, so its detailed route met 611,393 violations; and the router read its stubs at
+SRAM and block pins back as diagonal wires (DRT-1010), so nets on those pins are routed again.
+The final report of that database read -0.78 ns setup at the slow corner, hold +0.027 ns slow and
++0.018 ns fast, with 783 hold buffers.
+
+signoff-1
+---------
+
+The full ``signoff run`` on that database (``runs/excerpts/signoff1-report.txt``): lock, design,
+size, bench, coverage, mutants, gatesim, placement, equiv, parasitics, corners, grid, macros,
+exceptions, constrained, sdc, routing and lvs pass. It failed:
+
+- structure: the reserved header bits ``cfg_in_data[27:24]`` are unread inputs (now listed);
+- crossings: the FIFO words stand in the netlist as ``u_smp_fifo.g_word[*].word_q``, not under
+  the name listed, and the shift-mode reset entry matched nothing, since shift holds the resets
+  at 1 (both entries corrected);
+- power and ir: ``[power]`` named the workload by a name that is not a run's (corrected);
+- antenna: 24 nets, most on new wires from the ports to hold buffers (the ECO now repairs
+  antennas after each route);
+- electrical: 158 slew and 92 capacitance misses at the slow corner, and two soft-bus clock roots
+  driving 16;
+- clocks: 68 register clock pins over 150 ps at the typical corner, worst 319 ps;
+- slack: setup -1.25 ns at the slow corner on the transform's long nets (60 endpoints), hold
+  -0.004 ns at the fast corner on two soft-bus inputs;
+- rtl: 308 register bits differ from the RTL. The synthesized netlist names the flops of
+  unpacked register arrays by their flattened bit: ``u_acc.pair_high_carry_q`` (two words of 19
+  bits) stands as ``pair_high_carry_q[0][0]`` to ``[0][37]``, so the check pairs them with the
+  wrong RTL bits, and the registers they feed then differ as well. gatesim (the bench on the
+  synthesized and the final netlist) and equiv (final against synthesized) pass.
+
+The ECO now runs two rounds, splits clock buffers over the fanout or the slew limit with a twin
+on the same parent net, and repairs with margins for the sign-off corners.
