@@ -96,6 +96,8 @@ proc split_clock_net {net why} {
         puts "eco: [$net getName] ($why) not split, its parent [$parent getName] is full"
         return 0
     }
+    # names left by an earlier round are skipped
+    while {[$block findInst "eco_clock_twin_$::twins"] ne "NULL"} { incr ::twins }
     set name "eco_clock_twin_$::twins"
     set twin [odb::dbInst_create $block [$driver getMaster] $name]
     $twin setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]

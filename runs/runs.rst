@@ -88,3 +88,75 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - n/j
      - ``cts-1.rst``
+   * - place-6
+     - global placement, repair_design
+     - -1.68
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - ``pass-2.rst``
+   * - place-7
+     - global placement, repair_design (frozen RTL)
+     - -0.46
+     - -2.01
+     - n/j
+     - n/j
+     - n/j
+     - 1.928 mm2 with macros, 54% of the core
+     - ``pass-2.rst``
+   * - cts-3
+     - clock tree with balanced levels, repair (sign-off SDC, placement parasitics)
+     - -0.38
+     - n/j
+     - +0.029
+     - n/j
+     - n/j
+     - n/j
+     - ``pass-2.rst``
+   * - cts-4
+     - clock tree, repair (sign-off SDC, placement parasitics)
+     - -0.005
+     - -0.005
+     - +0.022
+     - n/j
+     - n/j
+     - n/j
+     - ``pass-2.rst``
+   * - route-1
+     - global route of cts-4, incremental route stopped (GRT-0232)
+     - -0.38 (global route)
+     - n/j
+     - n/j
+     - 45
+     - n/j
+     - n/j
+     - ``pass-2.rst``
+   * - route-2
+     - global and detailed route of cts-4
+     - -1.43 (extracted)
+     - -23.1
+     - -0.18
+     - 0
+     - 0 (router)
+     - n/j
+     - ``pass-2.rst``
+   * - eco-1
+     - one ECO round on route-2, final report
+     - -0.78
+     - -6.02
+     - +0.018
+     - 0
+     - 0 (router)
+     - n/j
+     - ``pass-2.rst``
+   * - signoff-1
+     - full signoff run on eco-1
+     - -1.25
+     - -20.15
+     - -0.004
+     - 0
+     - not finished
+     - n/j
+     - ``excerpts/signoff1-report.txt``

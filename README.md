@@ -4,30 +4,34 @@ The XPIC initializer of a microwave backhaul modem. It captures QPSK preamble bl
 polarizations, transforms them with a 256-point block-floating-point FFT, accumulates the 2x2
 correlation matrix and its cross-correlation with the preamble in every bin, solves the
 regularized least-squares canceller weights, and returns 32 center taps of each of the four weight
-sets to the tracking canceller. A 160-bit soft-decision bus crosses the block through two register
+sets to the tracking canceller. A 161-bit soft-decision bus crosses the block through two register
 stages. It is one flat block in IHP SG13G2 at 140 MHz with twelve SRAM macros.
 
-![placed layout](runs/layout-placed.png)
+![routed layout](runs/layout-routed.png)
 
-The placed design (run `place-2`): capture and weight RAMs in two rows at the north edge around the
-transform channel, accumulator RAMs in two rows at the south edge around the solver channel, the
-soft bus entering on the west edge and leaving on the east.
+The routed design (`runs/pass-2.rst`): capture and weight RAMs in two rows at the north edge
+around the transform channel, accumulator RAMs in two rows at the south edge around the solver
+channel, the soft bus entering on the west edge and leaving on the east.
 
-The design is **not signed off**. The figures below come from the runs named in each row;
-`runs/runs.rst` lists every run.
+The design is **not signed off**: the full `signoff run` ends in SIGNOFF FAIL, and its misses are
+listed in `signoff/pending` with their figures and causes. The figures below come from the runs
+named in each row; `runs/runs.rst` lists every run. RTL is frozen (see below).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, placed | worst setup slack -0.36 ns at most (5%), slow corner, 5% OCV | -0.29 ns, 2 endpoints (place-5, current RTL); earlier -0.34 (place-2), -0.37 (place-3), -1.11 (place-4) | `runs/place-timing.rst` |
-| core clock, after the tree | 0 ns | first pass -1.07 ns (5 endpoints), second pass -1.30 ns (96); hold +0.03 ns | `runs/cts-1.rst` |
+| core clock, placed | worst setup slack -0.36 ns at most (5%), slow corner, 5% OCV | -0.29 ns (place-5); -0.46 ns, 7 endpoints, on the frozen RTL (place-7) | `runs/place-timing.rst`, `runs/pass-2.rst` |
+| core clock, after the tree | 0 ns | -0.005 ns, 1 endpoint; hold +0.035 ns slow, +0.022 ns fast (cts-4) | `runs/pass-2.rst` |
+| core clock, signed off | 0 ns setup and hold, every mode and corner | setup -1.25 ns at the slow corner (60 endpoints), hold -0.004 ns fast (signoff-1) | `runs/excerpts/signoff1-report.txt` |
 | block period | one block per 8,192 cycles | 2,938 cycles from marker to accumulated | bench `workload` |
-| latency less solve time | at most 13,452 cycles | 7,177 (11,273 at one lane) | bench `workload`, commit "Pipeline stages for the transform rounding, twiddle table, tap shifter and lambda" |
-| solver lanes | 1 to 3, nearest 32,000 instances | 1 (45,813 logic cells) | trial synthesis, `runs/synth-lanes.rst` |
-| outline | 2.2:1, 50% utilization | die 2893.44 x 1315.44 um (2.200:1), 49.9% as sized, 54% placed | flow `floorplan`, place-3 |
-| IR drop | 3% per rail | not measured yet | |
-| scan | 8 chains within 2% | 8 chains of 812 to 813 flops (0.12%) | flow `place`, place-3 |
-| SRAM clock lead | about 0.35 ns | 0.39 ns slow, 0.21 ns fast (mean) | `runs/cts-1.rst` |
-| spare clock sinks near `cfg_regs` | 8, one ungated | 16 ungated | `runs/cts-1.rst` |
+| latency less solve time | at most 13,452 cycles | 7,177 (11,273 at one lane) | bench `workload` |
+| solver lanes | 1 to 3, nearest 32,000 instances | 1 (45,813 logic cells at the trial synthesis; 46,786 in the final netlist) | `runs/synth-lanes.rst`, `scripts/check_netlist.py` |
+| outline | 2.2:1, 50% utilization | die 2902.08 x 1319.22 um (2.200:1), core 2841.60 x 1258.74 um, 49.9% as sized, 54% placed | flow `floorplan`, place-7 |
+| global route | no overflow | 0 (route-2); 45 before the capacity change (route-1) | `runs/pass-2.rst` |
+| DRC, LVS | clean | LVS passes (signoff-1); DRC not finished in that run | `runs/excerpts/signoff1-report.txt` |
+| IR drop | 3% per rail | not measured: the power workload was misnamed in signoff-1 | `runs/pass-2.rst` |
+| scan | 8 chains within 2% | 8 chains of 834 to 835 flops (0.12%), flushed on the final netlist | `scripts/check_floorplan.py`, `scripts/scan_shift.sh` |
+| SRAM clock lead | about 0.35 ns | 0.37 ns slow, 0.21 ns fast (mean, cts-4) | `runs/excerpts/cts4-clock-report.txt` |
+| spare clock sinks near `cfg_regs` | 8, one ungated | 22 on ungated leaves (cts-4) | `runs/excerpts/cts4-clock-report.txt` |
 
 ## Build and test
 
@@ -46,9 +50,16 @@ global placement with its constraint, macro and supply checks, `signoff run --ea
 placed database, and the floorplan check against its bad input.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make final`, `make bench`, `make lane-bench`, `make vectors` (regenerates the test vectors
-from the reference model). `build/` holds every product; a stage is redone when the content of
-its inputs changes.
+`make eco` (two rounds of repair and incremental routing on the routed database),
+`make final`, `make gds`, `make bench`, `make lane-bench`, `make vectors` (regenerates the test
+vectors from the reference model). `make signoff` rebuilds everything from a clean checkout to
+the GDS, runs the full `signoff run` (figures into `runs/signoff.csv`) and then `make
+own-checks`: the scan flush through every chain of the final netlist (`scripts/scan_shift.sh`),
+the four-state reset simulation (`scripts/xprop_reset.sh`), the instance count against the
+planned size and the soft-bus stages (`scripts/check_netlist.py`), and utilization, keep-outs,
+pin sides, macro orientation, routing layers and chains (`scripts/check_floorplan.py`). These
+stand for what `signoff` does not measure. `build/` holds every product; a stage is redone when
+the content of its inputs changes.
 
 ## Layout of the repository
 
@@ -65,30 +76,34 @@ its inputs changes.
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `scripts/` | the project's own checks |
 
+## RTL freeze
+
+RTL is frozen from commit 12723a5 ("Transform: the butterfly's high carry-propagate moves into the
+rounding stage") on; the lane's gate-enable flop of commit aa77a6a is part of it. The first full
+pass ran on this RTL to a routed database, a GDS and a complete `signoff run`. The die outline
+that 50% utilization gives for it is 2902.08 x 1319.22 um (2.200:1) with a core of
+2841.60 x 1258.74 um inside 30.24 um margins (place-7). A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
 ## Open items
 
-- Not signed off. The flow has reached the clock tree (`runs/cts-1.rst`); detailed routing, the
-  GDS and the full `signoff run` have not yet completed, so no routed figure, DRC count, IR drop,
-  power or LVS result exists.
-- After the tree, five setup endpoints failed at the slow corner in the first pass, worst
-  -1.07 ns. The three on reset paths into clock-gate enables and `cfg_in_ready` are fixed in the
-  RTL (commit "Clock-gate wake-ups from local flops"). The second pass, with that RTL, fails 96
-  endpoints, worst -1.30 ns, on datapath stages whose margin moves with the placement: convert's
-  tap scaling, the transform's scale-bit fan-out, the twiddle ROM and the lane products
-  (`runs/cts-1.rst`). These need further RTL pipelining.
-- The tree's skew at the registers is 0.77 ns (first pass) and 0.50 ns (second pass) at the slow
-  corner, between gated and ungated leaves; the sign-off rule for registers on port paths allows
-  300 ps from the mean.
-- The placement bar of -0.36 ns was met by place-2 but not by the current RTL (place-4, -1.11 ns):
-  the transform's scale-bit select and convert's tap shifter need another register stage
-  (`runs/place-timing.rst`).
+- Not signed off. signoff-1 (`runs/excerpts/signoff1-report.txt`, `runs/pass-2.rst`) fails
+  structure, crossings, power, ir, antenna, electrical, clocks, slack and rtl; the configuration
+  errors among them (unread reserved inputs, the FIFO words' name, the power workload's name) are
+  corrected, and the ECO stage now runs two rounds with clock-buffer splitting, margins and
+  antenna repair. Each remaining miss stands in `signoff/pending`.
+- rtl: the synthesized netlist names the flops of unpacked register arrays by their flattened
+  bit, so the check pairs 308 register bits with the wrong RTL bits. Keeping the flops' names in
+  synthesis, or packed arrays, is the fix; it needs a new synthesis and the whole flow.
+- Setup at the slow corner misses on long transform nets after routing; the ECO's repair with a
+  0.2 ns margin is the current answer, and the RTL stages that the placement showed as the most
+  sensitive (the transform's butterfly, the lane's product sum) have little margin.
+- The tree's skew at the registers is 0.49 ns at the slow corner (cts-4); clock pins over 150 ps
+  of slew at the typical corner are split by the ECO but not all (leaves fed by one long wire).
 - The planned size of 32,000 instances is missed by 43% at one lane; the plan's size is corrected
   to the measured 46,000 logic cells (`runs/synth-lanes.rst`). The limits' `cells` setting is
   64,000.
-- Static IR drop has not been measured. The power-grid script's estimate of 0.9% assumes 0.2 W.
 - Mutants that survive change only power (clock-gate enables held open, read registers reloaded),
-  timing, or state that no port can show (a reset value of a flop that is rewritten before use);
-  each is listed in the mutants report of `make function`.
-- The scan flush (`scripts/scan_shift.sh`) and the four-state reset check
-  (`scripts/xprop_reset.sh`) pass on a stitched placed database of an earlier RTL, not yet on a
-  final netlist.
+  timing, or state that no port can show; each is listed in the mutants report of `make function`.
+- The stricter antenna deck of the kit's notes (diodes that only a higher metal joins) has not
+  been run on the GDS.
