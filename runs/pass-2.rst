@@ -175,3 +175,17 @@ exceptions, constrained, sdc, routing and lvs pass. It failed:
 
 The ECO now runs two rounds, splits clock buffers over the fanout or the slew limit with a twin
 on the same parent net, and repairs with margins for the sign-off corners.
+
+eco-2: two ECO rounds
+---------------------
+
+``make eco`` on route-2 with the ECO of commit c3c6288 (``runs/excerpts/eco2-summary.txt``). The
+first round started from -1.43 ns setup at the slow corner (nominal extraction), split 42 clock
+buffers (two soft-bus roots over the fanout limit, the rest over 0.13 ns of clock slew), added 560
+cells, resized or moved 105 and routed 5,094 nets again; four antenna rounds left none. The second
+round started from -0.38 ns setup and -0.20 ns hold at the slow corner, -0.12 ns hold at the fast
+one, and split 29 more clock buffers. The final report then reads setup -0.216 ns at the slow
+corner (total -0.70 ns), hold +0.024 ns slow and +0.002 ns fast. This database is the one under
+``runs/layout-routed.png``. (The second round ran by hand from the first one's database with the
+committed script, after a first attempt stopped on a twin name that the first round had taken; the
+committed ``flow.mk`` runs both rounds in one stage.)
