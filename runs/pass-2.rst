@@ -189,3 +189,25 @@ corner (total -0.70 ns), hold +0.024 ns slow and +0.002 ns fast. This database i
 ``runs/layout-routed.png``. (The second round ran by hand from the first one's database with the
 committed script, after a first attempt stopped on a twin name that the first round had taken; the
 committed ``flow.mk`` runs both rounds in one stage.)
+
+signoff-2
+---------
+
+``signoff run`` on the eco-2 database with every block check but drc (``--only``; drc alone ran
+over 90 minutes in signoff-1 without finishing, and was stopped), ``runs/excerpts/signoff2-report.txt``.
+Pass: lock, design, size, bench, structure, coverage, antenna, crossings, placement, equiv,
+parasitics, corners, grid, mutants, gatesim, macros, exceptions, constrained, sdc, power,
+routing. Power on the workload run is 49.1 mW; the static drop on VSS is 0.22% (2.6 mV), against
+3%. Fail:
+
+- electrical: 77 pins over the slew limit and 41 over 300 fF at the slow corner (18 and 11 at
+  typical, 1 at fast); down from 158 and 92 in signoff-1;
+- slack: setup -0.73 ns at the slow corner on 63 endpoints (sequencer state to the capture RAM
+  owner, and long rerouted nets), down from -1.25 ns; hold -0.0003 ns at the fast corner on one
+  SRAM data input;
+- clocks: 37 register clock pins over 150 ps at typical (68 in signoff-1), worst 471 ps, on leaves
+  fed by one long wire.
+
+Each stands in ``signoff/pending``. The sign-off corners scale the nominal extraction by 1.12 and
+0.88, while the ECO repairs on the nominal one; the nets it routes again are not timed again
+before the final report.

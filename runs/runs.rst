@@ -160,3 +160,21 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - not finished
      - n/j
      - ``excerpts/signoff1-report.txt``
+   * - eco-2
+     - two ECO rounds on route-2, final report
+     - -0.216
+     - -0.70
+     - +0.002
+     - 0
+     - 0 (router)
+     - n/j
+     - ``pass-2.rst``
+   * - signoff-2
+     - signoff run on eco-2, every check but drc
+     - -0.73
+     - -10.24
+     - -0.0003
+     - 0
+     - not run
+     - n/j
+     - ``excerpts/signoff2-report.txt``

@@ -13,22 +13,25 @@ The routed design (`runs/pass-2.rst`): capture and weight RAMs in two rows at th
 around the transform channel, accumulator RAMs in two rows at the south edge around the solver
 channel, the soft bus entering on the west edge and leaving on the east.
 
-The design is **not signed off**: the full `signoff run` ends in SIGNOFF FAIL, and its misses are
-listed in `signoff/pending` with their figures and causes. The figures below come from the runs
+The design is **not signed off**: `signoff run` fails electrical, slack and clocks on the routed
+database (signoff-2), drc has not completed in any run, and the misses are listed in
+`signoff/pending` with their figures and causes. The figures below come from the runs
 named in each row; `runs/runs.rst` lists every run. RTL is frozen (see below).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, placed | worst setup slack -0.36 ns at most (5%), slow corner, 5% OCV | -0.29 ns (place-5); -0.46 ns, 7 endpoints, on the frozen RTL (place-7) | `runs/place-timing.rst`, `runs/pass-2.rst` |
 | core clock, after the tree | 0 ns | -0.005 ns, 1 endpoint; hold +0.035 ns slow, +0.022 ns fast (cts-4) | `runs/pass-2.rst` |
-| core clock, signed off | 0 ns setup and hold, every mode and corner | setup -1.25 ns at the slow corner (60 endpoints), hold -0.004 ns fast (signoff-1) | `runs/excerpts/signoff1-report.txt` |
+| core clock, signed off | 0 ns setup and hold, every mode and corner | setup -0.73 ns at the slow corner (63 endpoints), hold -0.0003 ns fast (signoff-2); -1.25 ns in signoff-1 | `runs/excerpts/signoff2-report.txt` |
+| electrical, clock slew | Liberty's limits; 150 ps at typical | 77 slew and 41 capacitance misses at the slow corner; 37 clock pins over 150 ps, worst 471 ps (signoff-2) | `runs/excerpts/signoff2-report.txt` |
+| power | on the bench workload | 49.1 mW (signoff-2) | `runs/pass-2.rst` |
 | block period | one block per 8,192 cycles | 2,938 cycles from marker to accumulated | bench `workload` |
 | latency less solve time | at most 13,452 cycles | 7,177 (11,273 at one lane) | bench `workload` |
 | solver lanes | 1 to 3, nearest 32,000 instances | 1 (45,813 logic cells at the trial synthesis; 46,786 in the final netlist) | `runs/synth-lanes.rst`, `scripts/check_netlist.py` |
 | outline | 2.2:1, 50% utilization | die 2902.08 x 1319.22 um (2.200:1), core 2841.60 x 1258.74 um, 49.9% as sized, 54% placed | flow `floorplan`, place-7 |
 | global route | no overflow | 0 (route-2); 45 before the capacity change (route-1) | `runs/pass-2.rst` |
-| DRC, LVS | clean | LVS passes (signoff-1); DRC not finished in that run | `runs/excerpts/signoff1-report.txt` |
-| IR drop | 3% per rail | not measured: the power workload was misnamed in signoff-1 | `runs/pass-2.rst` |
+| DRC, LVS, routing | clean | LVS passes (signoff-1), routing passes (signoff-2); DRC stopped unfinished after 90 minutes in signoff-1 | `runs/pass-2.rst` |
+| IR drop | 3% per rail | VSS 0.22% (signoff-2) | `runs/pass-2.rst` |
 | scan | 8 chains within 2% | 8 chains of 834 to 835 flops (0.12%), flushed on the final netlist | `scripts/check_floorplan.py`, `scripts/scan_shift.sh` |
 | SRAM clock lead | about 0.35 ns | 0.37 ns slow, 0.21 ns fast (mean, cts-4) | `runs/excerpts/cts4-clock-report.txt` |
 | spare clock sinks near `cfg_regs` | 8, one ungated | 22 on ungated leaves (cts-4) | `runs/excerpts/cts4-clock-report.txt` |
@@ -87,11 +90,15 @@ report, a review or a failing test, named in its commit.
 
 ## Open items
 
-- Not signed off. signoff-1 (`runs/excerpts/signoff1-report.txt`, `runs/pass-2.rst`) fails
-  structure, crossings, power, ir, antenna, electrical, clocks, slack and rtl; the configuration
-  errors among them (unread reserved inputs, the FIFO words' name, the power workload's name) are
-  corrected, and the ECO stage now runs two rounds with clock-buffer splitting, margins and
-  antenna repair. Each remaining miss stands in `signoff/pending`.
+- Not signed off. signoff-2 (`runs/excerpts/signoff2-report.txt`, every check but drc) fails
+  electrical, slack and clocks, each in `signoff/pending`; signoff-1 also failed structure,
+  crossings, power, ir, antenna and rtl, of which the first five pass in signoff-2. The ECO
+  repairs on a nominal extraction and does not time the nets it routes again, which is where the
+  remaining slew, capacitance and setup misses sit.
+- drc has not completed: in signoff-1 it ran over 90 minutes on two of its decks and was stopped.
+  The next session starts it first, alone.
+- The mutant of the solver's lambda copy that loads in every cycle but the solve's start
+  survives: lambda is held from the run's start, so no bench run can tell the two apart.
 - rtl: the synthesized netlist names the flops of unpacked register arrays by their flattened
   bit, so the check pairs 308 register bits with the wrong RTL bits. Keeping the flops' names in
   synthesis, or packed arrays, is the fix; it needs a new synthesis and the whole flow.
