@@ -197,8 +197,8 @@ signoff-2
 over 90 minutes in signoff-1 without finishing, and was stopped), ``runs/excerpts/signoff2-report.txt``.
 Pass: lock, design, size, bench, structure, coverage, antenna, crossings, placement, equiv,
 parasitics, corners, grid, mutants, gatesim, macros, exceptions, constrained, sdc, power,
-routing. Power on the workload run is 49.1 mW; the static drop on VSS is 0.22% (2.6 mV), against
-3%. Fail:
+routing and ir. Power on the workload run is 49.1 mW; the static drop is 0.24% on VDD (2.9 mV) and
+0.22% on VSS (2.6 mV), against 3%, fed over the block's supply pins. Fail:
 
 - electrical: 77 pins over the slew limit and 41 over 300 fF at the slow corner (18 and 11 at
   typical, 1 at fast); down from 158 and 92 in signoff-1;
@@ -206,7 +206,8 @@ routing. Power on the workload run is 49.1 mW; the static drop on VSS is 0.22% (
   owner, and long rerouted nets), down from -1.25 ns; hold -0.0003 ns at the fast corner on one
   SRAM data input;
 - clocks: 37 register clock pins over 150 ps at typical (68 in signoff-1), worst 471 ps, on leaves
-  fed by one long wire.
+  fed by one long wire;
+- rtl: the same 308 register bits as in signoff-1 (flop names of unpacked arrays).
 
 Each stands in ``signoff/pending``. The sign-off corners scale the nominal extraction by 1.12 and
 0.88, while the ECO repairs on the nominal one; the nets it routes again are not timed again
