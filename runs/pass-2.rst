@@ -195,8 +195,9 @@ signoff-2
 
 ``signoff run`` on the eco-2 database with every block check but drc (``--only``; drc alone ran
 over 90 minutes in signoff-1 without finishing, and was stopped), ``runs/excerpts/signoff2-report.txt``.
-Pass: lock, design, size, bench, structure, coverage, antenna, crossings, placement, equiv,
-parasitics, corners, grid, mutants, gatesim, macros, exceptions, constrained, sdc, power,
+The run ends in SIGNOFF FAIL with 24 checks passed and ``runs/signoff.csv`` written. Pass: lock,
+design, size, bench, structure, coverage, antenna, crossings, placement, equiv, parasitics,
+corners, grid, mutants, gatesim, macros, exceptions, constrained, sdc, power, lvs, goals,
 routing and ir. Power on the workload run is 49.1 mW; the static drop is 0.24% on VDD (2.9 mV) and
 0.22% on VSS (2.6 mV), against 3%, fed over the block's supply pins. Fail:
 

@@ -30,7 +30,7 @@ named in each row; `runs/runs.rst` lists every run. RTL is frozen (see below).
 | solver lanes | 1 to 3, nearest 32,000 instances | 1 (45,813 logic cells at the trial synthesis; 46,786 in the final netlist) | `runs/synth-lanes.rst`, `scripts/check_netlist.py` |
 | outline | 2.2:1, 50% utilization | die 2902.08 x 1319.22 um (2.200:1), core 2841.60 x 1258.74 um, 49.9% as sized, 54% placed | flow `floorplan`, place-7 |
 | global route | no overflow | 0 (route-2); 45 before the capacity change (route-1) | `runs/pass-2.rst` |
-| DRC, LVS, routing | clean | LVS passes (signoff-1), routing passes (signoff-2); DRC stopped unfinished after 90 minutes in signoff-1 | `runs/pass-2.rst` |
+| DRC, LVS, routing | clean | LVS and routing pass (signoff-2); DRC stopped unfinished after 90 minutes in signoff-1 | `runs/pass-2.rst` |
 | IR drop | 3% per rail | VDD 0.24%, VSS 0.22% (signoff-2) | `runs/pass-2.rst` |
 | scan | 8 chains within 2% | 8 chains of 834 to 835 flops (0.12%), flushed on the final netlist | `scripts/check_floorplan.py`, `scripts/scan_shift.sh` |
 | SRAM clock lead | about 0.35 ns | 0.37 ns slow, 0.21 ns fast (mean, cts-4) | `runs/excerpts/cts4-clock-report.txt` |
