@@ -1,13 +1,16 @@
 # ECO on the routed database
 #
 # One round: reads a routed and filled database (XPIC_ECO_IN), times it on
-# the parasitics that eco_extract.tcl extracted from its wires (XPIC_ECO_SPEF), repairs what is still short (slew,
-# capacitance, setup, hold), legalizes with every unchanged cell locked, and
-# routes again only the nets whose pins changed, and repairs antennas on the
-# new wires. Writes XPIC_ECO_OUT. flow.mk runs two rounds, since the second
-# sees the nets that the first routed again; the last writes 5_route.odb,
-# which the final stage reads. Run through ORFS's 'run' target, so that the
-# platform's variables are set.
+# the parasitics that eco_extract.tcl extracted from its wires, scaled to the
+# sign-off corners (XPIC_ECO_SPEF with .slow and .fast), repairs what is
+# still short (clock slew and fanout, slew, capacitance, setup, hold),
+# legalizes with every unchanged cell locked, routes again only the nets
+# whose pins changed, and repairs antennas on the new wires. Writes
+# XPIC_ECO_OUT; a round that changes nothing writes its input unchanged and
+# routes nothing. flow.mk runs three rounds, since each round's new wires are
+# timed only by the next; the last writes 5_route.odb, which the final stage
+# reads. Run through ORFS's 'run' target, so that the platform's variables
+# are set.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The timer's threads crashed once here, on the ports' reference-pin input
 # delays (sta::ArrivalVisitor::enqueueRefPinInputDelays), so timing and repair
@@ -19,11 +22,11 @@ source $::env(XPIC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extracted parasitics (eco_extract.tcl), one nominal extraction for both
-# corners. The sign-off corners scale it (slow with maximum RC), so setup is
-# repaired with a margin. Nets that the repair changes are estimated by the
-# resizer.
-read_spef $::env(RESULTS_DIR)/$::env(XPIC_ECO_SPEF)
+# Extracted parasitics (eco_extract.tcl), at each corner's RC. Nets that the
+# repair changes are estimated by the resizer.
+set spef_base [file rootname $::env(RESULTS_DIR)/$::env(XPIC_ECO_SPEF)]
+read_spef -corner slow $spef_base.slow.spef
+read_spef -corner fast $spef_base.fast.spef
 
 proc xpic_summary {label} {
     foreach corner {slow fast} {
@@ -32,6 +35,9 @@ proc xpic_summary {label} {
                 [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
         }
     }
+    # (the fanout count crashes the timer on this database: sta::CheckFanouts)
+    puts [format "eco %s: %d slew, %d capacitance violations" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 xpic_summary before
@@ -99,17 +105,43 @@ proc split_clock_net {net why} {
     # names left by an earlier round are skipped
     while {[$block findInst "eco_clock_twin_$::twins"] ne "NULL"} { incr ::twins }
     set name "eco_clock_twin_$::twins"
+    # The sinks are split at the median along the longer side of their
+    # box; the half farther from the driver goes to the twin, which stands at
+    # that half's centre, so that neither net crosses the other's sinks.
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+    lassign [$driver getLocation] dx dy
+    set origin [expr {$axis == 0 ? $dx : $dy}]
+    set ordered {}
+    foreach iterm $sinks {
+        set at [lindex [[$iterm getInst] getLocation] $axis]
+        lappend ordered [list [expr {abs($at - $origin)}] $iterm]
+    }
+    set ordered [lsort -integer -index 0 $ordered]
+    set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
+    set sx 0
+    set sy 0
+    foreach item $far {
+        lassign [[[lindex $item 1] getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+    }
     set twin [odb::dbInst_create $block [$driver getMaster] $name]
-    $twin setLocation [[$driver getBBox] xMin] [[$driver getBBox] yMin]
+    $twin setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
     $twin setPlacementStatus PLACED
     set twin_net [odb::dbNet_create $block "${name}_clk"]
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect $parent
     [$twin findITerm X] connect $twin_net
-    set ordered {}
-    foreach iterm $sinks { lappend ordered [list [[$iterm getInst] getLocation] $iterm] }
-    set ordered [lsort -integer -index {0 0} $ordered]
-    foreach item [lrange $ordered [expr {[llength $ordered] / 2}] end] {
+    foreach item $far {
         set iterm [lindex $item 1]
         $iterm disconnect
         $iterm connect $twin_net
@@ -125,8 +157,8 @@ foreach net [$block getNets] {
     if {$count > 8} { split_clock_net $net "fanout $count" }
 }
 # Sign-off allows 150 ps of clock slew at the registers at the typical
-# corner, about 0.93 of the slow corner's here; nets whose sinks see more
-# than 0.13 ns at the slow corner are split likewise.
+# corner, about 0.86 of the slow corner's here; nets whose sinks see more
+# than 0.15 ns at the slow corner are split likewise.
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     if {[string match eco_clock_twin_* [$net getName]]} continue
@@ -138,16 +170,105 @@ foreach net [$block getNets] {
         set slew [get_property $pin slew_max_rise]
         if {$slew > $worst} { set worst $slew }
     }
-    if {$worst > 0.13} { split_clock_net $net [format "slew %.3f ns" $worst] }
+    if {$worst <= 0.15} continue
+    # A clock gate drives its branch's root wire alone: a strong buffer at
+    # its output takes that wire over.
+    set driver [clock_driver $net]
+    if {$driver ne "" && [string match sg13g2_*lgcp_* [[$driver getMaster] getName]]} {
+        set box [[$driver findITerm GCLK] getBBox]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        while {[$block findInst "eco_clock_gate_buf_$::twins"] ne "NULL"} { incr ::twins }
+        insert_buffer -buffer_cell sg13g2_buf_16 -net $sta_net \
+            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+            -buffer_name eco_clock_gate_buf_$::twins -net_name eco_clock_gate_buf_${::twins}_clk
+        [$block findNet eco_clock_gate_buf_${::twins}_clk] setSigType CLOCK
+        puts [format "eco: clock gate %s buffered (slew %.3f ns), eco_clock_gate_buf_%d" [$driver getName] $worst $::twins]
+        incr ::twins
+        continue
+    }
+    split_clock_net $net [format "slew %.3f ns" $worst]
 }
 global_connect
 
-# Sign-off times the slow corner with maximum RC and the fast one with
-# minimum RC, about 11% from this nominal extraction, so the repair keeps
-# margins: 20% on slew and capacitance, 0.2 ns on setup, 0.05 ns on hold.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.2 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+# Nets over the slew or capacitance limit on their extracted wires get a
+# strong buffer at the driver. repair_design sees these wires only through
+# its own estimate (it has no estimate of a routed net and falls back to the
+# wire-load model, EST-0027), which misses routed detours, so these nets are
+# found on the extraction first.
+proc drv_nets {report} {
+    sta::redirect_file_begin $report
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+    sta::redirect_file_end
+    set nets {}
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        # a bus pin is found by its plain name, a flop's pin by escaped brackets
+        set plain [string map {\\ {}} $name]
+        set pin [get_pins -quiet $plain]
+        if {$pin eq ""} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $plain]] }
+        if {$pin eq ""} {
+            set port [get_ports -quiet $plain]
+            if {$port eq ""} { error "eco: violator $plain is neither a pin nor a port" }
+            set net [get_nets -quiet -of_objects $port]
+        } else {
+            set net [get_nets -quiet -of_objects $pin]
+        }
+        if {$net eq ""} { error "eco: violator $plain has no net" }
+        dict set nets [get_full_name $net] $net
+    }
+    close $in
+    return [dict values $nets]
+}
+set ::drv_buffers 0
+foreach sta_net [drv_nets $::env(REPORTS_DIR)/5_4_eco_drv_$::env(XPIC_ECO_OUT).txt] {
+    set net [sta::sta_to_db_net $sta_net]
+    set name [$net getName]
+    if {[$net getSigType] eq "CLOCK"} {
+        puts "eco: clock net $name over a limit, left to the clock repair"
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+        puts "eco: net $name over a limit has no cell driver, left to repair_design"
+        continue
+    }
+    set box [$driver getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    while {[$block findInst "eco_drv_buf_$::drv_buffers"] ne "NULL"} { incr ::drv_buffers }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_drv_buf_$::drv_buffers -net_name eco_drv_net_$::drv_buffers
+    puts "eco: $name over a limit, buffered at its driver [[$driver getInst] getName] by eco_drv_buf_$::drv_buffers"
+    incr ::drv_buffers
+}
+
+# The corners' parasitics are those of sign-off, so the margins are small:
+# 10% on slew and capacitance, 0.05 ns on setup, 0.03 ns on hold.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+xpic_summary repaired
+
+# a round that finds nothing to repair leaves the database as it was
+set any_change 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::xpic_cells $name] || [lindex [dict get $::xpic_cells $name] 0] ne [[$inst getMaster] getName]} {
+        set any_change 1
+        break
+    }
+}
+if {!$any_change} {
+    puts "eco: nothing to repair; $::env(XPIC_ECO_IN) is written unchanged as $::env(XPIC_ECO_OUT)"
+    file copy -force $::env(RESULTS_DIR)/$::env(XPIC_ECO_IN) $::env(RESULTS_DIR)/$::env(XPIC_ECO_OUT)
+    exit 0
+}
 
 # only new and resized cells move
 set locked {}
