@@ -181,7 +181,18 @@ foreach net [$block getNets] {
         insert_buffer -buffer_cell sg13g2_buf_16 -net $sta_net \
             -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
             -buffer_name eco_clock_gate_buf_$::twins -net_name eco_clock_gate_buf_${::twins}_clk
-        [$block findNet eco_clock_gate_buf_${::twins}_clk] setSigType CLOCK
+        # the buffer on the gate's output drives the new net, which
+        # insert_buffer names with a number appended
+        set marked 0
+        foreach iterm [[[$driver findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set buffer [$iterm getInst]
+            if {![string match eco_clock_gate_buf_* [$buffer getName]]} continue
+            [[$buffer findITerm X] getNet] setSigType CLOCK
+            set marked 1
+        }
+        if {!$marked} { error "eco: no buffer found on the output of clock gate [$driver getName]" }
+        [[$driver findITerm GCLK] getNet] setSigType CLOCK
         puts [format "eco: clock gate %s buffered (slew %.3f ns), eco_clock_gate_buf_%d" [$driver getName] $worst $::twins]
         incr ::twins
         continue
@@ -289,7 +300,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # nets whose pins changed, or that touch a cell that changed or moved
-set changed {}
+set ::xpic_changed {}
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -303,14 +314,14 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set ::xpic_changed [$net getName] 1 }
     }
 }
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
     if {![dict exists $::xpic_nets $name] || [dict get $::xpic_nets $name] ne [net_pins $net]} {
-        dict set changed $name 1
+        dict set ::xpic_changed $name 1
     }
 }
 # The router reads its own stubs at off-grid pins (SRAM pins, block pins)
@@ -322,10 +333,10 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} { set offgrid 1 }
     }
-    if {$offgrid} { dict set changed [$net getName] 1 }
+    if {$offgrid} { dict set ::xpic_changed [$net getName] 1 }
 }
 set rerouted 0
-foreach name [dict keys $changed] {
+foreach name [dict keys $::xpic_changed] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     set wire [$net getWire]
@@ -334,7 +345,7 @@ foreach name [dict keys $changed] {
         incr rerouted
     }
 }
-puts "eco: $added cells added, $resized resized or moved, [dict size $changed] nets changed, $rerouted wires removed"
+puts "eco: $added cells added, $resized resized or moved, [dict size $::xpic_changed] nets changed, $rerouted wires removed"
 
 global_route -end_incremental
 set_thread_count $::env(NUM_CORES)
@@ -352,5 +363,20 @@ global_connect
 check_placement
 
 # written before any extraction, which would drop the router's patches; the
-# final stage extracts and times the result
-orfs_write_db $::env(RESULTS_DIR)/$::env(XPIC_ECO_OUT)
+# final stage extracts and times the result. In one test round write_db wrote
+# the whole database and then raised an error ("invalid command name" with
+# the list of changed nets as its text) whose source was not found; the
+# database is therefore read back, and only a database that loads counts.
+set out $::env(RESULTS_DIR)/$::env(XPIC_ECO_OUT)
+if {[catch {write_db $out} message]} {
+    puts "eco: write_db raised: [string range $message 0 160]"
+    set check [odb::dbDatabase_create]
+    if {[catch {odb::read_db $check $out} read_error] || [[$check getChip] getBlock] eq "NULL"} {
+        error "eco: $out was not written whole: $read_error"
+    }
+    set cells [llength [[[$check getChip] getBlock] getInsts]]
+    if {$cells != [llength [$block getInsts]]} {
+        error "eco: $out holds $cells cells, the session [llength [$block getInsts]]"
+    }
+    puts "eco: $out reads back with all $cells cells"
+}

@@ -24,6 +24,12 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The kit's extra rule decks run at a release only under 10,000 cells; at this
+# size they are left out as at a release. Two of them had not ended after 55
+# minutes on the 3.8 mm2 die (signoff-1); the main decks run in every full run.
+[decks]
+extra_rules = false
+
 [power]
 workload = "test=workload,seed=1"
 
