@@ -22,8 +22,13 @@ source $::env(XPIC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extracted parasitics (eco_extract.tcl), at each corner's RC. Nets that the
-# repair changes are estimated by the resizer.
+# Extracted parasitics (eco_extract.tcl), at each corner's RC. Placement
+# estimates are made first and then replaced by the extraction on every
+# routed net: the resizer then estimates the nets that it changes or adds
+# from their pins, and can buffer; with the extraction alone it has no
+# estimate for a changed net (EST-0027), takes it as a wire-load net, and
+# every buffering move fails (RSZ-0075).
+estimate_parasitics -placement
 set spef_base [file rootname $::env(RESULTS_DIR)/$::env(XPIC_ECO_SPEF)]
 read_spef -corner slow $spef_base.slow.spef
 read_spef -corner fast $spef_base.fast.spef
@@ -260,9 +265,12 @@ foreach sta_net [drv_nets $::env(REPORTS_DIR)/5_4_eco_drv_$::env(XPIC_ECO_OUT).t
 }
 
 # The corners' parasitics are those of sign-off, so the margins are small:
-# 10% on slew and capacitance, 0.05 ns on setup, 0.03 ns on hold.
+# 10% on slew and capacitance, 0.1 ns on setup (new wires are estimated from
+# their pins and come out longer once routed), 0.03 ns on hold. The weakest
+# buffer is kept out, since a routed detour on its net costs it most.
+set_dont_use sg13g2_buf_1
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 xpic_summary repaired
 
