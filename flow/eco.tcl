@@ -22,16 +22,13 @@ source $::env(XPIC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extracted parasitics (eco_extract.tcl), at each corner's RC. Placement
-# estimates are made first and then replaced by the extraction on every
-# routed net: the resizer then estimates the nets that it changes or adds
-# from their pins, and can buffer; with the extraction alone it has no
-# estimate for a changed net (EST-0027), takes it as a wire-load net, and
-# every buffering move fails (RSZ-0075).
-estimate_parasitics -placement
+# Extracted parasitics (eco_extract.tcl), at each corner's RC.
 set spef_base [file rootname $::env(RESULTS_DIR)/$::env(XPIC_ECO_SPEF)]
-read_spef -corner slow $spef_base.slow.spef
-read_spef -corner fast $spef_base.fast.spef
+proc read_extraction {} {
+    read_spef -corner slow $::spef_base.slow.spef
+    read_spef -corner fast $::spef_base.fast.spef
+}
+read_extraction
 
 proc xpic_summary {label} {
     foreach corner {slow fast} {
@@ -264,11 +261,20 @@ foreach sta_net [drv_nets $::env(REPORTS_DIR)/5_4_eco_drv_$::env(XPIC_ECO_OUT).t
     incr ::drv_buffers
 }
 
+# The resizer times on the extraction alone. It then has no estimate for a
+# net that it changes or adds (EST-0027) and takes it as a wire-load net, so
+# its buffering moves fail (RSZ-0075) and setup is repaired by sizing and pin
+# swaps; the nets over a limit are buffered above. Placement or global-route
+# estimates under the extraction were tried on a test database: with
+# incremental global routing active, insert_buffer, repair_design and
+# repair_timing stop on them (EST-0104), or the session crashes.
+
 # The corners' parasitics are those of sign-off, so the margins are small:
-# 10% on slew and capacitance, 0.1 ns on setup (new wires are estimated from
-# their pins and come out longer once routed), 0.03 ns on hold. The weakest
-# buffer is kept out, since a routed detour on its net costs it most.
-set_dont_use sg13g2_buf_1
+# 10% on slew and capacitance, 0.1 ns on setup (new wires are not seen until
+# the next round), 0.03 ns on hold. The two
+# weakest buffers are kept out, since the resizer sees no wire on the nets
+# it adds: a buf_1 repeater that it placed read 1.5 ns once routed.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin 0.03
