@@ -94,14 +94,14 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 	$(ORFS) SKIP_REPORT_METRICS=1 do-route
 	touch $@
 
-# The ECO's three rounds read the routed and filled database and write
+# The ECO's two rounds read the routed and filled database and write
 # 5_route.odb, which the final stage reads, so a new ECO starts again from
-# the router's result. Each round times the wires that the one before routed.
+# the router's result. The second round times the wires that the first
+# routed; the wires of the second are timed by the final stage and sign-off.
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.odb
 	$(call eco_round,5_3_fillcell.odb,5_4_eco1.spef,5_4_eco1.odb,1)
-	$(call eco_round,5_4_eco1.odb,5_4_eco2.spef,5_4_eco2.odb,2)
-	$(call eco_round,5_4_eco2.odb,5_4_eco3.spef,5_route.odb,3)
+	$(call eco_round,5_4_eco1.odb,5_4_eco2.spef,5_route.odb,2)
 	test -s $(RESULTS)/5_route.odb
 	touch $@
 

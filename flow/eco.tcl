@@ -7,7 +7,7 @@
 # legalizes with every unchanged cell locked, routes again only the nets
 # whose pins changed, and repairs antennas on the new wires. Writes
 # XPIC_ECO_OUT; a round that changes nothing writes its input unchanged and
-# routes nothing. flow.mk runs three rounds, since each round's new wires are
+# routes nothing. flow.mk runs two rounds, since each round's new wires are
 # timed only by the next; the last writes 5_route.odb, which the final stage
 # reads. Run through ORFS's 'run' target, so that the platform's variables
 # are set.
