@@ -67,7 +67,8 @@ names refer to the top-level testbench (``+test=NAME``) and to the flow's stages
      - high
      - The leaves around ``cfg_regs`` keep room for eight more sinks, one on an ungated leaf.
      - clock-tree leaf report of cts-4 (``runs/excerpts/cts4-clock-report.txt``, 22 free sinks on
-       ungated leaves near ``cfg_regs``) and of the final database (``runs/pass-2.rst``)
+       ungated leaves near ``cfg_regs``) and of the final database (``runs/pass-2.rst``); cts-5
+       of the third pass, 16 free sinks on ungated leaves (``runs/excerpts/cts5-clock-report.txt``)
    * - DR-9
      - A core reset holds the soft bus, and an asynchronous reset drops output valids between
        edges.
@@ -91,14 +92,15 @@ names refer to the top-level testbench (``+test=NAME``) and to the flow's stages
      - A 200 um north-west window and wide gaps between the north macros.
      - global routes route-1 (overflow 45 at the north channel's west exit,
        ``runs/congestion-route1.png``) and route-2 (no overflow after more horizontal capacity),
-       ``runs/pass-2.rst``
+       ``runs/pass-2.rst``; route-3 of the third pass, no overflow (``runs/pass-3.rst``)
    * - DR-13
      - SRAM inputs need 0.29 to 0.42 ns of hold at the fast corner, about 800 delay cells on a
        balanced clock.
      - medium
      - SRAM clock pins are tapped about 0.35 ns ahead of the registers.
      - SRAM clock lead and hold buffers of cts-4 (0.37 ns slow, 0.21 ns fast, 455 hold buffers)
-       and the hold repair of the routed database, ``runs/pass-2.rst``
+       and the hold repair of the routed database, ``runs/pass-2.rst``; cts-5 of the third pass,
+       0.38 ns slow, 0.22 ns fast, 482 hold buffers (``runs/pass-3.rst``)
    * - R2-1
      - A sample reset asserted near a core edge clears the FIFO's read pointer and synchronized
        write pointer at different moments while capture runs, so a stale word can complete a
