@@ -178,3 +178,48 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - not run
      - n/j
      - ``excerpts/signoff2-report.txt``
+   * - place-8
+     - global placement of the third pass (word-by-word register arrays)
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 51.6% utilization with macros
+     - ``pass-3.rst``
+   * - cts-5
+     - tree and its repair, placement estimates
+     - +0.002
+     - 0
+     - +0.030
+     - n/j
+     - n/j
+     - n/j
+     - ``pass-3.rst``
+   * - route-3
+     - global and detailed route, timed on the sign-off extraction
+     - -1.450
+     - -19.7
+     - -0.073 slow, -0.052 fast
+     - 0
+     - 0 (router)
+     - n/j
+     - ``pass-3.rst``
+   * - eco-3
+     - two ECO rounds on route-3, on the sign-off extraction
+     - +0.107 before the second round's routing
+     - 0
+     - +0.030
+     - 0
+     - 0 (router)
+     - n/j
+     - ``excerpts/eco3-summary.txt``
+   * - signoff-3
+     - full signoff run on eco-3, every check
+     - -0.090
+     - -0.276
+     - -0.097
+     - 0
+     - 0
+     - 1,064,641 um2 cells, 69,524 placed cells
+     - ``excerpts/signoff3-report.txt``

@@ -9,32 +9,38 @@ stages. It is one flat block in IHP SG13G2 at 140 MHz with twelve SRAM macros.
 
 ![routed layout](runs/layout-routed.png)
 
-The routed design (`runs/pass-2.rst`): capture and weight RAMs in two rows at the north edge
-around the transform channel, accumulator RAMs in two rows at the south edge around the solver
-channel, the soft bus entering on the west edge and leaving on the east.
+The routed design of the third pass (`runs/pass-3.rst`): capture and weight RAMs in two rows at
+the north edge around the transform channel, accumulator RAMs in two rows at the south edge
+around the solver channel, the soft bus entering on the west edge and leaving on the east.
 
-The design is **not signed off**: `signoff run` fails electrical, slack and clocks on the routed
-database (signoff-2), drc has not completed in any run, and the misses are listed in
-`signoff/pending` with their figures and causes. The figures below come from the runs
-named in each row; `runs/runs.rst` lists every run. RTL is frozen (see below).
+The design is **not signed off**. signoff-3, the full `signoff run` on the third pass (every
+check, drc and lvs included, both modes, three corners; `runs/signoff.csv`), ends SIGNOFF FAIL with 24 checks passed, lvs and drc among them.
+Two of its failures are mended in the configuration since and shown passing or taken as open by an
+`--only` run (pend3): a new crossing entry for the Gray pointer's top bit, which synthesis merges
+into the binary pointer, and the removal of the rtl row from `signoff/pending`, since rtl now
+passes its register comparison. What fails stands in `signoff/pending` with its figure and cause: setup at the slow corner
+(-0.090 ns, 8 endpoints), hold at all three corners (-0.097 ns slow on one SRAM data input,
+-0.067 ns fast, -0.006 ns typical), 21 slew and 2 capacitance misses at the slow corner, and one
+register clock pin at 156.7 ps of slew at typical. The figures below come from the runs named in
+each row; `runs/runs.rst` lists every run. RTL is frozen (see below).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, placed | worst setup slack -0.36 ns at most (5%), slow corner, 5% OCV | -0.29 ns (place-5); -0.46 ns, 7 endpoints, on the frozen RTL (place-7) | `runs/place-timing.rst`, `runs/pass-2.rst` |
-| core clock, after the tree | 0 ns | -0.005 ns, 1 endpoint; hold +0.035 ns slow, +0.022 ns fast (cts-4) | `runs/pass-2.rst` |
-| core clock, signed off | 0 ns setup and hold, every mode and corner | setup -0.73 ns at the slow corner (63 endpoints), hold -0.0003 ns fast (signoff-2); -1.25 ns in signoff-1 | `runs/excerpts/signoff2-report.txt` |
-| electrical, clock slew | Liberty's limits; 150 ps at typical | 77 slew and 41 capacitance misses at the slow corner; 37 clock pins over 150 ps, worst 471 ps (signoff-2) | `runs/excerpts/signoff2-report.txt` |
-| power | on the bench workload | 49.1 mW (signoff-2) | `runs/pass-2.rst` |
+| core clock, after the tree | 0 ns | +0.002 ns setup, +0.030 ns hold slow and fast (cts-5, placement estimates) | `runs/pass-3.rst` |
+| core clock, signed off | 0 ns setup and hold, every mode and corner | setup -0.090 ns at the slow corner (8 endpoints, -0.28 ns in all); hold -0.097 ns slow, -0.067 ns fast, -0.006 ns typical (signoff-3); signoff-2: -0.73 ns setup | `runs/excerpts/signoff3-report.txt` |
+| electrical, clock slew | Liberty's limits; 150 ps at typical | 21 slew and 2 capacitance misses at the slow corner; 1 clock pin over 150 ps (156.7 ps) (signoff-3); signoff-2: 77, 41 and 37 | `runs/excerpts/signoff3-report.txt` |
+| power | on the bench workload | 48.2 mW (signoff-3); 49.1 mW (signoff-2) | `runs/pass-3.rst` |
 | block period | one block per 8,192 cycles | 2,938 cycles from marker to accumulated | bench `workload` |
 | latency less solve time | at most 13,452 cycles | 7,177 (11,273 at one lane) | bench `workload` |
-| solver lanes | 1 to 3, nearest 32,000 instances | 1 (45,813 logic cells at the trial synthesis; 46,786 in the final netlist) | `runs/synth-lanes.rst`, `scripts/check_netlist.py` |
-| outline | 2.2:1, 50% utilization | die 2902.08 x 1319.22 um (2.200:1), core 2841.60 x 1258.74 um, 49.9% as sized, 54% placed | flow `floorplan`, place-7 |
-| global route | no overflow | 0 (route-2); 45 before the capacity change (route-1) | `runs/pass-2.rst` |
-| DRC, LVS, routing | clean | LVS and routing pass (signoff-2); DRC stopped unfinished after 90 minutes in signoff-1 | `runs/pass-2.rst` |
-| IR drop | 3% per rail | VDD 0.24%, VSS 0.22% (signoff-2) | `runs/pass-2.rst` |
-| scan | 8 chains within 2% | 8 chains of 834 to 835 flops (0.12%), flushed on the final netlist | `scripts/check_floorplan.py`, `scripts/scan_shift.sh` |
-| SRAM clock lead | about 0.35 ns | 0.37 ns slow, 0.21 ns fast (mean, cts-4) | `runs/excerpts/cts4-clock-report.txt` |
-| spare clock sinks near `cfg_regs` | 8, one ungated | 22 on ungated leaves (cts-4) | `runs/excerpts/cts4-clock-report.txt` |
+| solver lanes | 1 to 3, nearest 32,000 instances | 1 (45,813 logic cells at the trial synthesis; 46,919 in the final netlist of the third pass) | `runs/synth-lanes.rst`, `scripts/check_netlist.py` |
+| outline | 2.2:1, 50% utilization | die 2902.08 x 1319.22 um (2.200:1), core 2841.60 x 1258.74 um, 49.9% as sized, 51.6% placed with macros | flow `floorplan`, place-8 |
+| global route | no overflow | 0 (route-3; route-2); 45 before the capacity change (route-1) | `runs/pass-3.rst`, `runs/pass-2.rst` |
+| DRC, LVS, routing | clean | DRC 0 markers on the kit's main decks (extra decks left out as at a release), LVS and routing pass (signoff-3) | `runs/pass-3.rst` |
+| IR drop | 3% per rail | 0.30% (3.6 mV) worst rail, static (signoff-3) | `runs/pass-3.rst` |
+| scan | 8 chains within 2% | 8 chains of 834 to 835 flops (0.12%), flushed on the final netlist of the third pass | `scripts/check_floorplan.py`, `scripts/scan_shift.sh` |
+| SRAM clock lead | about 0.35 ns | 0.38 ns slow, 0.22 ns fast (mean, cts-5) | `runs/excerpts/cts5-clock-report.txt` |
+| spare clock sinks near `cfg_regs` | 8, one ungated | 16 on ungated leaves (cts-5) | `runs/excerpts/cts5-clock-report.txt` |
 
 ## Build and test
 
@@ -53,7 +59,8 @@ global placement with its constraint, macro and supply checks, `signoff run --ea
 placed database, and the floorplan check against its bad input.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make eco` (two rounds of repair and incremental routing on the routed database),
+`make eco` (two rounds of repair on the sign-off extraction and incremental routing on the
+routed database),
 `make final`, `make gds`, `make bench`, `make lane-bench`, `make vectors` (regenerates the test
 vectors from the reference model). `make signoff` rebuilds everything from a clean checkout to
 the GDS, runs the full `signoff run` (figures into `runs/signoff.csv`) and then `make
@@ -90,27 +97,25 @@ report, a review or a failing test, named in its commit.
 
 ## Open items
 
-- Not signed off. signoff-2 (`runs/excerpts/signoff2-report.txt`, every check but drc) fails
-  electrical, slack and clocks, each in `signoff/pending`; signoff-1 also failed structure,
-  crossings, power, ir, antenna and rtl, of which the first five pass in signoff-2. The ECO
-  repairs on a nominal extraction and does not time the nets it routes again, which is where the
-  remaining slew, capacitance and setup misses sit.
-- drc has not completed: in signoff-1 it ran over 90 minutes on two of its decks and was stopped.
-  The next session starts it first, alone.
+- Not signed off. signoff-3 (`runs/excerpts/signoff3-report.txt`) fails slack, electrical and
+  clocks, each in `signoff/pending` with its figure and cause. Their common cause: the ECO's
+  second round routes its changes, and every net on an SRAM pin, again after its repair, and no
+  round times those wires; the resizer in the ECO cannot buffer on the extraction (RSZ-0075,
+  EST-0027), so setup is repaired by sizing alone. A third round that only times and resizes, or
+  repair on global-route estimates scaled to the extraction, is the next step.
+- The flow before the ECO times on the platform's RC estimates, which read 1.45 ns of setup
+  better than the sign-off extraction after routing (cts-5 +0.002 ns, route-3 -1.450 ns).
+- The kit's extra DRC decks are left out, as at a release of over 10,000 cells; in signoff-1 two
+  of them had not ended after 55 minutes (`runs/pass-3.rst`).
+- The stricter antenna deck (`scripts/antenna_strict.sh`, a diode joined only by a higher metal
+  does not count) found 18 markers at four gates on the eco-2 GDS.
+- rtl rests on random runs for one register (`u_capture.block_flag0`), which the proof left
+  undecided (signoff-3).
 - The mutant of the solver's lambda copy that loads in every cycle but the solve's start
   survives: lambda is held from the run's start, so no bench run can tell the two apart.
-- rtl: the synthesized netlist names the flops of unpacked register arrays by their flattened
-  bit, so the check pairs 308 register bits with the wrong RTL bits. Keeping the flops' names in
-  synthesis, or packed arrays, is the fix; it needs a new synthesis and the whole flow.
-- Setup at the slow corner misses on long transform nets after routing; the ECO's repair with a
-  0.2 ns margin is the current answer, and the RTL stages that the placement showed as the most
-  sensitive (the transform's butterfly, the lane's product sum) have little margin.
-- The tree's skew at the registers is 0.49 ns at the slow corner (cts-4); clock pins over 150 ps
-  of slew at the typical corner are split by the ECO but not all (leaves fed by one long wire).
+- The tree's skew at the registers is 0.68 ns at the slow corner after the tree (cts-5).
 - The planned size of 32,000 instances is missed by 43% at one lane; the plan's size is corrected
   to the measured 46,000 logic cells (`runs/synth-lanes.rst`). The limits' `cells` setting is
   64,000.
 - Mutants that survive change only power (clock-gate enables held open, read registers reloaded),
   timing, or state that no port can show; each is listed in the mutants report of `make function`.
-- The stricter antenna deck of the kit's notes (diodes that only a higher metal joins) has not
-  been run on the GDS.
