@@ -165,7 +165,9 @@ The stricter antenna deck
 ``scripts/antenna_strict.sh`` runs a copy of the kit's antenna deck, made at run time, in which a
 diode joined only by a higher metal does not protect the lower layers. On the eco-2 GDS it
 found 18 markers, all rule Ant.b, at four gates in two places ((265, 636) and (953, 923) um),
-repeated on Metal3 to TopMetal2; the run took 45 minutes on one thread. On the third pass's GDS it was started after sign-off and had not ended when this record was written.
+repeated on Metal3 to TopMetal2; the run took 45 minutes on one thread. On the third pass's GDS (after signoff-3) it found 24 markers, all rule Ant.b, at six gates in
+three places ((494, 830), (1084, 890) and (2480, 1117) um), repeated on Metal4 to TopMetal2.
+Sign-off's antenna check passes on the same GDS; these gates stay open.
 
 DRC in signoff-1
 ----------------
