@@ -162,7 +162,7 @@ PASS.
 The stricter antenna deck
 -------------------------
 
-``scripts/antenna_strict.sh`` runs a copy of the kit's antenna deck, made at run time, in which a
+A probe ran a copy of the kit's antenna deck, made at run time (its script has since been removed, since the project keeps no variant of a sign-off check), in which a
 diode joined only by a higher metal does not protect the lower layers. On the eco-2 GDS it
 found 18 markers, all rule Ant.b, at four gates in two places ((265, 636) and (953, 923) um),
 repeated on Metal3 to TopMetal2; the run took 45 minutes on one thread. On the third pass's GDS (after signoff-3) it found 24 markers, all rule Ant.b, at six gates in

@@ -91,3 +91,8 @@ max = 8192
 figure = "latency_less_solve_cycles"
 value = "bench_latency_cycles - 4096 / bench_lanes"
 max = 13452
+
+# outline at RTL freeze: 50% utilization, 2.2:1 (2902.08 x 1319.22 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3830000

@@ -107,9 +107,11 @@ report, a review or a failing test, named in its commit.
   better than the sign-off extraction after routing (cts-5 +0.002 ns, route-3 -1.450 ns).
 - The kit's extra DRC decks are left out, as at a release of over 10,000 cells; in signoff-1 two
   of them had not ended after 55 minutes (`runs/pass-3.rst`).
-- The stricter antenna deck (`scripts/antenna_strict.sh`, a diode joined only by a higher metal
-  does not count) found 24 markers, rule Ant.b, at six gates on the third pass's GDS (18 at four
-  gates on the eco-2 GDS); sign-off's antenna check passes on both.
+- Weakness found by a probe: a stricter copy of the kit's antenna deck, in which a diode joined
+  only by a higher metal does not count, found 24 markers of rule Ant.b at six gates on the third
+  pass's GDS (18 at four gates on the eco-2 GDS), where sign-off's antenna check passes on both
+  (`runs/pass-3.rst`). The project keeps no variant of a sign-off check, so the probe's script
+  was removed; the gates stay open.
 - rtl rests on random runs for one register (`u_capture.block_flag0`), which the proof left
   undecided (signoff-3).
 - The mutant of the solver's lambda copy that loads in every cycle but the solve's start
