@@ -1,6 +1,8 @@
 FLOW_ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 BUILD_DIR ?= $(FLOW_ROOT)/build/xpic
 NUM_CORES ?= 8
+DIE_AREA ?= 0 0 2902.08 1319.22
+CORE_AREA ?= 30.24 30.24 2871.84 1288.98
 PYTHON ?= python3
 
 FLOW_CONFIG = $(FLOW_ROOT)/flow/config.mk
@@ -18,10 +20,12 @@ export XPIC_RTL_FILES
 synth_inputs = $(XPIC_RTL_FILES) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/synth_keep.tcl
 floorplan_inputs = $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(addprefix $(FLOW_ROOT)/flow/,die_size.tcl \
 	floorplan.tcl scan_replace.tcl tapcell.tcl pdn.tcl tracks.tcl fastroute.tcl)
-place_inputs = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl post_global_place.tcl)
-cts_inputs = $(addprefix $(FLOW_ROOT)/flow/,cts.mk pre_detail_place.tcl pre_cts.tcl post_cts.tcl)
+place_inputs = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl post_global_place.tcl rc_signoff.tcl)
+cts_inputs = $(addprefix $(FLOW_ROOT)/flow/,cts.mk pre_detail_place.tcl pre_cts.tcl post_cts.tcl) \
+	$(FLOW_ROOT)/scripts/endpoint_slacks.tcl
 route_inputs = $(addprefix $(FLOW_ROOT)/flow/,route.mk pre_global_route.tcl route_diodes.tcl route_antennas.tcl)
-eco_inputs = $(FLOW_ROOT)/flow/eco_extract.tcl $(FLOW_ROOT)/flow/eco.tcl
+postroute_inputs = $(FLOW_ROOT)/flow/postroute_extract.tcl $(FLOW_ROOT)/flow/postroute.tcl $(FLOW_ROOT)/flow/kit_extraction.tcl \
+	$(FLOW_ROOT)/scripts/endpoint_slacks.tcl
 final_inputs = $(FLOW_ROOT)/flow/final_report.tcl
 
 synth_after =
@@ -29,8 +33,8 @@ floorplan_after = synth
 place_after = floorplan
 cts_after = place
 route_after = cts
-eco_after = route
-final_after = eco
+postroute_after = route
+final_after = postroute
 
 # Each stage is redone when the content of its inputs, or of an earlier
 # stage's inputs, changes. A stage's .sum file is rewritten only then, so its
@@ -46,10 +50,10 @@ $(STAMPS)/floorplan.sum: $(STAMPS)/synth.sum
 $(STAMPS)/place.sum: $(STAMPS)/floorplan.sum
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum
-$(STAMPS)/eco.sum: $(STAMPS)/route.sum
-$(STAMPS)/final.sum: $(STAMPS)/eco.sum
+$(STAMPS)/postroute.sum: $(STAMPS)/route.sum
+$(STAMPS)/final.sum: $(STAMPS)/postroute.sum
 
-.PHONY: FORCE synth floorplan place cts route eco final gds place-check flow-test
+.PHONY: FORCE synth floorplan place cts route postroute final gds place-check flow-test
 FORCE:
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
@@ -59,8 +63,9 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
 	touch $@
 
-# The die is sized from the synthesized netlist unless DIE_AREA and
-# CORE_AREA are given.
+# The outline was frozen with the RTL, as die_size.tcl sized it from the
+# synthesized netlist (50% utilization, 2.2:1); with DIE_AREA= on the command
+# line the die is sized again.
 # The constraints are read afresh, so they need no new synthesis.
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum $(STAMPS)/synth.done
 	rm -f $(RESULTS)/2_*
@@ -94,23 +99,35 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 	$(ORFS) SKIP_REPORT_METRICS=1 do-route
 	touch $@
 
-# The ECO's two rounds read the routed and filled database and write
-# 5_route.odb, which the final stage reads, so a new ECO starts again from
-# the router's result. The second round times the wires that the first
-# routed; the wires of the second are timed by the final stage and sign-off.
-$(STAMPS)/eco.done: $(STAMPS)/eco.sum $(STAMPS)/route.done
+# Post-route repair reads the routed and filled database and writes
+# 5_route.odb, which the final stage reads. Each round extracts and times its
+# input; a round that repairs routes its changes, and the next one times
+# them, so the loop ends on a timing of the final wires: clean, or missed
+# after POSTROUTE_ROUNDS rounds or a repair that changed nothing. The first
+# round's input is the router's, and its endpoint slacks go to the
+# correlation table.
+POSTROUTE_ROUNDS ?= 5
+$(STAMPS)/postroute.done: $(STAMPS)/postroute.sum $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.odb
-	$(call eco_round,5_3_fillcell.odb,5_4_eco1.spef,5_4_eco1.odb,1)
-	$(call eco_round,5_4_eco1.odb,5_4_eco2.spef,5_route.odb,2)
+	input=5_3_fillcell.odb; round=1; \
+	while :; do \
+		last=$$([ $$round -ge $(POSTROUTE_ROUNDS) ] && echo 1 || echo 0); \
+		slacks=$$([ $$round -eq 1 ] && echo $(BUILD_DIR)/reports/slacks_route.csv); \
+		$(call postroute_round,$$input,5_4_round$$round,$$last,$$slacks) || exit 1; \
+		status=$$(cat $(RESULTS)/5_4_round$$round.status) || exit 1; \
+		echo "post-route round $$round: $$status"; \
+		if [ "$$status" != repaired ]; then cp $(RESULTS)/$$input $(RESULTS)/5_route.odb; break; fi; \
+		input=5_4_round$$round.odb; round=$$((round + 1)); \
+	done
 	test -s $(RESULTS)/5_route.odb
 	touch $@
 
-eco_round = XPIC_ECO_IN=$(1) XPIC_ECO_SPEF=$(2) $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco$(4)_extract && \
-	XPIC_ECO_IN=$(1) XPIC_ECO_SPEF=$(2) XPIC_ECO_OUT=$(3) $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco$(4)
+postroute_round = XPIC_ROUND_IN=$(1) XPIC_ROUND_SPEF=$(2).spef $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/postroute_extract.tcl \
+		RUN_LOG_NAME_STEM=$(2)_extract && \
+	XPIC_ROUND_IN=$(1) XPIC_ROUND_SPEF=$(2).spef XPIC_ROUND_OUT=$(2).odb XPIC_ROUND_LAST=$(3) XPIC_ROUND_SLACKS=$(4) \
+		$(ORFS) "CORNERS=slow typ fast" run RUN_SCRIPT=$(FLOW_ROOT)/flow/postroute.tcl RUN_LOG_NAME_STEM=$(2)
 
-$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/eco.done
+$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/postroute.done
 	rm -f $(RESULTS)/6_*
 	$(ORFS) SKIP_REPORT_METRICS=1 do-finish do-gds
 	$(call clock_report,$(RESULTS)/6_final.odb,$(BUILD_DIR)/reports/clock_final.txt)
@@ -123,7 +140,7 @@ synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
-eco: $(STAMPS)/eco.done
+postroute: $(STAMPS)/postroute.done
 final: $(STAMPS)/final.done
 gds: $(STAMPS)/final.done
 	test -s $(RESULTS)/6_final.gds

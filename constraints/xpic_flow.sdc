@@ -2,11 +2,23 @@
 set ::scan_controls_free 1
 source $::env(XPIC_CONSTRAINTS)/xpic_func.sdc
 
+# clock slew
+# Sign-off allows 150 ps at the registers' clock pins at the typical corner;
+# the tree is built to that figure at the slow one, for margin.
+set_max_transition 0.15 -clock_path [all_clocks]
+
+# driver load
+# Sign-off holds every driver to 300 fF at each corner; the flow keeps 10% back
+# for the estimates.
+set_max_capacitance 0.27 [current_design]
+
 # scan controls
 # Both sign-off modes hold test_mode and scan_en constant by case analysis, so
-# their setup at the functional period is never a real path. They stay free
-# here only so that shift paths get hold repair.
-set_false_path -setup -from [get_ports {test_mode scan_en}]
+# no path starts at either port. They stay free here only so that the scan
+# data paths of shift get hold repair. Hold repair on the ports' own nets once
+# turned their fanout buffers into delay cells, whose long wires to the clock
+# gates then broke the slew limit (signoff-3, 3.8 ns at the SCE pins).
+set_false_path -from [get_ports {test_mode scan_en}]
 
 # The raw resets reach the flops beyond the reset synchronizers only through
 # the synchronizers' scan bypass, which sign-off times in no mode: in func

@@ -43,6 +43,11 @@ export PDN_TCL = $(XPIC_FLOW)/pdn.tcl
 export MAX_ROUTING_LAYER = Metal5
 
 # placement
+# From placement on, wires are estimated with resistance and capacitance
+# fitted to the sign-off extraction (scripts/derive_rc.py): the platform's
+# values have cuts at a tenth of the kit's resistance and almost no Metal1
+# capacitance, and read 1.45 ns of setup better than sign-off (route-3).
+export LAYER_PARASITICS_FILE = $(XPIC_FLOW)/rc_signoff.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(XPIC_FLOW)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(XPIC_FLOW)/pins.tcl

@@ -13,8 +13,13 @@ export XPIC_FLOW_SDC = $(XPIC_CONSTRAINTS)/xpic_flow.sdc
 # the clock gates, since gated against free leaves set the skew of the
 # earlier trees. The root nets get no non-default rule: global routing
 # otherwise spends a round of 15 iterations on each before dropping it.
+# Repeaters stand 200 um apart: at 100 um, gated branches that cross the
+# die took five buf_16 in a row and the tree 3.3 ns of insertion delay
+# (cts-5), which the free branches then matched with delay buffers.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-	-distance_between_buffers 100 -balance_levels -apply_ndr none
-export HOLD_SLACK_MARGIN = 0.03
-export SETUP_SLACK_MARGIN = 0.0
+	-distance_between_buffers 200 -balance_levels -apply_ndr none
+# Margins for wires that are still estimated. A hold margin of 0.03 ns left
+# SRAM data inputs and solver registers short at sign-off (signoff-3).
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.1
 

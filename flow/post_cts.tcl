@@ -259,3 +259,6 @@ foreach corner {slow fast} {
             [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
     }
 }
+
+source $::env(XPIC_ROOT)/scripts/endpoint_slacks.tcl
+xpic_write_endpoint_slacks $::env(REPORTS_DIR)/slacks_cts.csv

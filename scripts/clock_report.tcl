@@ -20,7 +20,7 @@ foreach path [glob $sram_lib_dir/RM_IHPSG13_*_c2_bm_bist_slow_1p08V_125C.lib] {
 read_db $::env(XPIC_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-source $platform/setRC.tcl
+source $root/flow/rc_signoff.tcl
 
 # parasitics
 set routed 0
@@ -28,9 +28,8 @@ foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    puts "parasitics: extracted from the routing"
+    source $root/flow/kit_extraction.tcl
+    puts "parasitics: extracted from the routing with the kit's rules, nominal"
 } else {
     estimate_parasitics -placement
     puts "parasitics: estimated from the placement"

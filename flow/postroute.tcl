@@ -1,48 +1,75 @@
-# ECO on the routed database
+# Post-route repair, one round
 #
-# One round: reads a routed and filled database (XPIC_ECO_IN), times it on
-# the parasitics that eco_extract.tcl extracted from its wires, scaled to the
-# sign-off corners (XPIC_ECO_SPEF with .slow and .fast), repairs what is
-# still short (clock slew and fanout, slew, capacitance, setup, hold),
-# legalizes with every unchanged cell locked, routes again only the nets
-# whose pins changed, and repairs antennas on the new wires. Writes
-# XPIC_ECO_OUT; a round that changes nothing writes its input unchanged and
-# routes nothing. flow.mk runs two rounds, since each round's new wires are
-# timed only by the next; the last writes 5_route.odb, which the final stage
-# reads. Run through ORFS's 'run' target, so that the platform's variables
-# are set.
+# Reads a routed and filled database (XPIC_ROUND_IN), times it on the
+# parasitics that postroute_extract.tcl extracted from its wires, scaled to
+# the sign-off corners (XPIC_ROUND_SPEF with .slow, .nom and .fast), and
+# writes the outcome to XPIC_ROUND_OUT with .status in place of .odb: clean
+# when no corner shows a setup, hold, slew or capacitance miss, repaired when
+# it repaired what was short, legalized with every unchanged cell locked,
+# routed again only the nets whose pins changed and wrote XPIC_ROUND_OUT,
+# and missed when misses remain and it may not or cannot change anything
+# (XPIC_ROUND_LAST set, or a repair that changed no cell). flow.mk repeats
+# rounds until one is not repaired, so that the last timing is always on the
+# final wires. Run through ORFS's 'run' target with CORNERS set to slow, typ
+# and fast, so that the platform's variables are set.
 source $::env(SCRIPTS_DIR)/load.tcl
 # The timer's threads crashed once here, on the ports' reference-pin input
 # delays (sta::ArrivalVisitor::enqueueRefPinInputDelays), so timing and repair
 # run on one thread and only the router gets them all.
 set_thread_count 1
-load_design $::env(XPIC_ECO_IN) 5_1_grt.sdc
+load_design $::env(XPIC_ROUND_IN) 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(XPIC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extracted parasitics (eco_extract.tcl), at each corner's RC.
-set spef_base [file rootname $::env(RESULTS_DIR)/$::env(XPIC_ECO_SPEF)]
-proc read_extraction {} {
-    read_spef -corner slow $::spef_base.slow.spef
-    read_spef -corner fast $::spef_base.fast.spef
+# Extracted parasitics (postroute_extract.tcl), at each corner's RC.
+set spef_base [file rootname $::env(RESULTS_DIR)/$::env(XPIC_ROUND_SPEF)]
+foreach {corner suffix} {slow slow typ nom fast fast} {
+    read_spef -corner $corner $spef_base.$suffix.spef
 }
-read_extraction
 
+# worst slack of each corner and side, and the count of slew and capacitance
+# misses; returns the number of misses. A slack under 10 ps counts as a miss,
+# since this timing and sign-off's have differed by a few picoseconds.
 proc xpic_summary {label} {
-    foreach corner {slow fast} {
+    set misses 0
+    foreach corner {slow typ fast} {
         foreach side {max min} {
-            puts [format "eco %s %s %s: worst slack %.3f ns, total negative slack %.3f ns" $label $corner $side \
-                [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
+            set worst [sta::worst_slack -corner $corner -$side]
+            if {$worst < 0.01} { incr misses }
+            puts [format "postroute %s %s %s: worst slack %.3f ns, total negative slack %.3f ns" $label $corner $side \
+                $worst [sta::total_negative_slack -corner $corner -$side]]
         }
     }
     # (the fanout count crashes the timer on this database: sta::CheckFanouts)
-    puts [format "eco %s: %d slew, %d capacitance violations" $label \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    puts [format "postroute %s: %d slew, %d capacitance violations" $label $slews $caps]
+    return [expr {$misses + $slews + $caps}]
 }
 
-xpic_summary before
+proc xpic_status {status} {
+    set out [open [file rootname $::env(RESULTS_DIR)/$::env(XPIC_ROUND_OUT)].status w]
+    puts $out $status
+    close $out
+    puts "postroute: $status"
+}
+
+if {[env_var_exists_and_non_empty XPIC_ROUND_SLACKS]} {
+    source $::env(XPIC_ROOT)/scripts/endpoint_slacks.tcl
+    xpic_write_endpoint_slacks $::env(XPIC_ROUND_SLACKS)
+}
+
+set misses [xpic_summary before]
+if {$misses == 0} {
+    xpic_status clean
+    exit 0
+}
+if {[env_var_equals XPIC_ROUND_LAST 1]} {
+    xpic_status missed
+    exit 0
+}
 
 # what each cell and net is before the repair
 set ::xpic_cells {}
@@ -92,21 +119,21 @@ proc split_clock_net {net why} {
     set sinks [sink_iterms $net]
     set driver [clock_driver $net]
     if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        puts "eco: [$net getName] ($why) not split, no buffer drives it"
+        puts "postroute: [$net getName] ($why) not split, no buffer drives it"
         return 0
     }
     if {[llength $sinks] < 2} {
-        puts "eco: [$net getName] ($why) not split, it has one sink"
+        puts "postroute: [$net getName] ($why) not split, it has one sink"
         return 0
     }
     set parent [[$driver findITerm A] getNet]
     if {[llength [sink_iterms $parent]] >= 8} {
-        puts "eco: [$net getName] ($why) not split, its parent [$parent getName] is full"
+        puts "postroute: [$net getName] ($why) not split, its parent [$parent getName] is full"
         return 0
     }
     # names left by an earlier round are skipped
-    while {[$block findInst "eco_clock_twin_$::twins"] ne "NULL"} { incr ::twins }
-    set name "eco_clock_twin_$::twins"
+    while {[$block findInst "postroute_clock_twin_$::twins"] ne "NULL"} { incr ::twins }
+    set name "postroute_clock_twin_$::twins"
     # The sinks are split at the median along the longer side of their
     # box; the half farther from the driver goes to the twin, which stands at
     # that half's centre, so that neither net crosses the other's sinks.
@@ -148,7 +175,7 @@ proc split_clock_net {net why} {
         $iterm disconnect
         $iterm connect $twin_net
     }
-    puts "eco: [$driver getName] split ($why, [llength $sinks] sinks), twin $name"
+    puts "postroute: [$driver getName] split ($why, [llength $sinks] sinks), twin $name"
     incr ::twins
     return 1
 }
@@ -163,7 +190,7 @@ foreach net [$block getNets] {
 # than 0.15 ns at the slow corner are split likewise.
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    if {[string match eco_clock_twin_* [$net getName]]} continue
+    if {[string match postroute_clock_twin_* [$net getName]]} continue
     set sta_net [sta::find_net [$net getName]]
     if {$sta_net eq "NULL" || $sta_net eq ""} continue
     set worst 0.0
@@ -179,23 +206,23 @@ foreach net [$block getNets] {
     if {$driver ne "" && [string match sg13g2_*lgcp_* [[$driver getMaster] getName]]} {
         set box [[$driver findITerm GCLK] getBBox]
         set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-        while {[$block findInst "eco_clock_gate_buf_$::twins"] ne "NULL"} { incr ::twins }
+        while {[$block findInst "postroute_gate_buf_$::twins"] ne "NULL"} { incr ::twins }
         insert_buffer -buffer_cell sg13g2_buf_16 -net $sta_net \
             -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-            -buffer_name eco_clock_gate_buf_$::twins -net_name eco_clock_gate_buf_${::twins}_clk
+            -buffer_name postroute_gate_buf_$::twins -net_name postroute_gate_buf_${::twins}_clk
         # the buffer on the gate's output drives the new net, which
         # insert_buffer names with a number appended
         set marked 0
         foreach iterm [[[$driver findITerm GCLK] getNet] getITerms] {
             if {![$iterm isInputSignal]} continue
             set buffer [$iterm getInst]
-            if {![string match eco_clock_gate_buf_* [$buffer getName]]} continue
+            if {![string match postroute_gate_buf_* [$buffer getName]]} continue
             [[$buffer findITerm X] getNet] setSigType CLOCK
             set marked 1
         }
-        if {!$marked} { error "eco: no buffer found on the output of clock gate [$driver getName]" }
+        if {!$marked} { error "postroute: no buffer found on the output of clock gate [$driver getName]" }
         [[$driver findITerm GCLK] getNet] setSigType CLOCK
-        puts [format "eco: clock gate %s buffered (slew %.3f ns), eco_clock_gate_buf_%d" [$driver getName] $worst $::twins]
+        puts [format "postroute: clock gate %s buffered (slew %.3f ns), postroute_gate_buf_%d" [$driver getName] $worst $::twins]
         incr ::twins
         continue
     }
@@ -222,23 +249,23 @@ proc drv_nets {report} {
         if {$pin eq ""} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $plain]] }
         if {$pin eq ""} {
             set port [get_ports -quiet $plain]
-            if {$port eq ""} { error "eco: violator $plain is neither a pin nor a port" }
+            if {$port eq ""} { error "postroute: violator $plain is neither a pin nor a port" }
             set net [get_nets -quiet -of_objects $port]
         } else {
             set net [get_nets -quiet -of_objects $pin]
         }
-        if {$net eq ""} { error "eco: violator $plain has no net" }
+        if {$net eq ""} { error "postroute: violator $plain has no net" }
         dict set nets [get_full_name $net] $net
     }
     close $in
     return [dict values $nets]
 }
 set ::drv_buffers 0
-foreach sta_net [drv_nets $::env(REPORTS_DIR)/5_4_eco_drv_$::env(XPIC_ECO_OUT).txt] {
+foreach sta_net [drv_nets $::env(REPORTS_DIR)/[file rootname $::env(XPIC_ROUND_OUT)]_drv.txt] {
     set net [sta::sta_to_db_net $sta_net]
     set name [$net getName]
     if {[$net getSigType] eq "CLOCK"} {
-        puts "eco: clock net $name over a limit, left to the clock repair"
+        puts "postroute: clock net $name over a limit, left to the clock repair"
         continue
     }
     set driver ""
@@ -246,18 +273,18 @@ foreach sta_net [drv_nets $::env(REPORTS_DIR)/5_4_eco_drv_$::env(XPIC_ECO_OUT).t
         if {[$iterm isOutputSignal]} { set driver $iterm }
     }
     if {$driver eq ""} {
-        puts "eco: net $name over a limit has no cell driver, left to repair_design"
+        puts "postroute: net $name over a limit has no cell driver, left to repair_design"
         continue
     }
     set box [$driver getBBox]
     set x [$box xMin]
     set y [$box yMin]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    while {[$block findInst "eco_drv_buf_$::drv_buffers"] ne "NULL"} { incr ::drv_buffers }
+    while {[$block findInst "postroute_drv_buf_$::drv_buffers"] ne "NULL"} { incr ::drv_buffers }
     insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_drv_buf_$::drv_buffers -net_name eco_drv_net_$::drv_buffers
-    puts "eco: $name over a limit, buffered at its driver [[$driver getInst] getName] by eco_drv_buf_$::drv_buffers"
+        -buffer_name postroute_drv_buf_$::drv_buffers -net_name postroute_drv_net_$::drv_buffers
+    puts "postroute: $name over a limit, buffered at its driver [[$driver getInst] getName] by postroute_drv_buf_$::drv_buffers"
     incr ::drv_buffers
 }
 
@@ -269,18 +296,18 @@ foreach sta_net [drv_nets $::env(REPORTS_DIR)/5_4_eco_drv_$::env(XPIC_ECO_OUT).t
 # incremental global routing active, insert_buffer, repair_design and
 # repair_timing stop on them (EST-0104), or the session crashes.
 
-# The corners' parasitics are those of sign-off, so the margins are small:
-# 10% on slew and capacitance, 0.1 ns on setup (new wires are not seen until
-# the next round), 0.03 ns on hold. The two
-# weakest buffers are kept out, since the resizer sees no wire on the nets
-# it adds: a buf_1 repeater that it placed read 1.5 ns once routed.
+# The corners' parasitics are those of sign-off, and the next round times
+# the new wires, so the margins only cover the wires that a repair adds:
+# 10% on slew and capacitance, 0.05 ns on setup and hold. The two weakest
+# buffers are kept out, since the resizer sees no wire on the nets it adds:
+# a buf_1 repeater that it placed read 1.5 ns once routed.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 xpic_summary repaired
 
-# a round that finds nothing to repair leaves the database as it was
+# a round whose repair changes no cell stops the loop
 set any_change 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -290,8 +317,8 @@ foreach inst [$block getInsts] {
     }
 }
 if {!$any_change} {
-    puts "eco: nothing to repair; $::env(XPIC_ECO_IN) is written unchanged as $::env(XPIC_ECO_OUT)"
-    file copy -force $::env(RESULTS_DIR)/$::env(XPIC_ECO_IN) $::env(RESULTS_DIR)/$::env(XPIC_ECO_OUT)
+    puts "postroute: the repair changed no cell"
+    xpic_status missed
     exit 0
 }
 
@@ -338,17 +365,6 @@ foreach net [$block getNets] {
         dict set ::xpic_changed $name 1
     }
 }
-# The router reads its own stubs at off-grid pins (SRAM pins, block pins)
-# back as diagonal wires (DRT-1010), so nets on those pins are routed again
-# as well.
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set offgrid [expr {[llength [$net getBTerms]] > 0}]
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} { set offgrid 1 }
-    }
-    if {$offgrid} { dict set ::xpic_changed [$net getName] 1 }
-}
 set rerouted 0
 foreach name [dict keys $::xpic_changed] {
     set net [$block findNet $name]
@@ -359,11 +375,11 @@ foreach name [dict keys $::xpic_changed] {
         incr rerouted
     }
 }
-puts "eco: $added cells added, $resized resized or moved, [dict size $::xpic_changed] nets changed, $rerouted wires removed"
+puts "postroute: $added cells added, $resized resized or moved, [dict size $::xpic_changed] nets changed, $rerouted wires removed"
 
 global_route -end_incremental
 set_thread_count $::env(NUM_CORES)
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/[file rootname $::env(XPIC_ROUND_OUT)]_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 # new wires to ports and hold buffers can break the antenna rule
 set antenna_rounds 0
@@ -381,16 +397,17 @@ check_placement
 # the whole database and then raised an error ("invalid command name" with
 # the list of changed nets as its text) whose source was not found; the
 # database is therefore read back, and only a database that loads counts.
-set out $::env(RESULTS_DIR)/$::env(XPIC_ECO_OUT)
+set out $::env(RESULTS_DIR)/$::env(XPIC_ROUND_OUT)
 if {[catch {write_db $out} message]} {
-    puts "eco: write_db raised: [string range $message 0 160]"
+    puts "postroute: write_db raised: [string range $message 0 160]"
     set check [odb::dbDatabase_create]
     if {[catch {odb::read_db $check $out} read_error] || [[$check getChip] getBlock] eq "NULL"} {
-        error "eco: $out was not written whole: $read_error"
+        error "postroute: $out was not written whole: $read_error"
     }
     set cells [llength [[[$check getChip] getBlock] getInsts]]
     if {$cells != [llength [$block getInsts]]} {
-        error "eco: $out holds $cells cells, the session [llength [$block getInsts]]"
+        error "postroute: $out holds $cells cells, the session [llength [$block getInsts]]"
     }
-    puts "eco: $out reads back with all $cells cells"
+    puts "postroute: $out reads back with all $cells cells"
 }
+xpic_status repaired
