@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 
 include flow.mk
 
-.PHONY: check function lane-bench bench vectors early floorplan-check signoff own-checks views clean
+.PHONY: check function lane-bench bench vectors early floorplan-check signoff own-checks views picture clean
 
 # ci test command
 check:
@@ -51,3 +51,9 @@ own-checks:
 	$(PYTHON) scripts/check_netlist.py $(RESULTS)/6_final.odb --planned 46000 || failed="$$failed check_netlist"; \
 	$(PYTHON) scripts/check_floorplan.py --db $(RESULTS)/6_final.odb --config $(FLOW_CONFIG) || failed="$$failed check_floorplan"; \
 	echo "own checks: failed:$${failed:- none}"; test -z "$$failed"
+
+# the README's picture, from the final database
+picture:
+	test -s $(RESULTS)/6_final.odb
+	openroad -python -no_splash -exit scripts/layout_units.py $(RESULTS)/6_final.odb runs/layout.png
+	test -s runs/layout.png
