@@ -142,3 +142,64 @@ place-check:
 flow-test:
 	! $(PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_ROOT)/tests/cases/floorplan_bad/placed.def \
 		--config $(FLOW_ROOT)/tests/cases/floorplan_bad/config.mk
+
+# a step that fails leaves no half-written file behind
+.DELETE_ON_ERROR:
+
+# Hand-off views of the final database in RESULTS, so that the ECO revision
+# gets its own with BUILD_DIR, or RESULTS and VIEWS, set.
+VIEWS ?= $(BUILD_DIR)/views
+view_dir := $(abspath $(VIEWS))
+view_results := $(abspath $(RESULTS))
+view_files = $(addprefix $(view_dir)/xpic,.gds .lef .v _func.sdc _shift.sdc \
+	$(foreach corner,slow typ fast,_$(corner).spef _$(corner).lib))
+view_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+	WORK_HOME=$(view_dir)/work RESULTS_DIR=$(view_dir)/work LOG_DIR=$(view_dir)/logs \
+	REPORTS_DIR=$(view_dir)/work OBJECTS_DIR=$(view_dir)/work NUM_CORES=$(NUM_CORES) run
+
+.PHONY: views
+views: $(view_files)
+	@for file in $(view_files); do \
+		test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; \
+	done
+	XPIC_VIEWS=$(view_dir) openroad -no_init -no_splash -exit $(FLOW_ROOT)/scripts/check_views.tcl
+	@ls -l $(view_files)
+
+$(view_dir)/xpic.gds: $(view_results)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(view_dir)/xpic_%.sdc: $(FLOW_ROOT)/constraints/xpic_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(view_dir)/xpic.lef $(view_dir)/xpic.v &: $(view_results)/6_final.odb $(FLOW_ROOT)/flow/view_abstract.tcl
+	mkdir -p $(view_dir)/logs
+	XPIC_DB=$< XPIC_VIEWS=$(view_dir) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+		-log $(view_dir)/logs/abstract.log $(FLOW_ROOT)/flow/view_abstract.tcl
+
+# The ECO's extraction (the kit's rules) of the final database. Its nominal
+# extraction is the typical corner. It reads the database and an SDC from its
+# results folder, so both are linked into a work folder.
+$(view_dir)/xpic_slow.spef $(view_dir)/xpic_typ.spef $(view_dir)/xpic_fast.spef &: $(view_results)/6_final.odb \
+		$(FLOW_ROOT)/flow/eco_extract.tcl
+	mkdir -p $(view_dir)/work
+	ln -sf $(view_results)/6_final.odb $(view_results)/5_1_grt.sdc $(view_dir)/work/
+	XPIC_ECO_IN=6_final.odb XPIC_ECO_SPEF=xpic.spef $(view_orfs) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=extract
+	mv $(view_dir)/work/xpic.slow.spef $(view_dir)/xpic_slow.spef
+	mv $(view_dir)/work/xpic.nom.spef $(view_dir)/xpic_typ.spef
+	mv $(view_dir)/work/xpic.fast.spef $(view_dir)/xpic_fast.spef
+
+# write_timing_model counts a port's driving cell into every arc, and the top
+# drives the port again, so the models are written from the func constraints
+# without set_driving_cell.
+$(view_dir)/work/xpic_func_model.sdc: $(FLOW_ROOT)/constraints/xpic_func.sdc
+	mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+	! cmp -s $< $@
+
+$(view_dir)/xpic_%.lib: $(view_dir)/xpic_%.spef $(view_dir)/work/xpic_func_model.sdc $(view_results)/6_final.odb \
+		$(FLOW_ROOT)/flow/view_timing.tcl
+	XPIC_CORNER=$* XPIC_DB=$(view_results)/6_final.odb XPIC_SPEF=$< XPIC_SDC=$(view_dir)/work/xpic_func_model.sdc \
+		XPIC_LIB=$@ $(view_orfs) RUN_SCRIPT=$(FLOW_ROOT)/flow/view_timing.tcl RUN_LOG_NAME_STEM=timing_$*
