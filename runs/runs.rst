@@ -223,3 +223,12 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - 1,064,641 um2 cells, 69,524 placed cells
      - ``excerpts/signoff3-report.txt``
+   * - views-1
+     - ``make views`` on the final database of eco-3, 3 threads
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - ``views-1.rst``
