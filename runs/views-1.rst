@@ -46,7 +46,7 @@ empty model and on an abstract without ``VDD``. The target failed on an empty
 Netlist and parasitics
 ----------------------
 
-OpenSTA read ``xpic.v`` with ``xpic_slow.spef`` without a warning and found no partly
+OpenSTA read ``xpic.v`` with each of the three SPEF files without a warning and found no partly
 annotated driver. The 448 unannotated drivers have no wire: 444 dummy clock loads
 (``clkload*``) and the four reserved header inputs ``cfg_in_data[27:24]``. With the final
 stage's ``6_final.v``, which leaves out the antenna diodes, the same parasitics named diode

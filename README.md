@@ -67,7 +67,9 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 routed database),
 `make final`, `make gds`, `make bench`, `make lane-bench`, `make vectors` (regenerates the test
 vectors from the reference model), `make picture` (the layout picture above, from the final
-database). `make signoff` rebuilds everything from a clean checkout to
+database), `make views` (the hand-off views of the final database in `build/xpic/views`: GDS,
+abstract, netlist, SPEF and timing models at three corners, and both modes' SDC; `RESULTS` and
+`VIEWS` point it at another revision, and the manual Integration describes the views). `make signoff` rebuilds everything from a clean checkout to
 the GDS, runs the full `signoff run` (figures into `runs/signoff.csv`) and then `make
 own-checks`: the scan flush through every chain of the final netlist (`scripts/scan_shift.sh`),
 the four-state reset simulation (`scripts/xprop_reset.sh`), the instance count against the
@@ -85,11 +87,11 @@ the content of its inputs changes.
 | `tb/` | top-level testbench and the lane unit bench |
 | `tests/` | vector generator for the testbench and the vectors in `tests/cases/` |
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
-| `flow/` | ORFS configuration and hook scripts: floorplan, pins, power grid, scan, clock tree |
+| `flow/` | ORFS configuration and hook scripts: floorplan, pins, power grid, scan, clock tree, hand-off views |
 | `signoff/` | sign-off configuration, the specification's limits, and open items in `signoff/pending` |
-| `doc/` | the plan (specification), the interface, the design review |
+| `doc/` | the plan (specification), the interface, the design review, the integration manual |
 | `runs/` | run table, run records, layout pictures and report excerpts |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the layout picture |
 
 ## RTL freeze
 
