@@ -86,7 +86,7 @@ for number, region in enumerate(block.getRegions()):
         top.shapes(regions).insert(frame)
         label(str(number + 1), frame.left - 15, frame.center().y, kdb.HAlign.HAlignRight)
 
-# pin windows: the span of each group's pins, drawn just outside the die edge
+# pin windows, drawn as the span of each group's pins just outside the die edge
 for text, patterns in windows:
     span = kdb.DBox()
     for bterm in block.getBTerms():
