@@ -195,14 +195,14 @@ $(view_dir)/xpic.lef $(view_dir)/xpic.v &: $(view_results)/6_final.odb $(FLOW_RO
 	XPIC_DB=$< XPIC_VIEWS=$(view_dir) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 		-log $(view_dir)/logs/abstract.log $(FLOW_ROOT)/flow/view_abstract.tcl
 
-# The ECO's extraction (the kit's rules) of the final database. Its nominal
+# The post-route extraction (the kit's rules) of the final database. Its nominal
 # extraction is the typical corner. It reads the database and an SDC from its
 # results folder, so both are linked into a work folder.
 $(view_dir)/xpic_slow.spef $(view_dir)/xpic_typ.spef $(view_dir)/xpic_fast.spef &: $(view_results)/6_final.odb \
-		$(FLOW_ROOT)/flow/eco_extract.tcl
+		$(FLOW_ROOT)/flow/postroute_extract.tcl $(FLOW_ROOT)/flow/kit_extraction.tcl
 	mkdir -p $(view_dir)/work
 	ln -sf $(view_results)/6_final.odb $(view_results)/5_1_grt.sdc $(view_dir)/work/
-	XPIC_ECO_IN=6_final.odb XPIC_ECO_SPEF=xpic.spef $(view_orfs) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_extract.tcl \
+	XPIC_ROUND_IN=6_final.odb XPIC_ROUND_SPEF=xpic.spef $(view_orfs) RUN_SCRIPT=$(FLOW_ROOT)/flow/postroute_extract.tcl \
 		RUN_LOG_NAME_STEM=extract
 	mv $(view_dir)/work/xpic.slow.spef $(view_dir)/xpic_slow.spef
 	mv $(view_dir)/work/xpic.nom.spef $(view_dir)/xpic_typ.spef
