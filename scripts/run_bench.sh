@@ -19,6 +19,8 @@ RUNS=(
   "+test=config +seed=8"
   "+test=taps +seed=9"
   "+test=forget +seed=10"
+  "+test=power_up +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+  "+test=power_up +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
 )
 PERIOD_NS=7.1428
 

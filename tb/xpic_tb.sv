@@ -2028,6 +2028,35 @@ module xpic_tb;
     check_done();
   endtask
 
+  // Power-up. A run given +verilator+rand+reset+2 starts every register and memory of the
+  // design at a random value. The resets are asserted only after both synchronizers are out of
+  // reset, because an asynchronous reset that is low from time zero has no falling edge, and
+  // event-driven simulation then never applies it to a register whose gated clock is idle.
+  task automatic test_power_up();
+    logic [31:0] values [$];
+    load_case("reset_core");
+    bring_up(int'(pick(0, 2)));
+    soft_mode = SOFT_RANDOM;
+    smp_noisy = 1'b1;
+
+    // idle with sample noise and the tap link ready, longer than any unit's own sequence
+    core_cycles(1200);
+    cfg_ready_mode = READY_HIGH;
+    reg_read(REG_CAPABILITY, 6, values);
+    if (values.size() == 6 && (values[2] !== 32'h0 || values[5] !== 32'h0)) begin
+      fail($sformatf("STATUS %h, EXPONENT %h idle after power-up, expected 0", values[2],
+                     values[5]));
+    end
+
+    // a run on the register reset values, with the memories' start content never read
+    start_run();
+    arm_taps();
+    tap_ready_mode = READY_RANDOM;
+    send_case_blocks(0, 5);
+    wait_taps(60000);
+    check_done();
+  endtask
+
   initial begin
     real smp_offset;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2058,7 +2087,7 @@ module xpic_tb;
     join_none
 
     if (!(test_name inside {"workload", "reset_core", "reset_smp", "xpol", "abort", "wake",
-                            "singular", "config", "taps", "forget"})) begin
+                            "singular", "config", "taps", "forget", "power_up"})) begin
       fatal($sformatf("unknown test %s", test_name));
     end
     test_started = 1'b1;
@@ -2146,6 +2175,14 @@ module xpic_tb;
     wait (test_started);
     if (test_name == "forget") begin
       test_forget();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "power_up") begin
+      test_power_up();
       test_ended = 1'b1;
     end
   end
