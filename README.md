@@ -54,9 +54,10 @@ The test command, which CI runs:
     make check
 
 It runs `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants` (the locked
-limits, the design description, the ten testbench runs, line and branch coverage, and mutants), the solver lane's cycle-exact unit bench, the flow through
-global placement with its constraint, macro and supply checks, `signoff run --early` on the
-placed database, and the floorplan check against its bad input.
+limits, the design description, the ten testbench runs, line and branch coverage, and mutants,
+the last two with the extra bench's two `power_up` runs as well), the solver lane's cycle-exact
+unit bench, the flow through global placement with its constraint, macro and supply checks,
+`signoff run --early` on the placed database, and the floorplan check against its bad input.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make eco` (two rounds of repair on the sign-off extraction and incremental routing on the
@@ -82,7 +83,7 @@ the content of its inputs changes.
 | `constraints/` | SDC for the modes `func` and `shift`, and the flow's SDC |
 | `flow/` | ORFS configuration and hook scripts: floorplan, pins, power grid, scan, clock tree |
 | `signoff/` | sign-off configuration, the specification's limits, and open items in `signoff/pending` |
-| `doc/` | the plan (specification), the interface, the design review |
+| `doc/` | the plan (specification), the interface, the design review, the mutant survivors |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `scripts/` | the project's own checks |
 
@@ -114,11 +115,12 @@ report, a review or a failing test, named in its commit.
   was removed; the gates stay open.
 - rtl rests on random runs for one register (`u_capture.block_flag0`), which the proof left
   undecided (signoff-3).
-- The mutant of the solver's lambda copy that loads in every cycle but the solve's start
-  survives: lambda is held from the run's start, so no bench run can tell the two apart.
 - The tree's skew at the registers is 0.68 ns at the slow corner after the tree (cts-5).
 - The planned size of 32,000 instances is missed by 43% at one lane; the plan's size is corrected
   to the measured 46,000 logic cells (`runs/synth-lanes.rst`). The limits' `cells` setting is
   64,000.
-- Mutants that survive change only power (clock-gate enables held open, read registers reloaded),
-  timing, or state that no port can show; each is listed in the mutants report of `make function`.
+- Six mutants survive `make function`. They change only power (clock-gate enables held open, a
+  read register reloaded with its own word), a register that the first clock edge of a reset
+  clears, or the solver's lambda copy, which loads the run's held value one cycle later. The
+  document Mutant survivors gives each with its reason, and the `power_up` runs, which start
+  every register and memory at a random value, pass on them.
