@@ -5,23 +5,28 @@ The sign-off's mutant check draws 30 mutants over all modules of ``xpic`` and 20
 control logic, and runs every bench run against each of them (``make function``). The draw
 follows the text of each expression, so on the frozen RTL it gives the same numbers in every run.
 Six mutants survive. None of them can be seen at a port of the block, for the reasons below, and
-each was also run against the ``power_up`` runs.
+each was also run against the runs from a random start.
 
-Power-up runs
--------------
+Runs from a random start
+------------------------
 
 The ``power_up`` runs give Verilator ``+verilator+rand+reset+2`` with a seed of their own, so
 every register and memory of the design starts at a random value. Random stimulus then runs
 before both resets are asserted at the minimum length, the reset values are read back, the block
 idles for 1,200 cycles with sample noise and the tap link ready, and a run on the reset values of
-``RUN_CONFIG`` and ``LAMBDA`` must return its taps bit for bit. They stand in the configuration as
-an extra bench, so that gatesim's own random and all-ones starts of the bench runs are kept.
+``RUN_CONFIG`` and ``LAMBDA`` must return its taps bit for bit. The ``reset_core`` and
+``reset_smp`` tests, which reset each domain across the phases of a run, also run once each from
+a random start (seeds 13 and 14). These four runs stand in the sign-off configuration as an extra
+bench, so that gatesim keeps its own random and all-ones starts of the bench runs. The sign-off's
+coverage and mutant checks run them, but its bench check does not, and at a release they count
+for neither. ``make bench`` runs all four.
 
-A register that keeps its power-up value through reset fails these runs where the runs from a
-zero start pass. Two hand-made copies of the RTL, kept out of the repository, show this: with the
-reset of the sequencer's ``state_q`` removed, ``STATUS`` reads 0x103 and 0x101 after the reset
-(seeds 11 and 12), and with the reset of convert's ``copy_wait_q`` removed, the taps differ from
-the model in both runs.
+The runs catch a register that keeps its power-up value through a reset, which a run from a zero
+start misses whenever the register's reset value is zero. Two hand-made copies of the RTL, kept
+out of the repository, were tried. With the reset of the sequencer's ``state_q`` removed,
+``STATUS`` reads 0x103 and 0x101 after the reset (seeds 11 and 12). With the reset of convert's
+``copy_wait_q`` removed, the taps differ from the model in both runs. Both copies pass the same
+runs from a zero start.
 
 Each reset is asserted with a falling edge, as in every other run. When the core reset is held
 low from time zero instead, an asynchronous reset never acts on a register whose gated clock
@@ -52,7 +57,7 @@ Survivors
        ``smp_clk`` cycles with both clocks running (Interface, Resets). Until that edge it can
        repeat one write into a capture RAM of the block that the reset drops. Every block and
        every copy writes all 256 addresses of its RAMs before they are read, so that word is
-       never used. The mutant passes the ``power_up`` runs.
+       never used. The mutant passes the runs from a random start.
    * - 17 (all)
      - ``rtl/clock_gate.sv:8``, ``u_wt_0.read_q`` stuck at 1 at the read gate of the weight RAM
      - The read register loads in every cycle instead of the cycle after a read. The macro's
@@ -65,7 +70,7 @@ Survivors
      - The sequencer's gate is open through a reset and the cycle after it (``reset_wake_q``),
        and the flop's next value is low while ``state_q`` is held at idle, so the first
        ``core_clk`` edge of a reset clears it. Convert is in reset in that cycle and ignores the
-       pulse. The mutant passes the ``power_up`` runs.
+       pulse. The mutant passes the runs from a random start.
    * - 96 (control)
      - ``rtl/solver.sv:111``, the condition of ``lambda_q <= lambda`` inverted, so the copy loads
        in every solve cycle but the first

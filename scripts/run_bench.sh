@@ -21,6 +21,8 @@ RUNS=(
   "+test=forget +seed=10"
   "+test=power_up +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
   "+test=power_up +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+  "+test=reset_core +seed=13 +verilator+rand+reset+2 +verilator+seed+13"
+  "+test=reset_smp +seed=14 +verilator+rand+reset+2 +verilator+seed+14"
 )
 PERIOD_NS=7.1428
 

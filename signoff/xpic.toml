@@ -30,7 +30,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [decks]
 extra_rules = false
 
-# Power-up runs, in which every register and memory starts at a random value. They stand
+# Runs in which every register and memory starts at a random value. They stand
 # apart from the bench's own list because gatesim gives those runs its own random and
 # all-ones starts, which these arguments would override.
 [[extra_bench]]
@@ -38,7 +38,9 @@ top = "xpic_tb"
 files = ["tb/xpic_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=power_up +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-            "+test=power_up +seed=12 +verilator+rand+reset+2 +verilator+seed+12"]
+            "+test=power_up +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
+            "+test=reset_core +seed=13 +verilator+rand+reset+2 +verilator+seed+13",
+            "+test=reset_smp +seed=14 +verilator+rand+reset+2 +verilator+seed+14"]
 
 [power]
 workload = "test=workload,seed=1"

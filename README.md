@@ -55,9 +55,10 @@ The test command, which CI runs:
 
 It runs `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants` (the locked
 limits, the design description, the ten testbench runs, line and branch coverage, and mutants,
-the last two with the extra bench's two `power_up` runs as well), the solver lane's cycle-exact
-unit bench, the flow through global placement with its constraint, macro and supply checks,
-`signoff run --early` on the placed database, and the floorplan check against its bad input.
+the last two with the extra bench's four runs from a random register start as well), the solver
+lane's cycle-exact unit bench, the flow through global placement with its constraint, macro and
+supply checks, `signoff run --early` on the placed database, and the floorplan check against its
+bad input.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make eco` (two rounds of repair on the sign-off extraction and incremental routing on the
@@ -122,5 +123,5 @@ report, a review or a failing test, named in its commit.
 - Six mutants survive `make function`. They change only power (clock-gate enables held open, a
   read register reloaded with its own word), a register that the first clock edge of a reset
   clears, or the solver's lambda copy, which loads the run's held value one cycle later. The
-  document Mutant survivors gives each with its reason, and the `power_up` runs, which start
-  every register and memory at a random value, pass on them.
+  document Mutant survivors gives each with its reason, and the runs that start every register
+  and memory at a random value pass on them.
