@@ -70,6 +70,38 @@ foreach clock [lsort [dict keys $registers]] {
     }
 }
 
+# groups
+# Each register's clock is traced up through the tree's buffers to its clock
+# gate, or to the port when it is free; the spread inside a group is the tree's,
+# the spread between groups is the balancing across gates.
+proc clock_group {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} { return "free [[lindex [$net getBTerms] 0] getName]" }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_*lgcp* $master]} { return "gate [$driver getName]" }
+        if {![string match sg13g2_buf_* $master]} { return "other [$driver getName]" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return "none"
+}
+puts "\nlatency at the registers by clock gate (ns, slow)"
+set groups {}
+dict for {clock pins} $registers {
+    dict for {pin corners} $pins {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        dict lappend groups "$clock [clock_group $iterm]" [ns [dict get $corners slow]]
+    }
+}
+foreach key [lsort [dict keys $groups]] {
+    puts [format "  %-44s %s" $key [stats [dict get $groups $key]]]
+}
+
 # SRAMs
 puts "\nlatency at the SRAM clock pins (ns), and their lead on the registers' mean"
 set macro_times {}
