@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 include flow.mk
 
 .PHONY: check function lane-bench bench vectors early floorplan-check signoff own-checks views clean
+.PHONY: eco-src eco-bench eco-lane-bench eco-synth eco-function
 
 # ci test command
 check:
@@ -51,3 +52,44 @@ own-checks:
 	$(PYTHON) scripts/check_netlist.py $(RESULTS)/6_final.odb --planned 46000 || failed="$$failed check_netlist"; \
 	$(PYTHON) scripts/check_floorplan.py --db $(RESULTS)/6_final.odb --config $(FLOW_CONFIG) || failed="$$failed check_floorplan"; \
 	echo "own checks: failed:$${failed:- none}"; test -z "$$failed"
+
+# Determinant floor ECO. The base sources stay as they are; eco/floor.patch is
+# applied to a copy of the tracked files, whose build folder is build/eco/build
+# (build/xpic-eco, the patched synthesis, appears in it under its own name).
+# The copy's vectors are made by its own generators.
+ECO_PATCH = eco/floor.patch
+ECO_SRC = build/eco/src
+ECO_DONE = build/eco/src.done
+
+eco-src: $(ECO_DONE)
+
+$(ECO_DONE): $(ECO_PATCH) $(shell git ls-files 2>/dev/null)
+	rm -rf $(ECO_SRC) $@
+	mkdir -p $(ECO_SRC) build/eco/build build/xpic-eco
+	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_SRC)
+	@patch -d $(ECO_SRC) -p1 --dry-run --fuzz=0 --batch < $(ECO_PATCH) > build/eco/patch.log 2>&1 || \
+		{ cat build/eco/patch.log; echo "ERROR: $(ECO_PATCH) does not apply cleanly to the base sources"; exit 1; }
+	patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(ECO_PATCH)
+	ln -s ../build $(ECO_SRC)/build
+	ln -sfn ../../xpic-eco build/eco/build/xpic-eco
+	cd $(ECO_SRC) && $(PYTHON) model/xpic_model.py > build/model_self_test.log
+	cd $(ECO_SRC) && $(PYTHON) model/gen_lane_vectors.py && $(PYTHON) tests/gen_cases.py
+	touch $@
+
+eco-bench: $(ECO_DONE)
+	cd $(ECO_SRC) && scripts/run_bench.sh
+
+eco-lane-bench: $(ECO_DONE)
+	$(ECO_SRC)/scripts/run_lane_bench.sh
+
+# The base flow synthesizes the copy. XPIC_RTL_FILES, which this Makefile
+# exports for the base, is cleared so that the copy's design.json is read.
+eco-synth: $(STAMPS)/synth.done $(ECO_DONE)
+	env -u XPIC_RTL_FILES $(MAKE) --no-print-directory -C $(ECO_SRC) -f flow.mk synth \
+		BUILD_DIR=$(CURDIR)/build/xpic-eco NUM_CORES=$(NUM_CORES)
+	$(PYTHON) scripts/cell_count.py $(RESULTS)/1_synth.v build/xpic-eco/results/1_synth.v \
+		| tee build/xpic-eco/cell_count.txt
+
+eco-function: $(ECO_DONE)
+	cd $(ECO_SRC) && $(SIGNOFF) run signoff/xpic_eco.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+		--out build/signoff/function
