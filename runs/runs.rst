@@ -223,3 +223,12 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - 1,064,641 um2 cells, 69,524 placed cells
      - ``excerpts/signoff3-report.txt``
+   * - eco-floor
+     - synthesis of the determinant floor patch, benches on the patched copy
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 46,644 logic cells, 59 more than the base synthesis
+     - ``eco-floor.rst``

@@ -85,6 +85,7 @@ the content of its inputs changes.
 | `doc/` | the plan (specification), the interface, the design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `scripts/` | the project's own checks |
+| `eco/` | the determinant floor change, as a patch against the base sources |
 
 ## RTL freeze
 
@@ -94,6 +95,35 @@ pass ran on this RTL to a routed database, a GDS and a complete `signoff run`. T
 that 50% utilization gives for it is 2902.08 x 1319.22 um (2.200:1) with a core of
 2841.60 x 1258.74 um inside 30.24 um margins (place-7). A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
+
+## Determinant floor ECO
+
+The determinant floor (`FLOOR` in `RUN_CONFIG`, the sticky `FLOORED` in `STATUS`; interface
+document, section Determinant floor) is the one functional change planned after the base
+sign-off. Both revisions ship, so the base sources stay as they are and every target above still
+builds the base. The change is `eco/floor.patch`, a unified diff against the RTL, the model and
+vector generators, the testbench, the documents, `design.json` and the bench scripts, which also
+adds `signoff/xpic_eco.toml`.
+
+| target | function |
+|---|---|
+| `make eco-src` | copies the tracked files to `build/eco/src`, applies the patch without fuzz (and fails, listing the hunks, if one does not apply), runs the patched model's self-test and generates the copy's vectors |
+| `make eco-bench` | the twelve testbench runs on the copy, `floor` and `floor_reset` among them |
+| `make eco-lane-bench` | the lane unit bench on the copy, on the vector sets `lane` (floor 0) and `lane_floor` |
+| `make eco-synth` | synthesizes the copy with the base flow into `build/xpic-eco` and counts its cells against the base synthesis |
+| `make eco-function` | `signoff run signoff/xpic_eco.toml --only lock,design,bench,coverage,mutants`, from the copy |
+
+The copy's build folder is `build/eco/build`, in which `build/xpic-eco` appears under its own
+name, so that the configuration's paths read as in the base. Targets that are started side by side
+must follow a finished `make eco-src`, because each of them would otherwise make the copy again.
+Results are in `runs/eco-floor.rst`: both benches pass on the copy, and the patched synthesis has
+59 more logic cells, 7 of them flops, than the base synthesis.
+
+Not done yet: the ECO script on the routed base database, its equivalence proof against
+`build/xpic-eco/results/1_synth.v`, and the ECO's full sign-off at the same limits with a
+`[frozen]` table. `signoff/xpic_eco.toml` names `build/xpic-eco/results/6_final.odb` and
+`6_final.gds`, which no target builds yet, so only its function checks can run. The timing of the
+floor's compare on the determinant path is not measured.
 
 ## Open items
 
