@@ -232,3 +232,12 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - n/j
      - ``views-1.rst``
+   * - eco-floor
+     - synthesis of the determinant floor patch, benches on the patched copy
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 46,644 logic cells, 59 more than the base synthesis
+     - ``eco-floor.rst``
