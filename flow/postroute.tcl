@@ -21,6 +21,13 @@ load_design $::env(XPIC_ROUND_IN) 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(XPIC_FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Limits on the extraction are sign-off's: 300 fF a driver, and 150 ps at
+# the registers' clock pins at the typical corner, taken here as 160 ps at the
+# slow one (typical slews are about 0.86 of the slow here), which the loop
+# counts. The flow SDC keeps 10% back for estimates.
+set_max_capacitance 0.3 [current_design]
+set_max_transition 0.16 -clock_path [all_clocks]
 set block [ord::get_db_block]
 
 # Extracted parasitics (postroute_extract.tcl), at each corner's RC.
@@ -185,9 +192,8 @@ foreach net [$block getNets] {
     set count [llength [sink_iterms $net]]
     if {$count > 8} { split_clock_net $net "fanout $count" }
 }
-# Sign-off allows 150 ps of clock slew at the registers at the typical
-# corner, about 0.86 of the slow corner's here; nets whose sinks see more
-# than 0.15 ns at the slow corner are split likewise.
+# Clock nets whose sinks see more than the clock limit at the slow corner
+# are split likewise.
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     if {[string match postroute_clock_twin_* [$net getName]]} continue
@@ -199,7 +205,7 @@ foreach net [$block getNets] {
         set slew [get_property $pin slew_max_rise]
         if {$slew > $worst} { set worst $slew }
     }
-    if {$worst <= 0.15} continue
+    if {$worst <= 0.16} continue
     # A clock gate drives its branch's root wire alone: a strong buffer at
     # its output takes that wire over.
     set driver [clock_driver $net]
@@ -272,8 +278,8 @@ foreach sta_net [drv_nets $::env(REPORTS_DIR)/[file rootname $::env(XPIC_ROUND_O
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver $iterm }
     }
-    if {$driver eq ""} {
-        puts "postroute: net $name over a limit has no cell driver, left to repair_design"
+    if {$driver eq "" || [llength [$net getBTerms]]} {
+        puts "postroute: net $name over a limit has a port on it, left to repair_design"
         continue
     }
     set box [$driver getBBox]
