@@ -106,7 +106,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 # after POSTROUTE_ROUNDS rounds or a repair that changed nothing. The first
 # round's input is the router's, and its endpoint slacks go to the
 # correlation table.
-POSTROUTE_ROUNDS ?= 5
+# A round that repairs takes 40 minutes or more at this size (postroute-4),
+# so two rounds, the second timing only, are the default.
+POSTROUTE_ROUNDS ?= 2
 $(STAMPS)/postroute.done: $(STAMPS)/postroute.sum $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.odb
 	input=5_3_fillcell.odb; round=1; \

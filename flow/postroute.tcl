@@ -287,9 +287,14 @@ foreach sta_net [drv_nets $::env(REPORTS_DIR)/[file rootname $::env(XPIC_ROUND_O
     set y [$box yMin]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     while {[$block findInst "postroute_drv_buf_$::drv_buffers"] ne "NULL"} { incr ::drv_buffers }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name postroute_drv_buf_$::drv_buffers -net_name postroute_drv_net_$::drv_buffers
+    # insert_buffer refuses some nets that reach a port only through the
+    # timer's view (STA-0100); those are left to repair_design
+    if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name postroute_drv_buf_$::drv_buffers -net_name postroute_drv_net_$::drv_buffers} message]} {
+        puts "postroute: net $name over a limit not buffered ($message), left to repair_design"
+        continue
+    }
     puts "postroute: $name over a limit, buffered at its driver [[$driver getInst] getName] by postroute_drv_buf_$::drv_buffers"
     incr ::drv_buffers
 }
