@@ -186,11 +186,17 @@ proc split_clock_net {net why} {
     incr ::twins
     return 1
 }
+# A split halves a net, so a net of 32 sinks takes two passes (signoff-4 read
+# two twins of 16).
 set ::twins 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set count [llength [sink_iterms $net]]
-    if {$count > 8} { split_clock_net $net "fanout $count" }
+for {set pass 0} {$pass < 4} {incr pass} {
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set count [llength [sink_iterms $net]]
+        if {$count > 8} { incr split [split_clock_net $net "fanout $count"] }
+    }
+    if {!$split} break
 }
 # Clock nets whose sinks see more than the clock limit at the slow corner
 # are split likewise.

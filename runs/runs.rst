@@ -241,3 +241,66 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - 46,644 logic cells, 59 more than the base synthesis
      - ``eco-floor.rst``
+   * - rc-fit
+     - per-layer and per-cut RC fitted to route-3's sign-off extraction (``scripts/derive_rc.py``)
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 45,439 nets; capacitance 0.79 / 0.98 / 1.28 of extracted (p10 / p50 / p90)
+     - ``pass-4.rst``
+   * - cts-6
+     - tree and its repair on the fitted RC, placement estimates
+     - +0.097
+     - 0
+     - +0.121 slow, +0.099 fast
+     - n/j
+     - n/j
+     - 938 hold buffers; skew 0.659 ns slow
+     - ``pass-4.rst``
+   * - route-4
+     - global and detailed route; timed on the sign-off extraction
+     - -0.736 (2 endpoints)
+     - -1.344
+     - -0.034 fast
+     - 0
+     - 0 (router)
+     - 23 slew, 120 capacitance misses
+     - ``pass-4.rst``
+   * - correlation-4
+     - 200 worst setup and hold endpoints, tree and global route against route-4
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - global route: setup 50%, hold 100% within 0.1 ns
+     - ``excerpts/slack-correlation.txt``
+   * - postroute-4
+     - post-route repair, one repairing round and its timing
+     - -0.892 (68 endpoints)
+     - -23.4
+     - -0.070 fast
+     - 0
+     - 0 (router)
+     - 0 slew, 37 capacitance misses; 533 cells added
+     - ``pass-4.rst``
+   * - cts-b
+     - tree with skew balancing and the registered ready inputs, stopped in detailed routing
+     - -0.782 (tree), -1.425 (global route)
+     - -3.269 (tree)
+     - +0.098
+     - 0
+     - n/j
+     - skew 0.338 ns slow
+     - ``pass-4.rst``
+   * - signoff-4
+     - full signoff run on postroute-4, every check
+     - -0.703
+     - -12.35
+     - -0.070 fast
+     - 0
+     - 0
+     - 1,091,920 um2 cells; 47.4 mW
+     - ``excerpts/signoff4-report.txt``

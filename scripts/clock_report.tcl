@@ -28,8 +28,13 @@ foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
+    # the extraction is written and read back at each corner, since
+    # extract_parasitics alone left most clock nets of this design unannotated
     source $root/flow/kit_extraction.tcl
-    puts "parasitics: extracted from the routing with the kit's rules, nominal"
+    set spef [file rootname $::env(XPIC_DB)].clock_report.spef
+    write_spef $spef
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+    puts "parasitics: extracted from the routing with the kit's rules, nominal at both corners"
 } else {
     estimate_parasitics -placement
     puts "parasitics: estimated from the placement"
