@@ -175,5 +175,7 @@ has 8 or fewer. The clock report on the final database (nominal extraction at bo
 reads the registers' skew as 0.858 ns at the slow corner and 0.517 ns at the fast one, so the
 skew goal of 0.35 ns is missed after routing as well as after the tree.
 
-Not run in this pass: the project's own checks on the final database (scan flush, four-state
-reset, netlist count, floorplan), and the kit's extra DRC decks.
+The project's own checks on the final database pass (``make own-checks``): the scan flush
+through all 8 chains, the four-state reset simulation, 46,923 logic cells against the planned
+46,000 with both soft-bus stages of 161 flops, and the floorplan check. The kit's extra DRC
+decks were not run.
