@@ -33,6 +33,8 @@ module sequencer (
   input  logic [3:0]  fft_exp_v,
   output logic        acc_start,
   output logic        acc_pair,
+  output logic        acc_solving,
+  output logic        wt_solving,
   output logic        acc_first,
   output logic [3:0]  acc_exp_b,
   output logic [3:0]  acc_exp_0,
@@ -88,6 +90,12 @@ module sequencer (
   logic [1:0]  flag_q;
   logic        proc_q;
   logic        proc_pair_q;
+  logic        acc_pair_q;
+  logic        acc_solving_q;
+  logic        wt_solving_q;
+  logic        pair_load;
+  logic        solve_enter;
+  logic        solve_leave;
   logic        proc_accum_q;
   logic [1:0]  owner_q [2];
   logic        accept_en_q;
@@ -154,7 +162,6 @@ module sequencer (
       full_q          <= '0;
       flag_q          <= '0;
       proc_q          <= 1'b0;
-      proc_pair_q     <= 1'b0;
       proc_accum_q    <= 1'b0;
       owner_q[0]      <= OWN_CAPTURE;
       owner_q[1]      <= OWN_CAPTURE;
@@ -229,7 +236,6 @@ module sequencer (
             // one block at a time through the engine and the accumulator, in capture order
             if (!proc_q && (full_q != 2'b00)) begin
               proc_q                <= 1'b1;
-              proc_pair_q           <= next_pair;
               proc_accum_q          <= 1'b0;
               full_q[next_pair]     <= 1'b0;
               owner_q[next_pair]    <= OWN_ENGINE;
@@ -330,6 +336,37 @@ module sequencer (
     end
   end
 
+  // loads of the pair and solve-state copies
+  assign pair_load   = ~start_run & ~abort_now & (state_q == ACCUMULATE) & ~proc_q & (full_q != 2'b00);
+  assign solve_enter = ~start_run & ~abort_now & (state_q == ACCUMULATE) & proc_q & proc_accum_q
+                     & acc_done & last_block;
+  assign solve_leave = abort_now | ((state_q == SOLVE) & solve_done);
+
+  // The accumulator's capture read mux and the port selects of the weight and accumulator RAMs
+  // each have a copy of their own beside them, so that none is driven across the die. keep stops
+  // synthesis from merging the copies.
+  (* keep *)
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      proc_pair_q   <= 1'b0;
+      acc_pair_q    <= 1'b0;
+      acc_solving_q <= 1'b0;
+      wt_solving_q  <= 1'b0;
+    end else begin
+      if (pair_load) begin
+        proc_pair_q <= next_pair;
+        acc_pair_q  <= next_pair;
+      end
+      if (solve_enter) begin
+        acc_solving_q <= 1'b1;
+        wt_solving_q  <= 1'b1;
+      end else if (solve_leave) begin
+        acc_solving_q <= 1'b0;
+        wt_solving_q  <= 1'b0;
+      end
+    end
+  end
+
   // one abort flop per unit, on the free-running clock so that each clears after its pulse.
   // keep stops synthesis from merging the copies back into one flop with the whole fanout.
   (* keep *)
@@ -368,7 +405,9 @@ module sequencer (
   assign fft_flag0_h  = fft_flag0_h_q;
   assign fft_flag0_v  = fft_flag0_v_q;
   assign acc_start    = acc_start_q;
-  assign acc_pair     = proc_pair_q;
+  assign acc_pair     = acc_pair_q;
+  assign acc_solving  = acc_solving_q;
+  assign wt_solving   = wt_solving_q;
   assign acc_first    = acc_first_q;
   assign acc_exp_b    = fft_exp_h;
   assign acc_exp_0    = exp_block0_q;

@@ -42,8 +42,6 @@ module xpic #(
   localparam logic [1:0] OWN_ACCUM   = 2'd2;
   localparam logic [1:0] OWN_CONVERT = 2'd3;
 
-  localparam logic [2:0] STATE_SOLVE = 3'd2;
-
   // chains are stitched by the flow
   assign scan_out = '0;
 
@@ -173,6 +171,8 @@ module xpic #(
   logic [3:0]  fft_exp_v;
   logic        acc_start;
   logic        acc_pair;
+  logic        acc_solving;
+  logic        wt_solving;
   logic        acc_first;
   logic [3:0]  acc_exp_b;
   logic [3:0]  acc_exp_0;
@@ -265,6 +265,8 @@ module xpic #(
     .fft_exp_v     (fft_exp_v),
     .acc_start     (acc_start),
     .acc_pair      (acc_pair),
+    .acc_solving   (acc_solving),
+    .wt_solving    (wt_solving),
     .acc_first     (acc_first),
     .acc_exp_b     (acc_exp_b),
     .acc_exp_0     (acc_exp_0),
@@ -654,15 +656,13 @@ module xpic #(
   );
 
   // accumulator RAMs: the solver reads them in its state, the accumulator owns them otherwise
-  logic       solving;
   logic       acc_ram_en;
   logic       acc_ram_we;
   logic [7:0] acc_ram_addr;
 
-  assign solving      = (seq_state == STATE_SOLVE);
-  assign acc_ram_en   = solving ? solve_acc_en : accum_en;
-  assign acc_ram_we   = ~solving & accum_we;
-  assign acc_ram_addr = solving ? solve_acc_addr : accum_addr;
+  assign acc_ram_en   = acc_solving ? solve_acc_en : accum_en;
+  assign acc_ram_we   = ~acc_solving & accum_we;
+  assign acc_ram_addr = acc_solving ? solve_acc_addr : accum_addr;
 
   ram_1p_256x48 u_acc_d (
     .clk       (core_clk),
@@ -729,9 +729,9 @@ module xpic #(
   logic       wt_ram_we;
   logic [7:0] wt_ram_addr;
 
-  assign wt_ram_en   = solving ? solve_wt_en : convert_wt_en;
-  assign wt_ram_we   = solving & solve_wt_we;
-  assign wt_ram_addr = solving ? solve_wt_addr : convert_wt_addr;
+  assign wt_ram_en   = wt_solving ? solve_wt_en : convert_wt_en;
+  assign wt_ram_we   = wt_solving & solve_wt_we;
+  assign wt_ram_addr = wt_solving ? solve_wt_addr : convert_wt_addr;
 
   ram_1p_256x64 u_wt_0 (
     .clk       (core_clk),
