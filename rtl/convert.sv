@@ -47,6 +47,8 @@ module convert (
   // and B of the capture RAMs. Reads are issued one a cycle ahead of the link
   // and tagged with t. A tagged word that the link cannot take is dropped,
   // and the reads restart from that transfer, so the RAMs act as the buffer.
+  // tap_ready reaches only the link registers and the flops that record a take,
+  // a miss and the last transfer; the read side works from those flops a cycle later.
 
   logic        gclk;
   logic        copying_q;
@@ -61,10 +63,13 @@ module convert (
   logic        flag_h1_q;
   logic        flag_v1_q;
 
-  logic        unloading_q;
+  logic        unload_run_q;
+  logic        unloading;
   logic        unload_done_q;
   logic [6:0]  read_next_q;
-  logic [6:0]  expect_q;
+  logic [6:0]  expect_base_q;
+  logic [6:0]  expect_next;
+  logic        took_q;
   logic        miss_q;
   logic [3:0]  read_live_q;
   logic [5:0]  read_tag_q [4];
@@ -87,8 +92,12 @@ module convert (
   logic        read_issue;
   logic [7:0]  read_addr;
   logic        scaled_next;
+  logic        match_base;
+  logic        match_next;
+  logic        offer;
   logic        take;
   logic        miss;
+  logic        link_load;
   logic        last_transfer;
   logic [31:0] word_a;
   logic [31:0] word_b;
@@ -103,7 +112,7 @@ module convert (
 
   clock_gate u_gate (
     .clk     (clk),
-    .en      (copying_q | unloading_q | copy_start | unload_start),
+    .en      (copying_q | unloading | copy_start | unload_start),
     .test_en (test_mode),
     .gclk    (gclk)
   );
@@ -202,22 +211,23 @@ module convert (
 
   // unload reads: transfer t of set t / 16 holds taps n0 = 2 (t mod 16) - 16 and n0 + 1,
   // at bitrev(n0 mod 256) with bit 7 clear and the same address with bit 7 set
-  assign read_pick  = miss_q ? expect_q : read_next_q;
-  assign read_issue = unloading_q & ~read_pick[6];
+  // a miss follows a cycle without a take, so the expected transfer is the base count then
+  assign read_pick  = miss_q ? expect_base_q : read_next_q;
+  assign read_issue = unloading & ~read_pick[6];
   assign read_addr  = bitrev({{4{~read_pick[3]}}, read_pick[2:0], 1'b0});
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      unloading_q   <= 1'b0;
       read_next_q   <= '0;
-      expect_q      <= '0;
+      expect_base_q <= '0;
+      took_q        <= 1'b0;
       miss_q        <= 1'b0;
       read_live_q   <= '0;
       scaled_live_q <= 1'b0;
     end else if (unload_start) begin
-      unloading_q   <= 1'b1;
       read_next_q   <= '0;
-      expect_q      <= '0;
+      expect_base_q <= '0;
+      took_q        <= 1'b0;
       miss_q        <= 1'b0;
       read_live_q   <= '0;
       scaled_live_q <= 1'b0;
@@ -227,15 +237,24 @@ module convert (
       end
       read_live_q   <= {read_live_q[2:0], read_issue};
       scaled_live_q <= read_live_q[3];
+      took_q        <= take;
       miss_q        <= miss;
-      if (take) begin
-        expect_q <= expect_q + 7'd1;
-      end
-      if (last_transfer) begin
-        unloading_q <= 1'b0;
+      if (took_q) begin
+        expect_base_q <= expect_next;
       end
     end
   end
+
+  // the unload ends in the cycle after its last transfer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unload_run_q <= 1'b0;
+    end else begin
+      unload_run_q <= unload_start | unloading;
+    end
+  end
+
+  assign unloading = unload_run_q & ~unload_done_q;
 
   // ram requests
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -309,11 +328,16 @@ module convert (
   end
 
   // link stage
-  assign take = scaled_live_q & (scaled_tag_q == expect_q[5:0]) & ~expect_q[6]
-              & (~tap_valid_q | tap_ready);
-  assign miss = scaled_live_q & (scaled_tag_q == expect_q[5:0]) & ~expect_q[6]
-              & tap_valid_q & ~tap_ready;
+  // The expected transfer is the base count plus the last take. The word is compared with both
+  // counts, so that the registered take only selects.
+  assign expect_next   = expect_base_q + 7'd1;
+  assign match_base    = (scaled_tag_q == expect_base_q[5:0]) & ~expect_base_q[6];
+  assign match_next    = (scaled_tag_q == expect_next[5:0]) & ~expect_next[6];
+  assign offer         = scaled_live_q & (took_q ? match_next : match_base);
+  assign take          = offer & (~tap_valid_q | tap_ready);
+  assign miss          = offer & tap_valid_q & ~tap_ready;
   assign last_transfer = tap_valid_q & tap_last_q & tap_ready;
+  assign link_load     = tap_ready | (offer & ~tap_valid_q);
 
   // the link registers clear on an edge during reset, as the link expects
   always_ff @(posedge clk) begin
@@ -321,14 +345,10 @@ module convert (
       tap_valid_q <= 1'b0;
       tap_last_q  <= 1'b0;
       tap_data_q  <= '0;
-    end else if (take) begin
-      tap_valid_q <= 1'b1;
-      tap_last_q  <= (scaled_tag_q == 6'd63);
-      tap_data_q  <= scaled_q;
-    end else if (tap_ready) begin
-      tap_valid_q <= 1'b0;
-      tap_last_q  <= 1'b0;
-      tap_data_q  <= '0;
+    end else if (link_load) begin
+      tap_valid_q <= offer;
+      tap_last_q  <= offer & (scaled_tag_q == 6'd63);
+      tap_data_q  <= {64{offer}} & scaled_q;
     end
   end
 
@@ -347,7 +367,7 @@ module convert (
   assign flag0_v0     = flag_v0_q;
   assign flag0_h1     = flag_h1_q;
   assign flag0_v1     = flag_v1_q;
-  assign busy         = copying_q | unloading_q;
+  assign busy         = copying_q | unloading;
   assign unload_done  = unload_done_q;
   assign wt_en        = wt_en_q;
   assign wt_addr      = wt_addr_q;
