@@ -69,6 +69,14 @@ module cfg_regs #(
   logic        out_valid_q;
   logic [31:0] out_data_q;
   logic        out_last_q;
+  logic        skid_valid_q;
+  logic [31:0] skid_data_q;
+  logic        skid_last_q;
+  logic        offer;
+  logic [31:0] offer_data;
+  logic        offer_last;
+  logic        push;
+  logic        out_load;
   logic        overrun_q;
   logic        sample_reset_q;
   logic        start_q;
@@ -232,14 +240,15 @@ module cfg_regs #(
           exponent_snap_q    <= {exp_vv, exp_vh, exp_hv, exp_hh, exp_block0};
           response_pointer_q <= addr_q;
           response_left_q    <= read_ok ? count_q[3:0] : 4'd0;
-          parse_q            <= RESPOND;
+          parse_q            <= read_ok ? RESPOND : HEADER;
         end
 
         default: begin
-          if (out_fire) begin
+          // the parser is done once the last word is in the output slice
+          if (push) begin
             response_pointer_q <= response_pointer_q + 8'd1;
             response_left_q    <= response_left_q - 4'd1;
-            if (out_last_q) begin
+            if (response_left_q == 4'd1) begin
               parse_q <= HEADER;
             end
           end
@@ -266,25 +275,38 @@ module cfg_regs #(
     endcase
   end
 
+  // response words into the output slice
+  assign offer      = execute | (parse_q == RESPOND);
+  assign offer_data = execute ? header_word : read_word;
+  assign offer_last = execute ? ~read_ok : (response_left_q == 4'd1);
+  assign push       = offer & ~skid_valid_q;
+
+  // Output slice of two entries. cfg_out_ready only loads the output registers and clears the
+  // second entry, and the parser fills the slice on its own. The registers that a response reads
+  // do not change once its header is out, so filling ahead changes no word.
+  assign out_load = ~out_valid_q | cfg_out_ready;
+
   // response stream, cleared on the edge after the reset asserts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q <= 1'b0;
-      out_data_q  <= '0;
-      out_last_q  <= 1'b0;
-    end else if (execute) begin
-      out_valid_q <= 1'b1;
-      out_data_q  <= header_word;
-      out_last_q  <= ~read_ok;
-    end else if (out_fire) begin
-      if (out_last_q) begin
-        out_valid_q <= 1'b0;
-        out_data_q  <= '0;
-        out_last_q  <= 1'b0;
-      end else begin
-        out_data_q <= read_word;
-        out_last_q <= (response_left_q == 4'd1);
+      out_valid_q  <= 1'b0;
+      out_data_q   <= '0;
+      out_last_q   <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      if (out_load) begin
+        out_valid_q <= skid_valid_q | offer;
+        out_data_q  <= skid_valid_q ? skid_data_q : {32{offer}} & offer_data;
+        out_last_q  <= skid_valid_q ? skid_last_q : offer & offer_last;
       end
+      skid_valid_q <= ~out_load & (skid_valid_q | push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      skid_data_q <= offer_data;
+      skid_last_q <= offer_last;
     end
   end
 
