@@ -107,6 +107,13 @@ that 50% utilization gives for it is 2902.08 x 1319.22 um (2.200:1) with a core 
 2841.60 x 1258.74 um inside 30.24 um margins (place-7). A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
+Three such changes follow signoff-3's setup misses: the sequencer's pair and solve-state flops
+copied at each receiving unit (bae1d07), `tap_ready` loading only convert's link registers
+(d5ee10e), and a two-entry output slice on the response stream (f123a12). Every port output is
+unchanged on every cycle in the testbench; the outline stays as frozen (`flow.mk`). signoff-4
+ran before them, on the frozen RTL, so `make` now builds a design that no full pass has yet
+routed.
+
 ## Determinant floor ECO
 
 The determinant floor (`FLOOR` in `RUN_CONFIG`, the sticky `FLOORED` in `STATUS`; interface
