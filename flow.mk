@@ -21,10 +21,11 @@ synth_inputs = $(XPIC_RTL_FILES) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/synth_keep.tcl
 floorplan_inputs = $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(addprefix $(FLOW_ROOT)/flow/,die_size.tcl \
 	floorplan.tcl scan_replace.tcl tapcell.tcl pdn.tcl tracks.tcl fastroute.tcl)
 place_inputs = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl post_global_place.tcl rc_signoff.tcl)
-cts_inputs = $(addprefix $(FLOW_ROOT)/flow/,cts.mk pre_detail_place.tcl pre_cts.tcl post_cts.tcl) \
+cts_inputs = $(addprefix $(FLOW_ROOT)/flow/,cts.mk pre_detail_place.tcl pre_cts.tcl post_cts.tcl clock_split.tcl) \
 	$(FLOW_ROOT)/scripts/endpoint_slacks.tcl
 route_inputs = $(addprefix $(FLOW_ROOT)/flow/,route.mk pre_global_route.tcl route_diodes.tcl route_antennas.tcl)
 postroute_inputs = $(FLOW_ROOT)/flow/postroute_extract.tcl $(FLOW_ROOT)/flow/postroute.tcl $(FLOW_ROOT)/flow/kit_extraction.tcl \
+	$(FLOW_ROOT)/flow/clock_split.tcl \
 	$(FLOW_ROOT)/scripts/endpoint_slacks.tcl
 final_inputs = $(FLOW_ROOT)/flow/final_report.tcl
 
@@ -106,9 +107,10 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 # after POSTROUTE_ROUNDS rounds or a repair that changed nothing. The first
 # round's input is the router's, and its endpoint slacks go to the
 # correlation table.
-# A round that repairs takes 40 minutes or more at this size (postroute-4),
-# so two rounds, the second timing only, are the default.
-POSTROUTE_ROUNDS ?= 2
+# A round that repairs takes 40 minutes or more at this size (postroute-4).
+# Three rounds are the default: a second repair for what the first one's
+# new wires broke, and a timing of its wires.
+POSTROUTE_ROUNDS ?= 3
 $(STAMPS)/postroute.done: $(STAMPS)/postroute.sum $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.odb
 	input=5_3_fillcell.odb; round=1; \

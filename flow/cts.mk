@@ -23,3 +23,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.1
 
+# Capacitance and slew are repaired with margins for the extraction: an SRAM
+# output read 68.6 fF routed (limit 64) on a net estimated under its limit,
+# and route-4's extraction found 120 capacitance misses that the estimates
+# had passed (signoff-4, route-4).
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 10

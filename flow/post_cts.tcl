@@ -60,6 +60,14 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# clock nets over the fanout limit
+# The tree left 16 sinks on the roots of the soft-bus stage clocks
+# (signoff-4), which the post-route stage split only after routing. Split
+# here, the twins are legalized and routed with the rest of the tree.
+source $::env(XPIC_FLOW)/clock_split.tcl
+split_clock_fanout cts_clock_twin
+estimate_parasitics -placement
+
 # SRAM taps
 # Each SRAM gets its own buffer beside its clock pins, fed from the tree net
 # whose latency puts the pins sram_lead ahead of the registers' mean at the

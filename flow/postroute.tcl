@@ -105,99 +105,10 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 remove_fillers
 global_route -start_incremental
 
-# Clock buffers over the fanout limit of 8 (the tree left 16 on the roots of
-# the soft-bus stage clocks) get a twin of the same cell on the same parent
-# net, which takes half of their sinks, the farther half in x.
-proc sink_iterms {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend sinks $iterm }
-    }
-    return $sinks
-}
-proc clock_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-proc split_clock_net {net why} {
-    set block [ord::get_db_block]
-    set sinks [sink_iterms $net]
-    set driver [clock_driver $net]
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        puts "postroute: [$net getName] ($why) not split, no buffer drives it"
-        return 0
-    }
-    if {[llength $sinks] < 2} {
-        puts "postroute: [$net getName] ($why) not split, it has one sink"
-        return 0
-    }
-    set parent [[$driver findITerm A] getNet]
-    if {[llength [sink_iterms $parent]] >= 8} {
-        puts "postroute: [$net getName] ($why) not split, its parent [$parent getName] is full"
-        return 0
-    }
-    # names left by an earlier round are skipped
-    while {[$block findInst "postroute_clock_twin_$::twins"] ne "NULL"} { incr ::twins }
-    set name "postroute_clock_twin_$::twins"
-    # The sinks are split at the median along the longer side of their
-    # box; the half farther from the driver goes to the twin, which stands at
-    # that half's centre, so that neither net crosses the other's sinks.
-    set xs {}
-    set ys {}
-    foreach iterm $sinks {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
-    lassign [$driver getLocation] dx dy
-    set origin [expr {$axis == 0 ? $dx : $dy}]
-    set ordered {}
-    foreach iterm $sinks {
-        set at [lindex [[$iterm getInst] getLocation] $axis]
-        lappend ordered [list [expr {abs($at - $origin)}] $iterm]
-    }
-    set ordered [lsort -integer -index 0 $ordered]
-    set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
-    set sx 0
-    set sy 0
-    foreach item $far {
-        lassign [[[lindex $item 1] getInst] getLocation] x y
-        incr sx $x
-        incr sy $y
-    }
-    set twin [odb::dbInst_create $block [$driver getMaster] $name]
-    $twin setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
-    $twin setPlacementStatus PLACED
-    set twin_net [odb::dbNet_create $block "${name}_clk"]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect $parent
-    [$twin findITerm X] connect $twin_net
-    foreach item $far {
-        set iterm [lindex $item 1]
-        $iterm disconnect
-        $iterm connect $twin_net
-    }
-    puts "postroute: [$driver getName] split ($why, [llength $sinks] sinks), twin $name"
-    incr ::twins
-    return 1
-}
-# A split halves a net, so a net of 32 sinks takes two passes (signoff-4 read
-# two twins of 16).
-set ::twins 0
-for {set pass 0} {$pass < 4} {incr pass} {
-    set split 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set count [llength [sink_iterms $net]]
-        if {$count > 8} { incr split [split_clock_net $net "fanout $count"] }
-    }
-    if {!$split} break
-}
+source $::env(XPIC_FLOW)/clock_split.tcl
+
+# signoff-4 read two twins of 16 after a single split of a net of 32
+split_clock_fanout postroute_clock_twin
 # Clock nets whose sinks see more than the clock limit at the slow corner
 # are split likewise.
 foreach net [$block getNets] {
