@@ -226,13 +226,15 @@ foreach sta_net [drv_nets $::env(REPORTS_DIR)/[file rootname $::env(XPIC_ROUND_O
 
 # The corners' parasitics are those of sign-off, and the next round times
 # the new wires, so the margins only cover the wires that a repair adds:
-# 10% on slew and capacitance, 0.05 ns on setup and hold. The two weakest
+# 10% on slew and capacitance, 0.05 ns on setup and 0.1 ns on hold, since
+# five endpoints repaired with 0.05 ns read -0.070 ns at sign-off's fast
+# corner (signoff-4). The two weakest
 # buffers are kept out, since the resizer sees no wire on the nets it adds:
 # a buf_1 repeater that it placed read 1.5 ns once routed.
 set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 xpic_summary repaired
 
 # a round whose repair changes no cell stops the loop
