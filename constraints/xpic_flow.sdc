@@ -12,6 +12,12 @@ set_max_transition 0.15 -clock_path [all_clocks]
 # for the estimates.
 set_max_capacitance 0.27 [current_design]
 
+# data slew
+# IHP has a single drive of xor2 and xnor2, and repair_timing strings dozens
+# of rebuffer cells on such a net in place of a repeater (cts-7). Long data
+# wires are buffered by repair_design instead, to this slew.
+set_max_transition 0.75 [current_design]
+
 # scan controls
 # Both sign-off modes hold test_mode and scan_en constant by case analysis, so
 # no path starts at either port. They stay free here only so that the scan

@@ -29,3 +29,8 @@ export SETUP_SLACK_MARGIN = 0.1
 # had passed (signoff-4, route-4).
 export CAP_MARGIN = 15
 export SLEW_MARGIN = 10
+# Timing repair after the tree's own pass sizes, swaps, clones and splits
+# but buffers no net: its buffering strung dozens of rebuffer cells in a row
+# on single nets (cts-7). repair_design buffers long wires to the flow SDC's
+# data slew bound instead.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split

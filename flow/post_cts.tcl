@@ -251,8 +251,18 @@ while 1 {
     incr spare_count
 }
 
+# setup, hold
+# Buffering moves here only: they strung rebuffer cells in rows of up to 38
+# (cts-7), which are taken out before a second pass without them. Later
+# stages repair with the sequence of cts.mk, which has none.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup -sequence unbuffer,sizedown,sizeup,swap,buffer,clone,split
+source $::env(XPIC_FLOW)/rebuffer_chains.tcl
+if {[remove_rebuffer_chains 3]} {
+    estimate_parasitics -placement
+    repair_timing_helper -setup
+}
+repair_timing_helper -hold
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
