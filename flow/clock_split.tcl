@@ -13,7 +13,7 @@ proc clock_driver {net} {
     }
     return ""
 }
-proc split_clock_net {net why} {
+proc split_clock_net {net why {below 0}} {
     set block [ord::get_db_block]
     set sinks [sink_iterms $net]
     set driver [clock_driver $net]
@@ -25,8 +25,9 @@ proc split_clock_net {net why} {
         puts "clock split: [$net getName] ($why) not split, it has one sink"
         return 0
     }
-    set parent [[$driver findITerm A] getNet]
-    if {[llength [sink_iterms $parent]] >= 8} {
+    # below: the twin hangs on the net itself, as a repeater of the far half
+    set parent [expr {$below ? $net : [[$driver findITerm A] getNet]}]
+    if {!$below && [llength [sink_iterms $parent]] >= 8} {
         puts "clock split: [$net getName] ($why) not split, its parent [$parent getName] is full"
         return 0
     }

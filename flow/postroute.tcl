@@ -109,24 +109,39 @@ source $::env(XPIC_FLOW)/clock_split.tcl
 
 # signoff-4 read two twins of 16 after a single split of a net of 32
 split_clock_fanout postroute_clock_twin
-# Clock nets whose sinks see more than the clock limit at the slow corner
-# are split likewise.
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    if {[string match postroute_clock_twin_* [$net getName]]} continue
-    set sta_net [sta::find_net [$net getName]]
-    if {$sta_net eq "NULL" || $sta_net eq ""} continue
+# Register clock pins over the clock limit at the slow corner. Only nets
+# that clock registers count: splitting tree nets above them by a twin on
+# the parent lengthened the parents up to the core_clk port (postroute-5,
+# 0.567 ns there), and sign-off judges register pins alone. A buffer is
+# sized up to buf_16, and a buf_16 gets a repeater for its farther sinks, so
+# that no parent net changes.
+proc register_clock_slew {sta_net} {
     set worst 0.0
     foreach pin [get_pins -of_objects $sta_net] {
         if {[get_property $pin direction] ne "input"} continue
+        if {![get_property $pin is_clock]} continue
+        set cell [get_cells -of_objects $pin]
+        set db_inst [sta::sta_to_db_inst $cell]
+        if {![[$db_inst getMaster] isSequential] || [string match sg13g2_*lgcp* [[$db_inst getMaster] getName]]} continue
         set slew [get_property $pin slew_max_rise]
         if {$slew > $worst} { set worst $slew }
     }
+    return $worst
+}
+set strong [[ord::get_db] findMaster sg13g2_buf_16]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {[llength [$net getBTerms]]} continue
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} continue
+    set worst [register_clock_slew $sta_net]
     if {$worst <= 0.16} continue
+    set driver [clock_driver $net]
+    if {$driver eq ""} continue
+    set master [[$driver getMaster] getName]
     # A clock gate drives its branch's root wire alone: a strong buffer at
     # its output takes that wire over.
-    set driver [clock_driver $net]
-    if {$driver ne "" && [string match sg13g2_*lgcp_* [[$driver getMaster] getName]]} {
+    if {[string match sg13g2_*lgcp_* $master]} {
         set box [[$driver findITerm GCLK] getBBox]
         set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
         while {[$block findInst "postroute_gate_buf_$::twins"] ne "NULL"} { incr ::twins }
@@ -147,9 +162,12 @@ foreach net [$block getNets] {
         [[$driver findITerm GCLK] getNet] setSigType CLOCK
         puts [format "postroute: clock gate %s buffered (slew %.3f ns), postroute_gate_buf_%d" [$driver getName] $worst $::twins]
         incr ::twins
-        continue
+    } elseif {[string match sg13g2_buf_* $master] && $master ne "sg13g2_buf_16"} {
+        $driver swapMaster $strong
+        puts [format "postroute: clock buffer %s sized up from %s (slew %.3f ns)" [$driver getName] $master $worst]
+    } else {
+        split_clock_net $net [format "slew %.3f ns" $worst] 1
     }
-    split_clock_net $net [format "slew %.3f ns" $worst]
 }
 global_connect
 
@@ -173,7 +191,9 @@ proc drv_nets {report} {
         if {$pin eq ""} {
             set port [get_ports -quiet $plain]
             if {$port eq ""} { error "postroute: violator $plain is neither a pin nor a port" }
-            set net [get_nets -quiet -of_objects $port]
+            # get_nets takes no port (STA-0100); the port's net has its name
+            set net [get_nets -quiet $plain]
+            if {$net eq ""} { error "postroute: no net for port $plain" }
         } else {
             set net [get_nets -quiet -of_objects $pin]
         }
@@ -231,9 +251,14 @@ foreach sta_net [drv_nets $::env(REPORTS_DIR)/[file rootname $::env(XPIC_ROUND_O
 # corner (signoff-4). The two weakest
 # buffers are kept out, since the resizer sees no wire on the nets it adds:
 # a buf_1 repeater that it placed read 1.5 ns once routed.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# Delay cells are kept out of all but hold repair: repair_design took
+# dlygate4sd3_1 as a fanout buffer, one of which drove 215 fF at a 1.36 ns
+# slew on the lane's multiplier (postroute-5, -1.008 ns).
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use [concat {sg13g2_buf_1 sg13g2_buf_2} $delay_cells]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.1
 xpic_summary repaired
 
