@@ -129,6 +129,7 @@ proc register_clock_slew {sta_net} {
     return $worst
 }
 set strong [[ord::get_db] findMaster sg13g2_buf_16]
+set ::clock_handled {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     if {[llength [$net getBTerms]]} continue
@@ -136,6 +137,7 @@ foreach net [$block getNets] {
     if {$sta_net eq "NULL" || $sta_net eq ""} continue
     set worst [register_clock_slew $sta_net]
     if {$worst <= 0.16} continue
+    dict set ::clock_handled [$net getName] 1
     set driver [clock_driver $net]
     if {$driver eq ""} continue
     set master [[$driver getMaster] getName]
@@ -207,8 +209,12 @@ set ::drv_buffers 0
 foreach sta_net [drv_nets $::env(REPORTS_DIR)/[file rootname $::env(XPIC_ROUND_OUT)]_drv.txt] {
     set net [sta::sta_to_db_net $sta_net]
     set name [$net getName]
+    # A tree net over a limit (clock buffers drove up to 423 fF, postroute-5)
+    # gets a repeater for its farther sinks, as for clock slew.
     if {[$net getSigType] eq "CLOCK"} {
-        puts "postroute: clock net $name over a limit, left to the clock repair"
+        if {[dict exists $::clock_handled $name] || [llength [$net getBTerms]]} continue
+        dict set ::clock_handled $name 1
+        split_clock_net $net "over a limit" 1
         continue
     }
     set driver ""
@@ -258,6 +264,86 @@ set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use [concat {sg13g2_buf_1 sg13g2_buf_2} $delay_cells]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+# useful skew
+# Sizing left the top bits of the lane's weight sum short after each
+# reroute, on a path whose capturing register is clocked 0.30 ns before the
+# launching one (postroute-5). A register still short, with 0.4 ns to spare
+# on its own outputs and 0.15 ns of hold at its inputs, is clocked later by a
+# buffer at its clock pin, one buffer for the short registers of a leaf.
+proc delay_capture_clocks {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_2]
+    set leaves {}
+    # the path ends are read out first, since later slack queries free them
+    set pins {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint -slack_max 0.05] {
+        lappend pins [get_property $path endpoint]
+    }
+    foreach pin $pins {
+        if {[get_property $pin direction] ne "input"} continue
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        set name [[$inst getMaster] getName]
+        if {![[$inst getMaster] isSequential] || [string match sg13g2_*lgcp* $name]} continue
+        set clock_iterm [$inst findITerm CLK]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        set spare 1e9
+        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+            set slack [get_property $output slack_max]
+            if {$slack < $spare} { set spare $slack }
+        }
+        set hold 1e9
+        foreach input [get_pins -of_objects $cell -filter "direction==input"] {
+            if {[get_property $input is_clock]} continue
+            set slack [get_property $input slack_min]
+            if {$slack < $hold} { set hold $slack }
+        }
+        if {$spare < 0.4 || $hold < 0.15} {
+            puts [format "useful skew: %s not delayed (outputs %.3f ns, hold %.3f ns)" [$inst getName] $spare $hold]
+            continue
+        }
+        dict lappend leaves [[$clock_iterm getNet] getName] $clock_iterm
+    }
+    set count 0
+    dict for {leaf iterms} $leaves {
+        set net [$block findNet $leaf]
+        set sx 0
+        set sy 0
+        foreach iterm $iterms {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sx $x
+            incr sy $y
+        }
+        while {[$block findInst "postroute_skew_buf_$count"] ne "NULL"} { incr count }
+        set buffer [odb::dbInst_create $block $master "postroute_skew_buf_$count"]
+        $buffer setLocation [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+        $buffer setPlacementStatus PLACED
+        set skew_net [odb::dbNet_create $block "postroute_skew_buf_${count}_clk"]
+        $skew_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $skew_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $skew_net
+        }
+        puts "useful skew: [llength $iterms] registers on $leaf behind postroute_skew_buf_$count"
+        incr count
+    }
+    return $count
+}
+# a second buffer where one was not enough
+set skew_buffers 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set added [delay_capture_clocks]
+    if {!$added} break
+    incr skew_buffers $added
+}
+if {$skew_buffers} {
+    global_connect
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+}
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.1
 xpic_summary repaired
