@@ -107,10 +107,10 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 # after POSTROUTE_ROUNDS rounds or a repair that changed nothing. The first
 # round's input is the router's, and its endpoint slacks go to the
 # correlation table.
-# A round that repairs takes 40 minutes or more at this size (postroute-4).
-# Three rounds are the default: a second repair for what the first one's
-# new wires broke, and a timing of its wires.
-POSTROUTE_ROUNDS ?= 3
+# A repairing round takes about 13 minutes at this size (postroute-5), and
+# each one's new wires break less than the one before; the loop stops at
+# the first clean timing.
+POSTROUTE_ROUNDS ?= 5
 $(STAMPS)/postroute.done: $(STAMPS)/postroute.sum $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.odb
 	input=5_3_fillcell.odb; round=1; \

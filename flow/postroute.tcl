@@ -252,9 +252,10 @@ foreach sta_net [drv_nets $::env(REPORTS_DIR)/[file rootname $::env(XPIC_ROUND_O
 
 # The corners' parasitics are those of sign-off, and the next round times
 # the new wires, so the margins only cover the wires that a repair adds:
-# 10% on slew and capacitance, 0.05 ns on setup and 0.1 ns on hold, since
-# five endpoints repaired with 0.05 ns read -0.070 ns at sign-off's fast
-# corner (signoff-4). The two weakest
+# 10% on slew and capacitance, 0.1 ns on setup and 0.2 ns on hold, since
+# repairs that met 0.1 ns of hold on their estimates read up to -0.085 ns
+# once their wires were routed (postroute-5c), and sizing lost up to 0.2 ns
+# of setup likewise. The two weakest
 # buffers are kept out, since the resizer sees no wire on the nets it adds:
 # a buf_1 repeater that it placed read 1.5 ns once routed.
 # Delay cells are kept out of all but hold repair: repair_design took
@@ -263,14 +264,16 @@ foreach sta_net [drv_nets $::env(REPORTS_DIR)/[file rootname $::env(XPIC_ROUND_O
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use [concat {sg13g2_buf_1 sg13g2_buf_2} $delay_cells]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 
 # useful skew
-# Sizing left the top bits of the lane's weight sum short after each
-# reroute, on a path whose capturing register is clocked 0.30 ns before the
-# launching one (postroute-5). A register still short, with 0.4 ns to spare
-# on its own outputs and 0.15 ns of hold at its inputs, is clocked later by a
-# buffer at its clock pin, one buffer for the short registers of a leaf.
+# Sizing left the top bits of the lane's weight sum 0.15 to 0.2 ns short
+# after each reroute, on a path whose capturing register is clocked 0.30 ns
+# before the launching one (postroute-5). A register within 0.25 ns of
+# failing after sizing, with 0.5 ns to spare on its own outputs and 0.15 ns
+# of hold at its inputs, is clocked later by a buffer at its clock pin, one
+# buffer for such registers of a leaf. A later clock does not change with
+# the new wires as sizing did.
 proc delay_capture_clocks {} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -278,7 +281,7 @@ proc delay_capture_clocks {} {
     # the path ends are read out first, since later slack queries free them
     set pins {}
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
-            -unique_paths_to_endpoint -slack_max 0.05] {
+            -unique_paths_to_endpoint -slack_max 0.25] {
         lappend pins [get_property $path endpoint]
     }
     foreach pin $pins {
@@ -300,7 +303,7 @@ proc delay_capture_clocks {} {
             set slack [get_property $input slack_min]
             if {$slack < $hold} { set hold $slack }
         }
-        if {$spare < 0.4 || $hold < 0.15} {
+        if {$spare < 0.5 || $hold < 0.15} {
             puts [format "useful skew: %s not delayed (outputs %.3f ns, hold %.3f ns)" [$inst getName] $spare $hold]
             continue
         }
@@ -342,10 +345,10 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 if {$skew_buffers} {
     global_connect
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100
 }
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.2
 xpic_summary repaired
 
 # a round whose repair changes no cell stops the loop

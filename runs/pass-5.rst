@@ -1,0 +1,133 @@
+Fifth full pass: the RTL after freeze through layout
+======================================================
+
+The full design at ``LANES`` = 1 on 8 threads, from synthesis to GDS, on the RTL with the three
+changes after freeze (registered ready inputs, sequencer copies, the response slice). Slack is
+setup at the slow corner in mode ``func`` unless a row says otherwise. Every stage ran on a
+new machine of the same kind: synthesis to placement took 5 minutes, the tree 3, global and
+detailed routing 26.
+
+The tree
+--------
+
+The first tree of this pass, cts-7, read -0.764 ns after its repair, with 14 endpoints short.
+Two causes stood on the worst paths:
+
+- Timing repair had strung rebuffer cells in rows on single nets, all within a few microns:
+  156 rebuffer cells, 7 rows of 3 to 38. The row of 38 ``sg13g2_buf_1`` on the path into the
+  lane's ``d_term[3]`` cost 4 ns by itself.
+- IHP has one drive of ``xor2`` and ``xnor2``. An ``xnor2_1`` drove 102 fF of wire at a slew
+  of 1.3 ns into the same register (1.0 ns of delay), and another 90 fF into the accumulator's
+  ``s_q[1][31]``. Liberty allows 2.5 ns, so repair_design left both alone.
+
+::
+
+    1    0.102    1.315    1.045    9.783 ^ _175745_/Y (sg13g2_xnor2_1)
+    1    0.003    0.242    0.396   10.179 v _175752_/Y (sg13g2_a21oi_1)
+                  0.242    0.000   10.179 v u_solver.g_lane[0].u_lane.d_term[3]$_DFFE_PP_/D
+
+The flow SDC now bounds data slew at 0.75 ns, so repair_design buffers such wires from
+placement on. After the tree, timing repair runs once with its buffering moves, the rows of
+three or more rebuffer cells are removed (``flow/rebuffer_chains.tcl``), and a second pass
+sizes, swaps, clones and splits without buffering. Global-route repair and later stages use the
+sequence without buffering (``SETUP_MOVE_SEQUENCE`` in ``flow/cts.mk``). The two halves were
+tried apart first, each from the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup after the tree
+     - hold slow / fast
+   * - cts-7
+     - (as committed before)
+     - -0.764 ns, 14 endpoints
+     - +0.130 / +0.070
+   * - cts-7a
+     - data slew 0.75 ns, no buffering in timing repair
+     - -0.260 ns
+     - +0.032 / +0.064
+   * - cts-7b
+     - data slew 0.75 ns, rebuffer rows removed after one buffering pass
+     - -0.170 ns
+     - +0.032 / +0.064
+   * - cts-8
+     - both (as committed)
+     - -0.168 ns, 2 endpoints, TNS -0.253 ns
+     - +0.032 / +0.064
+
+Clock nets over the fanout limit are now split after the tree (``flow/clock_split.tcl``), so
+that their twins are routed with the tree: the soft-bus stage roots had 32 sinks and the
+weight RAMs' read clocks 16, and cts-8 reports no leaf over 8. cts-8 has 1,040 hold buffers,
+a skew of 0.769 ns at the slow corner and an SRAM lead of 0.379 ns (``scripts/clock_report.tcl``).
+
+The two endpoints left are ``weight_top[0][22]`` and ``[20]``, the top of the lane's 41-bit sum
+of its carry-save product. On that path the capturing register's clock arrives 0.30 ns before
+the launching one's. A carry select at bit 17 of that sum and at bit 24 of the 49-bit sum of
+the numerators was tried in the RTL (lane bench and testbench pass): it reached -0.126 ns after
+the tree, since ABC maps the select back into a chain of 37 levels. It was not kept.
+
+Global and detailed routing
+---------------------------
+
+route-5: global routing without overflow (33.6% of the resources), detailed routing in 645
+seconds with 0 violations, antenna repair clean after three rounds (310 diodes). Global-route
+repair read -0.640 ns on ``weight_top[0][22]`` and -0.166 ns of hold at ``u_acc_p2``'s
+``A_DIN[30]``, which it could not repair (RSZ-0064).
+
+Correlation
+-----------
+
+Slack of the 200 worst endpoints of route-5's extraction against the earlier stages
+(``scripts/slack_correlation.py``):
+
+::
+
+    check  stage    endpoints  within    mean     p10     p50     p90  (stage minus routed, ns)
+    setup  cts            200     18%  -0.000  -0.300  +0.007  +0.263
+    setup  grt            200      8%  -0.300  -0.478  -0.277  -0.134
+           routed   worst -0.054 ns, 200th +0.691 ns
+    hold   cts            200     78%  +0.063  -0.001  +0.061  +0.148
+    hold   grt            200    100%  +0.022  -0.008  +0.016  +0.070
+           routed   worst -0.097 ns, 200th +0.124 ns
+
+Global routing now reads setup 0.3 ns worse than the extraction (pass 4: 0.03 ns better), so
+the -0.640 ns there became -0.054 ns once routed. The RC was fitted on route-3; it has not
+been fitted again.
+
+Post-route repair
+-----------------
+
+The first post-route run, postroute-5a, started from -0.054 ns setup, -0.097 ns hold at the
+slow corner, -0.027 ns at typical and -0.007 ns at fast, 13 capacitance misses and 83 data
+slews over the flow's 0.75 ns, and 11 register clock pins over 150 ps at typical on 8 nets.
+Its repair round estimated +0.076 ns setup and +0.101 ns hold, but the timing of its own wires
+read -1.008 ns. Two of its own changes were the cause:
+
+- repair_design, with ``buf_1`` and ``buf_2`` barred, took ``dlygate4sd3_1`` as a fanout
+  buffer ten times. One drove 215 fF at a slew of 1.36 ns inside the lane's multiplier.
+- Clock slew was repaired on every clock net, tree nets included, by a twin on the parent net.
+  34 such splits lengthened the parents up to the ``core_clk`` port, whose net then read
+  0.567 ns of slew.
+
+::
+
+    8    0.215    1.355    1.532    6.167 ^ fanout41617/X (sg13g2_dlygate4sd3_1)
+
+Delay cells are now barred from all repairs but hold, and clock slew is repaired only on nets
+that clock registers, which is what sign-off judges: a buffer is sized up to ``buf_16``, and
+a ``buf_16`` gets a repeater for its farther sinks, so no parent net changes.
+
+postroute-5b ran with both fixes. Its first round added 176 cells and resized or moved 67
+(postroute-5a: 542 and 68), and its wires read -0.146 ns on ``weight_top[0][22]`` and
+``[20]`` again, hold -0.028 ns at typical and -0.079 ns at fast, no slew miss, and 7 clock
+buffers over 300 fF (up to 423 fF on a lane leaf). Sizing had brought the two endpoints to
++0.075 ns on the extraction, and the new wires took it back each time. The run was stopped
+after its second repair.
+
+Two more changes followed, both in the repair round. A register that is still short after
+sizing, with 0.4 ns to spare on its outputs and 0.15 ns of hold on its inputs, is clocked
+later by a ``buf_2`` at its clock pin, twice at most. On cts-8's database this moved
+``weight_top[0][22]`` from -0.168 to +0.014 ns before any sizing, with five buffers. Tree nets
+over the capacitance limit get a repeater for their farther sinks, as for clock slew.
