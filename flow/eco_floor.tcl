@@ -1,0 +1,162 @@
+# Determinant floor ECO on the routed base database
+#
+# Reads the base database (XPIC_ECO_IN, with XPIC_ECO_SDC, both in
+# RESULTS_DIR), applies the edits that scripts/eco_patch.py wrote
+# (XPIC_ECO_EDITS), legalizes the new cells with every other cell locked,
+# routes the changed nets and writes 6_1_fill.odb for the final stage.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(XPIC_ECO_IN) $::env(XPIC_ECO_SDC)
+set block [ord::get_db_block]
+set ::eco_block $block
+set report $::env(REPORTS_DIR)/eco_floor.txt
+
+# cells before the patch, with their masters and places
+set ::eco_before {}
+foreach inst [$block getInsts] {
+    dict set ::eco_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# edit commands of the generated file
+set ::eco_touched {}
+proc eco_find_inst {name} {
+    set inst [$::eco_block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no cell $name" }
+    return $inst
+}
+proc eco_find_net {name} {
+    set net [$::eco_block findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name" }
+    return $net
+}
+proc eco_net {name} {
+    if {[$::eco_block findNet $name] ne "NULL"} { error "eco: net $name exists already" }
+    odb::dbNet_create $::eco_block $name
+    dict set ::eco_touched $name 1
+}
+proc eco_cell {master name x y} {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} { error "eco: no master $master" }
+    set inst [odb::dbInst_create $::eco_block $cell $name]
+    if {$inst eq "NULL"} { error "eco: cell $name exists already" }
+    $inst setLocation [expr {$x - [$cell getWidth] / 2}] [expr {$y - [$cell getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+proc eco_connect {inst_name pin net_name} {
+    set iterm [[eco_find_inst $inst_name] findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: $inst_name has no pin $pin" }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set ::eco_touched [$old getName] 1
+        $iterm disconnect
+    }
+    $iterm connect [eco_find_net $net_name]
+    dict set ::eco_touched $net_name 1
+}
+proc eco_remove_cell {name} {
+    set inst [eco_find_inst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set ::eco_touched [$net getName] 1 }
+    }
+    odb::dbInst_destroy $inst
+}
+proc eco_remove_net {name} {
+    set net [eco_find_net $name]
+    if {[llength [$net getITerms]] || [llength [$net getBTerms]]} { error "eco: net $name is still connected" }
+    dict unset ::eco_touched $name
+    odb::dbNet_destroy $net
+}
+
+remove_fillers
+global_route -start_incremental
+source $::env(XPIC_ECO_EDITS)
+global_connect
+
+# only the new cells move
+set locked {}
+foreach inst [$block getInsts] {
+    if {![dict exists $::eco_before [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+set added {}
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_before $name]} {
+        if {![string match sg13g2_fill* [[$inst getMaster] getName]]} { lappend added $name }
+        continue
+    }
+    lassign [dict get $::eco_before $name] master location
+    if {$master ne [[$inst getMaster] getName]} { incr resized }
+    if {$location ne [$inst getLocation]} { incr moved }
+}
+set removed 0
+dict for {name item} $::eco_before {
+    if {[$block findInst $name] eq "NULL" && ![string match sg13g2_fill* [lindex $item 0]]} { incr removed }
+}
+
+# every net whose pins changed is routed again
+set rerouted 0
+foreach name [dict keys $::eco_touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_floor_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+# repeated, since new long wires can break the antenna rule again
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
+}
+set diodes 0
+foreach inst [$block getInsts] {
+    if {![dict exists $::eco_before [$inst getName]] && [string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+        incr diodes
+    }
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/eco_floor_drc.rpt]} {
+    set drc [open $::env(REPORTS_DIR)/eco_floor_drc.rpt]
+    while {[gets $drc line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} { incr violations }
+    }
+    close $drc
+}
+
+set out [open $report w]
+puts $out "cells added: [llength $added] (antenna diodes among them: $diodes)"
+puts $out "cells removed: $removed"
+puts $out "cells moved: $moved"
+puts $out "cells resized: $resized"
+puts $out "cells added and moved: [expr {[llength $added] + $moved}]"
+puts $out "nets routed again: $rerouted"
+puts $out "antenna repair rounds: $antenna_rounds"
+puts $out "routing violations: $violations"
+close $out
+puts [exec cat $report]
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

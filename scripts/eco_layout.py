@@ -1,0 +1,246 @@
+"""Places, buffers and scan-stitches the cells of an ECO patch, and writes its Tcl."""
+
+import math
+from collections import defaultdict
+
+import eco_patch as netlists
+
+ITERATIONS = 60
+# A cell is placed among the pins that it joins within this distance of its
+# target register (dbu), so that a gate between two units stays with its target.
+NEAR = 300000
+# nets of new cells longer than this get repeaters, one per REPEATER_SPACING
+LONG_NET = 800000
+REPEATER_SPACING = 900000
+REPEATER = "sg13g2_buf_4"
+
+
+def clock_domains(base, library):
+    """Flops, latches and clock gates by the clock port behind them, {cell: port}."""
+    domain = {}
+    for port in ("core_clk", "smp_clk"):
+        queue = [base.port_net[port]]
+        seen = set(queue)
+        while queue:
+            net = queue.pop()
+            for cell, pin in base.loads.get(net, []):
+                if cell == "port":
+                    continue
+                kind = netlists.kind_of(library, base.masters[cell])
+                if kind in ("flop", "latch"):
+                    domain[cell] = port
+                    continue
+                if kind == "gate":
+                    if pin != "CLK":
+                        continue
+                    domain[cell] = port
+                for output_pin in ("X", "Y", "GCLK"):
+                    output = base.cells[cell].get(output_pin)
+                    if output is not None and output not in seen:
+                        seen.add(output)
+                        queue.append(output)
+    return domain
+
+
+def write(arguments, patch):
+    base = patch.base
+    library = patch.library
+    log = patch.log
+    dbu = patch.block.getDbUnitsPerMicron()
+    centroid = netlists.centroid
+    manhattan = netlists.manhattan
+
+    # cells, with the place of the register each was copied for
+    cells = {}
+    for name, (master, pins, point) in patch.cells.items():
+        cells[name] = {"master": master, "pins": dict(pins), "home": point}
+    for name, flop in patch.flops.items():
+        cells[name] = {"master": flop["master"], "pins": dict(flop["pins"]), "home": flop["point"], "fixed": True}
+    position = {name: cell["home"] for name, cell in cells.items()}
+
+    def output_pin(name):
+        master = cells[name]["master"]
+        for pin in cells[name]["pins"]:
+            if library[master].pins.get(pin) == "output":
+                return pin
+        return None
+
+    # pins of every net that a new cell joins: driver and loads, each a cell name
+    # (new) or a fixed place
+    drivers = {}
+    loads = defaultdict(list)
+    for name, cell in cells.items():
+        out = output_pin(name)
+        for pin, net in cell["pins"].items():
+            if pin == out:
+                drivers[net] = name
+            else:
+                loads[net].append((name, pin))
+    for (cell, pin), source, old in patch.rewired:
+        if cell != "port":
+            loads[source].append((("fixed", cell), pin))
+
+    def place_of(member):
+        if isinstance(member, tuple):
+            return base.location[member[1]]
+        return position[member]
+
+    def driver_place(net):
+        if net in drivers:
+            return position[drivers[net]]
+        driver = base.driver.get(netlists.plain(net))
+        if driver is None or driver[0] == "port":
+            return None
+        return base.location[driver[0]]
+
+    for _ in range(ITERATIONS):
+        for name, cell in cells.items():
+            if cell.get("fixed"):
+                continue
+            home = cell["home"]
+            points = [home]
+            for pin, net in cell["pins"].items():
+                others = []
+                place = driver_place(net)
+                if place is not None and drivers.get(net) != name:
+                    others.append(place)
+                others.extend(place_of(member) for member, _ in loads[net] if member != name)
+                others = [point for point in others if manhattan(point, home) < NEAR]
+                if others:
+                    points.append(centroid(others))
+            position[name] = centroid(points)
+
+    # repeaters on long nets: far loads move behind a chain of buffers laid
+    # along the way from the driver
+    repeaters = {}
+    count = 0
+    for net in sorted(set(loads) | set(drivers)):
+        start = driver_place(net)
+        if start is None:
+            continue
+        far = [(member, pin) for member, pin in loads[net] if manhattan(place_of(member), start) > LONG_NET]
+        if not far:
+            continue
+        end = centroid([place_of(member) for member, _ in far])
+        span = manhattan(start, end)
+        stages = max(1, int(math.ceil(span / REPEATER_SPACING)))
+        source = net
+        for stage in range(stages):
+            count += 1
+            name = "%s_repeater_%d" % (patch.prefix, count)
+            output = "%s_repeater_net_%d" % (patch.prefix, count)
+            fraction = (stage + 0.5) / stages
+            place = (int(start[0] + (end[0] - start[0]) * fraction), int(start[1] + (end[1] - start[1]) * fraction))
+            repeaters[name] = {"master": REPEATER, "pins": {"A": source, "X": output}, "place": place}
+            patch.nets.append(output)
+            source = output
+        for member, pin in far:
+            if isinstance(member, tuple):
+                for k, ((cell, sink_pin), old_source, old) in enumerate(patch.rewired):
+                    if cell == member[1] and sink_pin == pin and old_source == net:
+                        patch.rewired[k] = ((cell, sink_pin), source, old)
+            else:
+                cells[member]["pins"][pin] = source
+        log.append("net %s: %d loads %.0f um away behind %d repeaters" % (net, len(far), span / dbu, stages))
+
+    # scan: each new flop follows the nearest core_clk flop of a chain
+    domain = clock_domains(base, library)
+    links = []
+    for cell, master in base.masters.items():
+        if not master.startswith("sg13g2_sdf") or domain.get(cell) != "core_clk":
+            continue
+        driver = base.driver.get(base.cells[cell].get("SCD"))
+        if driver is None or driver[0] == "port" or domain.get(driver[0]) != "core_clk":
+            continue
+        if base.masters[driver[0]].startswith("sg13g2_sdf"):
+            links.append((driver[0], cell))
+    used = set()
+    scan = {}
+    for name, flop in sorted(patch.flops.items()):
+        clock = patch.synth.driver[flop["clock"]]
+        port = clock[1] if clock[0] == "port" else domain.get(clock[0])
+        if port != "core_clk":
+            raise SystemExit("eco_layout: %s is clocked from %s, and only core_clk flops join a chain here" %
+                             (name, port))
+        choices = [(manhattan(base.location[before], position[name]), before, after) for before, after in links
+                   if (before, after) not in used]
+        if not choices:
+            raise SystemExit("eco_layout: no scan link for %s" % name)
+        distance, before, after = min(choices)
+        used.add((before, after))
+        scan[name] = (before, after)
+        log.append("register %s: scan after %s, before %s" % (flop["key"], before, after))
+
+    # Tcl
+    raw_cell = base.raw_cell
+    raw_net = base.raw_net
+    lines = ["# generated by scripts/eco_patch.py from %s and %s" % (arguments.db, arguments.synth), ""]
+    lines.append("# nets")
+    for net in patch.nets:
+        lines.append("eco_net {%s}" % net)
+    lines.append("")
+    lines.append("# registers")
+    for name, flop in sorted(patch.flops.items()):
+        x, y = position[name]
+        lines.append("eco_cell %s {%s} %d %d" % (flop["master"], name, x, y))
+        for pin, net in sorted(cells[name]["pins"].items()):
+            lines.append("eco_connect {%s} %s {%s}" % (name, pin, net))
+        lines.append("eco_connect {%s} CLK {%s}" % (name, raw_net[flop["leaf"]]))
+        before, after = scan[name]
+        lines.append("eco_connect {%s} SCD {%s}" % (name, raw_net[base.cells[before]["Q"]]))
+        lines.append("eco_connect {%s} SCE {%s}" % (name, raw_net[base.cells[after]["SCE"]]))
+        lines.append("eco_connect {%s} SCD {%s}" % (raw_cell[after], flop["pins"]["Q"]))
+    lines.append("")
+    lines.append("# logic")
+    for name in patch.cells:
+        x, y = position[name]
+        lines.append("eco_cell %s {%s} %d %d" % (cells[name]["master"], name, x, y))
+        for pin, net in sorted(cells[name]["pins"].items()):
+            lines.append("eco_connect {%s} %s {%s}" % (name, pin, net))
+    lines.append("")
+    lines.append("# repeaters")
+    for name, repeater in repeaters.items():
+        x, y = repeater["place"]
+        lines.append("eco_cell %s {%s} %d %d" % (repeater["master"], name, x, y))
+        for pin, net in sorted(repeater["pins"].items()):
+            lines.append("eco_connect {%s} %s {%s}" % (name, pin, net))
+    lines.append("")
+    lines.append("# targets")
+    for (cell, pin), source, old in patch.rewired:
+        if cell == "port":
+            lines.append("eco_connect_port {%s} {%s}" % (pin, source))
+        else:
+            lines.append("eco_connect {%s} %s {%s}" % (raw_cell[cell], pin, source))
+    lines.append("")
+    lines.append("# dead logic")
+    for cell in sorted(patch.dead_cells):
+        lines.append("eco_remove_cell {%s}" % raw_cell[cell])
+    for net in sorted(patch.dead_nets):
+        lines.append("eco_remove_net {%s}" % raw_net[net])
+    with open("%s/edits.tcl" % arguments.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    added = defaultdict(int)
+    for name, cell in cells.items():
+        added[cell["master"]] += 1
+    for repeater in repeaters.values():
+        added[repeater["master"]] += 1
+    removed = defaultdict(int)
+    for cell in patch.dead_cells:
+        removed[base.masters[cell]] += 1
+    report = ["ECO patch of %s against %s" % (arguments.db, arguments.synth), ""]
+    report.append("sinks that differ: %d" % len(patch.rewired))
+    report.append("registers added: %d" % len(patch.flops))
+    report.append("logic cells added: %d" % len(patch.cells))
+    report.append("repeaters added: %d" % len(repeaters))
+    report.append("cells added: %d" % sum(added.values()))
+    report.append("cells removed: %d" % len(patch.dead_cells))
+    report.append("")
+    report.append("%-24s %6s %6s" % ("cell", "added", "removed"))
+    for master in sorted(set(added) | set(removed)):
+        report.append("%-24s %6d %6d" % (master, added.get(master, 0), removed.get(master, 0)))
+    report.append("")
+    report.extend(log)
+    with open("%s/patch.txt" % arguments.out, "w") as handle:
+        handle.write("\n".join(report) + "\n")
+    print("\n".join(report[:9]))

@@ -1,0 +1,885 @@
+"""Functional ECO of a routed database against a resynthesized netlist.
+
+Run with openroad -python. Registers, ports, clock gates and macros are paired
+by name between the database and the new synthesis; registers that synthesis
+merged under another name are paired by their next state. Every such sink
+whose function differs is a target. Its cone is copied from the synthesis gate
+by gate, back to nets of the database that compute the same function on 8,192
+random and biased patterns, and the gates that then drive nothing are removed.
+
+  patch: writes the edits as Tcl for flow/eco_floor.tcl, with a report.
+  prove: cuts the database and the synthesis at their registers and proves
+         them equal with ABC, register by register.
+"""
+
+import argparse
+import hashlib
+import os
+import random
+import re
+import sys
+from collections import defaultdict
+
+import odb
+
+UNIFORM_BITS = 4096
+BIASED_BITS = 4096
+WIDTH = UNIFORM_BITS + BIASED_BITS
+MASK = (1 << WIDTH) - 1
+# Signatures with fewer ones or zeros than this are not paired, because a rare
+# condition (a wide compare) looks like a constant on random patterns.
+RARE = 16
+MAX_FANOUT = 8
+# scan outputs are tied low in synthesis and stitched in layout
+SCAN_PORTS = ("scan_out",)
+FLOP_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+_$")
+
+
+# liberty
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.kind = "comb"
+        self.inputs = []
+        self.outputs = {}
+        self.pins = {}
+        self.eval = {}
+
+
+def read_liberty(path):
+    cells = {}
+    cell = None
+    pin = None
+    depth = 0
+    cell_depth = pin_depth = None
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            match = re.match(r"cell\s*\(\s*\"?(\w+)\"?\s*\)", stripped)
+            if match and cell is None:
+                cell = Cell(match.group(1))
+                cells[cell.name] = cell
+                cell_depth = depth
+            elif cell is not None:
+                match = re.match(r"pin\s*\(\s*\"?(\w+)\"?\s*\)", stripped)
+                if match and pin is None:
+                    pin = match.group(1)
+                    pin_depth = depth
+                    cell.pins[pin] = "input"
+                elif re.match(r"(ff|latch)\s*\(", stripped):
+                    cell.kind = "flop" if stripped.startswith("ff") else "latch"
+                elif stripped.startswith("clock_gating_integrated_cell") or stripped.startswith("statetable"):
+                    cell.kind = "gate"
+                elif pin is not None:
+                    match = re.match(r"direction\s*:\s*\"?(\w+)\"?", stripped)
+                    if match:
+                        cell.pins[pin] = match.group(1)
+                    match = re.match(r"function\s*:\s*\"([^\"]*)\"", stripped)
+                    if match and depth == pin_depth + 1:
+                        cell.outputs[pin] = match.group(1)
+            depth += line.count("{") - line.count("}")
+            if pin is not None and depth <= pin_depth:
+                pin = None
+            if cell is not None and depth <= cell_depth:
+                cell.inputs = [name for name, direction in cell.pins.items() if direction == "input"]
+                if cell.kind == "comb" and not cell.outputs:
+                    cell.kind = "physical"
+                cell = None
+    for cell in cells.values():
+        if cell.kind != "comb":
+            continue
+        for pin, expression in cell.outputs.items():
+            code = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+            cell.eval[pin] = eval("lambda %s: (%s)" % (",".join(cell.inputs), code))
+    return cells
+
+
+def kind_of(library, master):
+    return library[master].kind if master in library else "macro"
+
+
+def is_buffer(master):
+    return master.startswith("sg13g2_buf_") or master.startswith("sg13g2_dlygate")
+
+
+# netlists
+
+class Netlist:
+    def __init__(self):
+        self.cells = {}
+        self.masters = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.inputs = []
+        self.outputs = []
+        self.port_net = {}
+
+    def add_cell(self, name, master, pins, directions):
+        self.cells[name] = pins
+        self.masters[name] = master
+        for pin, net in pins.items():
+            if net is None:
+                continue
+            if directions.get(pin) == "output":
+                self.driver[net] = (name, pin)
+            else:
+                self.loads[net].append((name, pin))
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def verilog_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].split()[0]
+    return re.sub(r"\s+", "", text)
+
+
+def split_statements(body):
+    statements = []
+    current = []
+    k = 0
+    while k < len(body):
+        char = body[k]
+        if char == "\\":
+            end = k
+            while end < len(body) and not body[end].isspace():
+                end += 1
+            current.append(body[k:end])
+            k = end
+            continue
+        if char == ";":
+            statements.append("".join(current))
+            current = []
+        else:
+            current.append(char)
+        k += 1
+    statements.append("".join(current))
+    return statements
+
+
+def read_verilog(path, directions):
+    netlist = Netlist()
+    text = open(path).read()
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    body = text[text.index("module"):]
+    for statement in split_statements(body):
+        statement = statement.strip()
+        if not statement or statement.startswith("module") or statement.startswith("endmodule"):
+            continue
+        keyword = statement.split()[0]
+        if keyword in ("input", "output", "inout"):
+            match = re.match(r"(input|output|inout)\s*(\[(\d+):(\d+)\])?\s*(.*)", statement, re.S)
+            for name in match.group(5).split(","):
+                name = verilog_name(name)
+                if match.group(2):
+                    high, low = int(match.group(3)), int(match.group(4))
+                    bits = ["%s[%d]" % (name, k) for k in range(min(high, low), max(high, low) + 1)]
+                else:
+                    bits = [name]
+                (netlist.inputs if keyword == "input" else netlist.outputs).extend(bits)
+            continue
+        if keyword == "assign":
+            raise SystemExit("eco_patch: %s has assign statements, which are not read" % path)
+        if keyword in ("wire", "reg"):
+            continue
+        match = re.match(r"(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)\s*$", statement, re.S)
+        if not match:
+            raise SystemExit("eco_patch: cannot read statement: %s" % statement[:120])
+        master, name, connections = match.groups()
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()]*?)\s*\)", connections):
+            net = net.strip()
+            if net.startswith("{"):
+                bits = [verilog_name(bit) for bit in net[1:-1].split(",")]
+                for k, bit in enumerate(reversed(bits)):
+                    pins["%s[%d]" % (pin, k)] = bit
+            else:
+                pins[pin] = verilog_name(net) if net else None
+        netlist.add_cell(verilog_name(name), master, pins, directions(master))
+    for port in netlist.inputs:
+        netlist.driver.setdefault(port, ("port", port))
+        netlist.port_net[port] = port
+    for port in netlist.outputs:
+        netlist.loads[port].append(("port", port))
+        netlist.port_net[port] = port
+    return netlist
+
+
+def read_database(block):
+    netlist = Netlist()
+    netlist.raw_net = {}
+    netlist.raw_cell = {}
+    netlist.location = {}
+    netlist.clock_nets = set()
+    netlist.port_nets = set()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = plain(net.getName())
+        netlist.raw_net[name] = net.getName()
+        if net.getSigType() == "CLOCK":
+            netlist.clock_nets.add(name)
+        for bterm in net.getBTerms():
+            port = plain(bterm.getName())
+            netlist.port_nets.add(name)
+            netlist.port_net[port] = name
+            if bterm.getIoType() == "INPUT":
+                netlist.inputs.append(port)
+                netlist.driver[name] = ("port", port)
+            else:
+                netlist.outputs.append(port)
+                netlist.loads[name].append(("port", port))
+    for inst in block.getInsts():
+        name = plain(inst.getName())
+        netlist.raw_cell[name] = inst.getName()
+        box = inst.getBBox()
+        netlist.location[name] = ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+        pins = {}
+        directions = {}
+        for iterm in inst.getITerms():
+            mterm = iterm.getMTerm()
+            if mterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            pins[mterm.getName()] = plain(net.getName()) if net is not None else None
+            directions[mterm.getName()] = mterm.getIoType().lower()
+        netlist.add_cell(name, inst.getMaster().getName(), pins, directions)
+    return netlist
+
+
+def centroid(points):
+    return (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def tree_nets(base, root):
+    """Nets of a clock tree from its root net down through buffers and inverters."""
+    found = [root]
+    queue = [root]
+    while queue:
+        net = queue.pop()
+        for cell, pin in base.loads.get(net, []):
+            if cell == "port":
+                continue
+            master = base.masters[cell]
+            if not (master.startswith("sg13g2_buf_") or master.startswith("sg13g2_inv_")):
+                continue
+            output = base.cells[cell].get("X") or base.cells[cell].get("Y")
+            if output is not None and output not in found:
+                found.append(output)
+                queue.append(output)
+    return found
+
+
+def master_directions(database):
+    cache = {}
+
+    def directions(name):
+        if name not in cache:
+            master = database.findMaster(name)
+            if master is None:
+                raise SystemExit("eco_patch: no master %s in the database" % name)
+            cache[name] = {mterm.getName(): mterm.getIoType().lower() for mterm in master.getMTerms()}
+        return cache[name]
+    return directions
+
+
+# simulation
+
+def key_bits(key):
+    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
+    rng = random.Random(seed)
+    uniform = rng.getrandbits(UNIFORM_BITS)
+    biased = rng.getrandbits(BIASED_BITS)
+    for _ in range(rng.choice((1, 2, 3, 4))):
+        biased &= rng.getrandbits(BIASED_BITS)
+    if rng.random() < 0.5:
+        biased ^= (1 << BIASED_BITS) - 1
+    return uniform | (biased << UNIFORM_BITS)
+
+
+def flop_key(name):
+    return FLOP_SUFFIX.sub("", name)
+
+
+def source_key(netlist, library, alias, cell, pin):
+    """The variable that a register, latch, clock gate, macro or port output stands for."""
+    if cell == "port":
+        return "port:" + pin, False
+    master = netlist.masters[cell]
+    kind = kind_of(library, master)
+    if kind == "flop":
+        key = flop_key(cell)
+        return "flop:" + alias.get(key, key), pin == "QN"
+    if kind == "comb":
+        return None, False
+    return "%s:%s/%s" % (kind, cell, pin), False
+
+
+class Simulator:
+    def __init__(self, netlist, library, alias=None):
+        self.netlist = netlist
+        self.library = library
+        self.alias = alias or {}
+        self.values = {}
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                self.values[current] = 0
+                stack.pop()
+                continue
+            cell, pin = driver
+            key, inverted = source_key(self.netlist, self.library, self.alias, cell, pin)
+            if key is not None:
+                bits = key_bits(key)
+                self.values[current] = bits ^ MASK if inverted else bits
+                stack.pop()
+                continue
+            master = self.library[self.netlist.masters[cell]]
+            pins = self.netlist.cells[cell]
+            missing = [pins[name] for name in master.inputs
+                       if pins.get(name) is not None and pins[name] not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            inputs = [self.values[pins[name]] if pins.get(name) is not None else 0 for name in master.inputs]
+            self.values[current] = master.eval[pin](*inputs) & MASK
+            stack.pop()
+        return self.values[net]
+
+
+class Support(Simulator):
+    """Which sources each net depends on, as a bit mask."""
+    index = {}
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                self.values[current] = 0
+                stack.pop()
+                continue
+            cell, pin = driver
+            key, inverted = source_key(self.netlist, self.library, self.alias, cell, pin)
+            if key is not None:
+                self.values[current] = 1 << Support.index.setdefault(key, len(Support.index))
+                stack.pop()
+                continue
+            master = self.library[self.netlist.masters[cell]]
+            pins = self.netlist.cells[cell]
+            missing = [pins[name] for name in master.inputs
+                       if pins.get(name) is not None and pins[name] not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            mask = 0
+            for name in master.inputs:
+                if pins.get(name) is not None:
+                    mask |= self.values[pins[name]]
+            self.values[current] = mask
+            stack.pop()
+        return self.values[net]
+
+
+def flops_of(netlist, library):
+    return {flop_key(name): name for name, master in netlist.masters.items()
+            if kind_of(library, master) == "flop"}
+
+
+def sinks(netlist, library):
+    """Pins whose function is compared, {label: net}; scan pins are left out."""
+    found = {}
+    for name, master in netlist.masters.items():
+        kind = kind_of(library, master)
+        pins = netlist.cells[name]
+        if kind == "flop":
+            for pin in ("D", "RESET_B", "SET_B"):
+                if pins.get(pin) is not None:
+                    found["flop:%s/%s" % (flop_key(name), pin)] = pins[pin]
+        elif kind == "gate":
+            if pins.get("GATE") is not None:
+                found["gate:%s/GATE" % name] = pins["GATE"]
+        elif kind == "macro":
+            for pin, net in pins.items():
+                if net is not None and (name, pin) in netlist.loads.get(net, []):
+                    found["macro:%s/%s" % (name, pin)] = net
+    for port in netlist.outputs:
+        if not port.startswith(SCAN_PORTS):
+            found["port:" + port] = netlist.port_net[port]
+    return found
+
+
+def pair_registers(base, synth, library):
+    """Registers of the synthesis under another name, {synthesis key: database key}."""
+    base_flops = flops_of(base, library)
+    synth_flops = flops_of(synth, library)
+    # a merged register's output net keeps the name of one of the registers
+    alias = {}
+    base_outputs = {base.cells[name].get("Q"): key for key, name in base_flops.items()}
+    for key, name in sorted(synth_flops.items()):
+        if key in base_flops:
+            continue
+        output = synth.cells[name].get("Q")
+        if output in base_flops:
+            alias[key] = output
+        elif output in base_outputs:
+            alias[key] = base_outputs[output]
+    while True:
+        base_sim = Simulator(base, library)
+        synth_sim = Simulator(synth, library, alias)
+        by_next = defaultdict(list)
+        for key, name in base_flops.items():
+            if key not in synth_flops and key not in alias.values():
+                by_next[base_sim.value(base.cells[name]["D"])].append(key)
+        added = 0
+        for key, name in sorted(synth_flops.items()):
+            if key in base_flops or key in alias:
+                continue
+            found = by_next.get(synth_sim.value(synth.cells[name]["D"]))
+            if found:
+                alias[key] = found.pop(0)
+                added += 1
+        if not added:
+            return alias
+
+
+def load(arguments):
+    library = read_liberty(arguments.liberty)
+    database = odb.dbDatabase.create()
+    odb.read_db(database, arguments.db)
+    block = database.getChip().getBlock()
+    base = read_database(block)
+    synth = read_verilog(arguments.synth, master_directions(database))
+    alias = pair_registers(base, synth, library)
+    return library, database, block, base, synth, alias
+
+
+def differing_sinks(library, base, synth, alias, base_sim, synth_sim, log, folder):
+    """Sinks whose function differs: on random patterns, or by a proof where only the support differs."""
+    base_flops = flops_of(base, library)
+    base_sinks = sinks(base, library)
+    base_support = Support(base, library)
+    synth_support = Support(synth, library, alias)
+    doubtful = []
+    targets = []
+    for label, net in sorted(sinks(synth, library).items()):
+        kind, rest = label.split(":", 1)
+        if kind == "flop":
+            key, pin = rest.rsplit("/", 1)
+            key = alias.get(key, key)
+            if key not in base_flops:
+                continue
+            base_label = "flop:%s/%s" % (key, pin)
+        else:
+            base_label = label
+        if base_label not in base_sinks:
+            log.append("no database counterpart for %s" % label)
+            targets.append((label, None, net))
+            continue
+        base_net = base_sinks[base_label]
+        if synth_sim.value(net) != base_sim.value(base_net):
+            targets.append((label, base_label, net))
+        elif synth_support.value(net) != base_support.value(base_net):
+            doubtful.append((label, base_label, net))
+    if doubtful:
+        import eco_prove
+        unproved = eco_prove.miter(folder, "sinks", base, synth, library, alias,
+                                   [(base_sinks[base_label], net) for label, base_label, net in doubtful])
+        log.append("%d sinks alike on random patterns but on other inputs, %d of them not proved equal"
+                   % (len(doubtful), len(unproved)))
+        for k in unproved:
+            targets.append(doubtful[k])
+            log.append("sink %s differs by the proof" % doubtful[k][0])
+    return targets
+
+
+# patch
+
+class Patch:
+    def __init__(self, arguments, library, block, base, synth, alias, banned=frozenset(), targets=None):
+        self.prefix = arguments.prefix
+        self.folder = arguments.out
+        self.banned = banned
+        self.given_targets = targets
+        self.matches = []
+        self.inverse_matches = []
+        self.library = library
+        self.block = block
+        self.base = base
+        self.synth = synth
+        self.alias = alias
+        self.log = []
+        self.base_sim = Simulator(base, library)
+        self.synth_sim = Simulator(synth, library, alias)
+        self.base_flops = flops_of(base, library)
+        self.synth_flops = flops_of(synth, library)
+        self.new_flops = sorted(key for key in self.synth_flops
+                                if key not in self.base_flops and key not in alias)
+        self.cells = {}
+        self.nets = []
+        self.built = {}
+        self.added_loads = defaultdict(int)
+        self.count = 0
+        self.cost_memo = {}
+        self.flop_q = {}
+        self.index()
+
+    def index(self):
+        self.by_function = defaultdict(list)
+        for net in self.base.raw_net:
+            if net in self.base.clock_nets or net in self.base.port_nets:
+                continue
+            driver = self.base.driver.get(net)
+            if driver is None or driver[0] == "port":
+                continue
+            if kind_of(self.library, self.base.masters[driver[0]]) not in ("comb", "flop"):
+                continue
+            self.by_function[self.base_sim.value(net)].append(net)
+
+    def load_count(self, net):
+        count = self.added_loads[net]
+        for cell, pin in self.base.loads.get(net, []):
+            if cell == "port" or not self.base.masters[cell].startswith("sg13g2_antenna"):
+                count += 1
+        return count
+
+    def distance(self, net, point):
+        driver = self.base.driver.get(net)
+        if point is None or driver is None or driver[0] == "port":
+            return 0
+        x, y = self.base.location[driver[0]]
+        return abs(x - point[0]) + abs(y - point[1])
+
+    def candidate(self, bits, point, tie=False, any_fanout=False, synth_net=None):
+        found = []
+        for net in self.by_function.get(bits, []):
+            if synth_net in self.banned:
+                continue
+            if self.load_count(net) >= MAX_FANOUT and not any_fanout:
+                continue
+            if not tie and self.base.masters[self.base.driver[net][0]].startswith("sg13g2_tie"):
+                continue
+            found.append(net)
+        if not found:
+            return None
+        return min(found, key=lambda net: (self.distance(net, point), net))
+
+    @staticmethod
+    def rare(bits):
+        ones = bin(bits).count("1")
+        return ones < RARE or ones > WIDTH - RARE
+
+    def new_net(self):
+        self.count += 1
+        name = "%s_net_%d" % (self.prefix, self.count)
+        self.nets.append(name)
+        return name
+
+    def new_cell(self, master, pins, point):
+        self.count += 1
+        name = "%s_%d" % (self.prefix, self.count)
+        self.cells[name] = (master, pins, point)
+        return name
+
+    def copy_cost(self, net):
+        if net in self.cost_memo:
+            return self.cost_memo[net]
+        self.cost_memo[net] = 0
+        cost = 0
+        driver = self.synth.driver.get(net)
+        if driver is not None and driver[0] != "port":
+            cell, pin = driver
+            master = self.synth.masters[cell]
+            if kind_of(self.library, master) == "comb":
+                if is_buffer(master):
+                    cost = self.copy_cost(self.synth.cells[cell]["A"])
+                else:
+                    bits = self.synth_sim.value(net)
+                    if self.rare(bits) or not self.by_function.get(bits):
+                        cost = 1 + sum(self.copy_cost(self.synth.cells[cell][name])
+                                       for name in self.library[master].inputs if self.synth.cells[cell].get(name))
+        self.cost_memo[net] = cost
+        return cost
+
+    def realize(self, net, point):
+        """The raw name of a database net that computes the synthesis net."""
+        if net in self.built:
+            return self.built[net]
+        driver = self.synth.driver.get(net)
+        if driver is None:
+            raise SystemExit("eco_patch: synthesis net %s has no driver" % net)
+        cell, pin = driver
+        if cell == "port":
+            self.built[net] = self.base.raw_net[self.base.port_net[pin]]
+            return self.built[net]
+        master = self.synth.masters[cell]
+        kind = kind_of(self.library, master)
+        if kind == "comb" and is_buffer(master):
+            self.built[net] = self.realize(self.synth.cells[cell]["A"], point)
+            return self.built[net]
+        if kind == "flop" and self.alias.get(flop_key(cell), flop_key(cell)) in self.flop_q:
+            self.built[net] = self.flop_q[self.alias.get(flop_key(cell), flop_key(cell))]
+            return self.built[net]
+        if kind != "comb":
+            # a register, latch or macro output, or one of its buffered copies
+            source = self.source_net(cell, pin)
+            copies = [copy for copy in self.buffered(source) if self.load_count(copy) < MAX_FANOUT]
+            found = min(copies, key=lambda copy: (self.distance(copy, point), copy)) if copies else source
+            if not copies:
+                self.log.append("%s takes a load over the fanout limit (%d loads)" % (found, self.load_count(found)))
+            self.added_loads[found] += 1
+            self.built[net] = self.base.raw_net[found]
+            return self.built[net]
+        bits = self.synth_sim.value(net)
+        tie = master.startswith("sg13g2_tie")
+        if tie or not self.rare(bits):
+            found = self.candidate(bits, point, tie, synth_net=net)
+            if found is not None:
+                self.matches.append((found, net))
+                self.added_loads[found] += 1
+                self.built[net] = self.base.raw_net[found]
+                return self.built[net]
+        if not self.rare(bits) and self.copy_cost(net) > 1:
+            inverse = self.candidate(bits ^ MASK, point, synth_net=("not", net))
+            if inverse is not None:
+                self.inverse_matches.append((inverse, net))
+                self.added_loads[inverse] += 1
+                output = self.new_net()
+                self.new_cell("sg13g2_inv_1", {"A": self.base.raw_net[inverse], "Y": output}, point)
+                self.built[net] = output
+                return output
+        output = self.new_net()
+        self.built[net] = output
+        pins = {}
+        for name in self.library[master].inputs:
+            source = self.synth.cells[cell].get(name)
+            if source is not None:
+                pins[name] = self.realize(source, point)
+        pins[pin] = output
+        self.new_cell(master, pins, point)
+        return output
+
+    def source_net(self, cell, pin):
+        """The database net of a register, latch or macro output of the synthesis."""
+        kind = kind_of(self.library, self.synth.masters[cell])
+        if kind == "flop":
+            key = self.alias.get(flop_key(cell), flop_key(cell))
+            if key not in self.base_flops:
+                raise SystemExit("eco_patch: register %s of the synthesis is not in the database" % key)
+            name = self.base_flops[key]
+        else:
+            name = cell
+        if name not in self.base.cells or self.base.cells[name].get(pin) is None:
+            raise SystemExit("eco_patch: %s/%s of the synthesis is not in the database" % (cell, pin))
+        return self.base.cells[name][pin]
+
+    def buffered(self, net):
+        """The net and its copies behind buffers."""
+        found = [net]
+        for current in found:
+            for cell, pin in self.base.loads.get(current, []):
+                if cell != "port" and is_buffer(self.base.masters[cell]):
+                    output = self.base.cells[cell].get("X")
+                    if output is not None and output not in found and output not in self.base.clock_nets:
+                        found.append(output)
+        return found
+
+    def build(self):
+        for key in self.new_flops:
+            name = self.synth_flops[key]
+            raw = escaped(self.synth.cells[name]["Q"])
+            while plain(raw) in self.base.raw_net:
+                raw += "_eco"
+            self.nets.append(raw)
+            self.flop_q[key] = raw
+            self.log.append("register %s is new, output %s" % (key, raw))
+        for key in sorted(self.alias):
+            self.log.append("register %s is %s in the database" % (key, self.alias[key]))
+
+        # A new register joins the nearest leaf with a free sink of its clock
+        # in the synthesis, near the registers of its own unit.
+        self.flops = {}
+        leaf_loads = defaultdict(int)
+        for key in self.new_flops:
+            name = self.synth_flops[key]
+            unit = key.split(".")[0] + "."
+            peers = [self.base.location[cell] for flop, cell in self.base_flops.items() if flop.startswith(unit)]
+            home = centroid(peers)
+            clock = self.synth.cells[name]["CLK"]
+            root = self.clock_root(clock)
+            leaves = []
+            for net in tree_nets(self.base, root):
+                sinks = [cell for cell, pin in self.base.loads.get(net, [])
+                         if cell != "port" and kind_of(self.library, self.base.masters[cell]) in ("flop", "latch")]
+                loads = len(self.base.loads[net]) + leaf_loads[net]
+                if sinks and loads < MAX_FANOUT:
+                    place = centroid([self.base.location[cell] for cell in sinks])
+                    leaves.append((manhattan(place, home), net, place))
+            if not leaves:
+                raise SystemExit("eco_patch: no leaf of clock %s has a free sink for %s" % (clock, key))
+            distance, leaf, place = min(leaves)
+            leaf_loads[leaf] += 1
+            master = re.sub(r"^sg13g2_df", "sg13g2_sdf", self.synth.masters[name])
+            self.flops[escaped(name)] = {"master": master, "pins": {"Q": self.flop_q[key]}, "clock": clock,
+                                         "leaf": leaf, "point": place, "key": key}
+            self.log.append("register %s: clock leaf %s (%d sinks before)" %
+                            (key, leaf, len(self.base.loads[leaf])))
+
+        if self.given_targets is None:
+            self.given_targets = differing_sinks(self.library, self.base, self.synth, self.alias, self.base_sim,
+                                                 self.synth_sim, self.log, self.folder)
+        targets = self.given_targets
+        self.rewired = []
+        for label, base_label, net in targets:
+            if base_label is None:
+                raise SystemExit("eco_patch: %s differs and has no counterpart in the database" % label)
+            kind, rest = base_label.split(":", 1)
+            if kind == "port":
+                sink = ("port", rest)
+                point = None
+            else:
+                owner, pin = rest.rsplit("/", 1)
+                cell = self.base_flops[owner] if kind == "flop" else owner
+                sink = (cell, pin)
+                point = self.base.location[cell]
+            old = self.base.cells[sink[0]][sink[1]] if kind != "port" else self.base.port_net[rest]
+            source = self.realize(net, point)
+            self.rewired.append((sink, source, old))
+            self.log.append("target %s: %s, was %s" % (label, source, old))
+        self.targets = targets
+
+        for name, flop in self.flops.items():
+            synth_name = self.synth_flops[flop["key"]]
+            for pin in ("D", "RESET_B"):
+                if self.synth.cells[synth_name].get(pin) is not None:
+                    flop["pins"][pin] = self.realize(self.synth.cells[synth_name][pin], flop["point"])
+
+    def clock_root(self, clock):
+        """The database net at the root of a synthesis clock: a port or a clock gate's output."""
+        driver = self.synth.driver.get(clock)
+        if driver is None:
+            raise SystemExit("eco_patch: clock %s has no driver in the synthesis" % clock)
+        if driver[0] == "port":
+            return self.base.port_net[driver[1]]
+        gate = driver[0]
+        if gate not in self.base.cells or kind_of(self.library, self.base.masters[gate]) != "gate":
+            raise SystemExit("eco_patch: clock gate %s is not in the database" % gate)
+        return self.base.cells[gate]["GCLK"]
+
+    def sweep(self):
+        """Cells that drive nothing once the targets are rewired, with their diodes."""
+        base = self.base
+        rewired = {sink for sink, _, _ in self.rewired}
+        self.dead_cells = set()
+        self.dead_nets = set()
+
+        def removable(net):
+            if self.added_loads[net] or net in base.port_nets or net in base.clock_nets:
+                return None
+            driver = base.driver.get(net)
+            if driver is None or driver[0] == "port":
+                return None
+            master = base.masters[driver[0]]
+            if kind_of(self.library, master) != "comb" or master.startswith("sg13g2_tie"):
+                return None
+            for load in base.loads.get(net, []):
+                if load[0] == "port":
+                    return None
+                if load in rewired or load[0] in self.dead_cells:
+                    continue
+                if not base.masters[load[0]].startswith("sg13g2_antenna"):
+                    return None
+            return driver[0]
+
+        queue = [old for _, _, old in self.rewired]
+        while queue:
+            net = queue.pop()
+            if net in self.dead_nets:
+                continue
+            cell = removable(net)
+            if cell is None:
+                continue
+            self.dead_nets.add(net)
+            self.dead_cells.add(cell)
+            for load in base.loads.get(net, []):
+                if load[0] != "port" and base.masters[load[0]].startswith("sg13g2_antenna"):
+                    self.dead_cells.add(load[0])
+            for pin, source in base.cells[cell].items():
+                if source is not None and source != net:
+                    queue.append(source)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("command", choices=("patch", "prove"))
+    parser.add_argument("--db", required=True)
+    parser.add_argument("--synth", required=True)
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--out", required=True, help="folder for the edits, the report and the proof")
+    parser.add_argument("--prefix", default="eco_floor")
+    parser.add_argument("--scope", default="", help="prove: name prefixes of the outputs, comma separated")
+    parser.add_argument("--timeout", type=int, default=3600, help="prove: seconds for ABC")
+    arguments = parser.parse_args()
+
+    library, database, block, base, synth, alias = load(arguments)
+    if arguments.command == "patch":
+        import eco_prove
+        # Nets are paired on random patterns; each pair that the patch uses is
+        # proved, and a synthesis net whose pair is not proved is copied in the
+        # next round.
+        banned = set()
+        targets = None
+        for round_number in range(1, 6):
+            patch = Patch(arguments, library, block, base, synth, alias, frozenset(banned), targets)
+            patch.build()
+            targets = patch.given_targets
+            pairs = [(base_net, synth_net, False) for base_net, synth_net in patch.matches
+                     if base.driver.get(base_net, ("",))[0] != "port"]
+            pairs += [(base_net, synth_net, True) for base_net, synth_net in patch.inverse_matches]
+            unproved = eco_prove.miter(arguments.out, "matches", base, synth, library, alias, pairs)
+            patch.log.append("round %d: %d nets of the database reused, %d not proved equal"
+                             % (round_number, len(pairs), len(unproved)))
+            if not unproved:
+                break
+            for k in unproved:
+                base_net, synth_net, inverted = pairs[k]
+                print("round %d: %s%s of the synthesis not proved equal to %s" %
+                      (round_number, "inverse of " if inverted else "", synth_net, base_net))
+                banned.add(("not", synth_net) if inverted else synth_net)
+        else:
+            raise SystemExit("eco_patch: reused nets still not proved equal after five rounds")
+        patch.sweep()
+        import eco_layout
+        eco_layout.write(arguments, patch)
+    else:
+        import eco_prove
+        sys.exit(eco_prove.prove(arguments, library, base, synth, alias))
+
+
+if __name__ == "__main__":
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    main()
