@@ -99,3 +99,65 @@ eco-synth: $(STAMPS)/synth.done $(ECO_DONE)
 eco-function: $(ECO_DONE)
 	cd $(ECO_SRC) && $(SIGNOFF) run signoff/xpic_eco.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 		--out build/signoff/function
+
+# The ECO revision's layout. scripts/eco_patch.py compares the patched
+# synthesis with the base's final database and writes the edits: the changed
+# cones, the new flops on free leaves of their clocks and in the scan chains,
+# and repeaters on long nets. flow/eco_floor.tcl applies them, legalizes the
+# new cells with all others locked and routes the changed nets; the final
+# stage then writes the ECO revision's database and GDS in build/xpic-eco.
+ECO_BUILD = build/xpic-eco
+ECO_RESULTS = $(ECO_BUILD)/results
+ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_PATCH_SCRIPTS = scripts/eco_patch.py scripts/eco_layout.py scripts/eco_prove.py
+eco_python = openroad -python -no_splash -exit scripts/eco_patch.py
+eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(abspath $(1)) \
+	RESULTS_DIR=$(abspath $(1))/results LOG_DIR=$(abspath $(1))/logs REPORTS_DIR=$(abspath $(1))/reports \
+	OBJECTS_DIR=$(abspath $(1))/objects NUM_CORES=$(NUM_CORES)
+
+.PHONY: eco-floor eco-floor-timing eco-floor-scan
+eco-floor: $(ECO_BUILD)/eco/prove.txt
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_PATCH_SCRIPTS) flow/eco_floor.tcl
+	@test -s $(ECO_RESULTS)/1_synth.v || { echo "no patched synthesis: run make eco-synth"; exit 1; }
+	rm -f $(ECO_RESULTS)/6_*
+	mkdir -p $(ECO_BUILD)/eco
+	ln -sf $(abspath $(RESULTS)/6_final.odb) $(ECO_RESULTS)/base.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/base.sdc
+	$(eco_python) patch --db $(RESULTS)/6_final.odb --synth $(ECO_RESULTS)/1_synth.v --liberty $(ECO_LIBERTY) \
+		--out $(ECO_BUILD)/eco
+	$(call eco_orfs,$(ECO_BUILD)) XPIC_ECO_IN=base.odb XPIC_ECO_SDC=base.sdc \
+		XPIC_ECO_EDITS=$(abspath $(ECO_BUILD)/eco/edits.tcl) run RUN_SCRIPT=$(CURDIR)/flow/eco_floor.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_floor
+	cp $(ECO_RESULTS)/base.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call eco_orfs,$(ECO_BUILD)) SKIP_REPORT_METRICS=1 do-6_report do-gds
+	test -s $@
+
+# the ECO database's cones against the patched synthesis
+$(ECO_BUILD)/eco/prove.txt: $(ECO_RESULTS)/6_final.gds
+	$(eco_python) prove --db $(ECO_RESULTS)/6_final.odb --synth $(ECO_RESULTS)/1_synth.v --liberty $(ECO_LIBERTY) \
+		--out $(ECO_BUILD)/eco
+
+eco-floor-scan: $(ECO_RESULTS)/6_final.gds
+	scripts/scan_shift.sh $(ECO_RESULTS)/6_final.odb
+
+# Lane slack before and after the ECO on the kit extraction at three corners,
+# in build/xpic-eco/reports/lane_base.txt and lane_eco.txt with their paths.
+ECO_TIMING = $(ECO_BUILD)/timing
+eco-floor-timing: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_TIMING)/base/results $(ECO_TIMING)/eco/results $(ECO_BUILD)/reports
+	ln -sf $(abspath $(RESULTS)/6_final.odb) $(ECO_TIMING)/base/results/6_final.odb
+	ln -sf $(abspath $(RESULTS)/6_final.sdc) $(ECO_TIMING)/base/results/5_1_grt.sdc
+	ln -sf $(abspath $(ECO_RESULTS)/6_final.odb) $(ECO_TIMING)/eco/results/6_final.odb
+	ln -sf $(abspath $(ECO_RESULTS)/6_final.sdc) $(ECO_TIMING)/eco/results/5_1_grt.sdc
+	for revision in base eco; do \
+		XPIC_ROUND_IN=6_final.odb XPIC_ROUND_SPEF=6_final.spef $(call eco_orfs,$(ECO_TIMING)/$$revision) \
+			run RUN_SCRIPT=$(CURDIR)/flow/postroute_extract.tcl RUN_LOG_NAME_STEM=extract || exit 1; \
+		XPIC_ROUND_IN=6_final.odb XPIC_ROUND_SPEF=6_final.spef \
+			XPIC_LANE_REPORT=$(abspath $(ECO_BUILD)/reports)/lane_$$revision.txt \
+			$(call eco_orfs,$(ECO_TIMING)/$$revision) "CORNERS=slow typ fast" \
+			run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=lane || exit 1; \
+	done

@@ -5,10 +5,7 @@ from collections import defaultdict
 
 import eco_patch as netlists
 
-ITERATIONS = 60
-# A cell is placed among the pins that it joins within this distance of its
-# target register (dbu), so that a gate between two units stays with its target.
-NEAR = 300000
+ITERATIONS = 30
 # nets of new cells longer than this get repeaters, one per REPEATER_SPACING
 LONG_NET = 800000
 REPEATER_SPACING = 900000
@@ -93,22 +90,27 @@ def write(arguments, patch):
             return None
         return base.location[driver[0]]
 
+    # Each cell goes to the medoid of the nets that it joins, a place that one
+    # of them holds, so that a cone between two units is cut where the fewest
+    # wires cross.
+    def median(points):
+        return min(points, key=lambda point: (sum(manhattan(point, other) for other in points), point))
+
     for _ in range(ITERATIONS):
         for name, cell in cells.items():
             if cell.get("fixed"):
                 continue
-            home = cell["home"]
-            points = [home]
+            points = []
             for pin, net in cell["pins"].items():
                 others = []
                 place = driver_place(net)
                 if place is not None and drivers.get(net) != name:
                     others.append(place)
                 others.extend(place_of(member) for member, _ in loads[net] if member != name)
-                others = [point for point in others if manhattan(point, home) < NEAR]
                 if others:
-                    points.append(centroid(others))
-            position[name] = centroid(points)
+                    points.append(median(others))
+            if points:
+                position[name] = median(points)
 
     # repeaters on long nets: far loads move behind a chain of buffers laid
     # along the way from the driver

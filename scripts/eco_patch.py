@@ -28,7 +28,7 @@ WIDTH = UNIFORM_BITS + BIASED_BITS
 MASK = (1 << WIDTH) - 1
 # Signatures with fewer ones or zeros than this are not paired, because a rare
 # condition (a wide compare) looks like a constant on random patterns.
-RARE = 16
+RARE = 0
 MAX_FANOUT = 8
 # scan outputs are tied low in synthesis and stitched in layout
 SCAN_PORTS = ("scan_out",)

@@ -124,13 +124,16 @@ def prove(arguments, library, base, synth, alias):
     report.append("proof on %d outputs (scope %s): %d cells of the database, %d of the synthesis, %d inputs"
                   % (len(chosen), arguments.scope or "all", len(base_cells), len(synth_cells), len(inputs)))
     try:
-        result = subprocess.run(["yosys-abc", "-c", "cec %s/cut_database.blif %s/cut_synthesis.blif"
-                                 % (arguments.out, arguments.out)], capture_output=True, text=True,
-                                timeout=arguments.timeout)
+        result = subprocess.run(["yosys-abc", "-c", "cec -T %d -C 100000 %s/cut_database.blif %s/cut_synthesis.blif"
+                                 % (arguments.timeout, arguments.out, arguments.out)], capture_output=True, text=True,
+                                timeout=arguments.timeout + 60)
         text = result.stdout + result.stderr
     except (OSError, subprocess.TimeoutExpired) as error:
         text = "ABC did not finish: %s" % error
-    report.append(text.strip())
+    with open(arguments.out + "/abc.log", "w") as handle:
+        handle.write(text)
+    report.extend(line[:200] for line in text.splitlines()
+                  if line.startswith(("Networks", "Verification", "Output", "ABC did not")))
     equal = "Networks are equivalent" in text and "NOT" not in text
     report.append("EQUIVALENT" if equal and not unlike and not missing else "NOT PROVED EQUIVALENT")
     with open(arguments.out + "/prove.txt", "w") as handle:

@@ -1,0 +1,53 @@
+# Slack of the solver lane's determinant path on the kit extraction
+#
+# Times XPIC_ROUND_IN (in RESULTS_DIR) on the parasitics that
+# postroute_extract.tcl wrote (XPIC_ROUND_SPEF with .slow, .nom and .fast) at
+# the three corners, and writes the paths into the lane's determinant,
+# shift and numerator registers to XPIC_LANE_REPORT. Run through ORFS's
+# 'run' target with CORNERS set to slow, typ and fast.
+source $::env(SCRIPTS_DIR)/load.tcl
+set_thread_count 1
+load_design $::env(XPIC_ROUND_IN) 5_1_grt.sdc
+set ::clock_tree_built 1
+source $::env(XPIC_FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set spef_base [file rootname $::env(RESULTS_DIR)/$::env(XPIC_ROUND_SPEF)]
+foreach {corner suffix} {slow slow typ nom fast fast} {
+    read_spef -corner $corner $spef_base.$suffix.spef
+}
+
+# data pins of the lane registers, by group
+set lane {u_solver.g_lane\[0\].u_lane}
+set groups {}
+foreach group {det_m det_e shift chain0 chain1 chain2} {
+    set pins [get_pins -quiet "$lane.$group*/D"]
+    if {[llength $pins]} { dict set groups $group $pins }
+}
+if {![dict size $groups]} { error "eco_timing: no lane registers found under $lane" }
+
+set out [open $::env(XPIC_LANE_REPORT) w]
+puts $out [format "%-8s %-6s %10s %10s" group corner setup_ns hold_ns]
+dict for {group pins} $groups {
+    foreach corner {slow typ fast} {
+        set slacks {}
+        foreach side {max min} {
+            set path [find_timing_paths -to $pins -path_delay $side -corner $corner -group_path_count 1]
+            lappend slacks [get_property $path slack]
+        }
+        puts $out [format "%-8s %-6s %10.3f %10.3f" $group $corner {*}$slacks]
+    }
+}
+close $out
+
+# the worst path into each group at the slow and fast corners
+set paths [file rootname $::env(XPIC_LANE_REPORT)]_paths.txt
+sta::redirect_file_begin $paths
+dict for {group pins} $groups {
+    puts "==== $group, setup, slow"
+    report_checks -to $pins -path_delay max -corner slow -format full -fields {fanout cap slew} -digits 3
+    puts "==== $group, hold, fast"
+    report_checks -to $pins -path_delay min -corner fast -format full -digits 3
+}
+sta::redirect_file_end
+puts [exec cat $::env(XPIC_LANE_REPORT)]
