@@ -231,7 +231,7 @@ def write(arguments, patch):
     for cell in patch.dead_cells:
         removed[base.masters[cell]] += 1
     report = ["ECO patch of %s against %s" % (arguments.db, arguments.synth), ""]
-    report.append("sinks that differ: %d" % len(patch.rewired))
+    report.append("pins rewired: %d" % len(patch.rewired))
     report.append("registers added: %d" % len(patch.flops))
     report.append("logic cells added: %d" % len(patch.cells))
     report.append("repeaters added: %d" % len(repeaters))

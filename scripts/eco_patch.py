@@ -30,6 +30,10 @@ MASK = (1 << WIDTH) - 1
 # condition (a wide compare) looks like a constant on random patterns.
 RARE = 0
 MAX_FANOUT = 8
+# substitutions inside the old cones: levels searched back from each target,
+# and resimulations tried
+RECTIFY_DEPTH = 12
+RECTIFY_TRIALS = 20000
 # scan outputs are tied low in synthesis and stitched in layout
 SCAN_PORTS = ("scan_out",)
 FLOP_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+_$")
@@ -520,8 +524,10 @@ def differing_sinks(library, base, synth, alias, base_sim, synth_sim, log, folde
 # patch
 
 class Patch:
-    def __init__(self, arguments, library, block, base, synth, alias, banned=frozenset(), targets=None):
+    def __init__(self, arguments, library, block, base, synth, alias, banned=frozenset(), targets=None,
+                 rectifying=True):
         self.prefix = arguments.prefix
+        self.rectifying = rectifying
         self.folder = arguments.out
         self.banned = banned
         self.given_targets = targets
@@ -754,7 +760,21 @@ class Patch:
                                                  self.synth_sim, self.log, self.folder)
         targets = self.given_targets
         self.rewired = []
+        mended = set()
+        if self.rectifying:
+            for net, synth_net, labels in self.rectify(targets):
+                driver = self.base.driver[net][0]
+                source = self.realize(synth_net, self.base.location[driver])
+                for load in self.base.loads.get(net, []):
+                    if load[0] == "port" or self.base.masters[load[0]].startswith("sg13g2_antenna"):
+                        continue
+                    self.rewired.append((load, source, net))
+                mended.update(labels)
+                self.log.append("substitution: %s for %s of the database, mends %s" %
+                                (source, net, " ".join(labels)))
         for label, base_label, net in targets:
+            if label in mended:
+                continue
             if base_label is None:
                 raise SystemExit("eco_patch: %s differs and has no counterpart in the database" % label)
             kind, rest = base_label.split(":", 1)
@@ -777,6 +797,196 @@ class Patch:
             for pin in ("D", "RESET_B"):
                 if self.synth.cells[synth_name].get(pin) is not None:
                     flop["pins"][pin] = self.realize(self.synth.cells[synth_name][pin], flop["point"])
+
+    # rectification
+
+    def now(self, net):
+        """The database net's function with the substitutions made so far."""
+        if net in self.override:
+            return self.override[net]
+        return self.base_sim.value(net)
+
+    def output_of(self, cell):
+        master = self.library[self.base.masters[cell]]
+        for pin in master.outputs:
+            net = self.base.cells[cell].get(pin)
+            if net is not None:
+                return pin, net
+        return None, None
+
+    def resimulate(self, net, bits):
+        """The nets whose function changes when a database net takes new bits, {net: bits}."""
+        order = []
+        seen = set()
+        stack = [(net, False)]
+        while stack:
+            current, done = stack.pop()
+            if done:
+                order.append(current)
+                continue
+            if current in seen:
+                continue
+            seen.add(current)
+            stack.append((current, True))
+            for cell, pin in self.base.loads.get(current, []):
+                if cell == "port" or kind_of(self.library, self.base.masters[cell]) != "comb":
+                    continue
+                if self.base.masters[cell].startswith("sg13g2_antenna"):
+                    continue
+                output_pin, output = self.output_of(cell)
+                if output is not None and output not in seen:
+                    stack.append((output, False))
+        changed = {net: bits}
+        for current in reversed(order[:-1]):
+            cell, pin = self.base.driver[current]
+            master = self.library[self.base.masters[cell]]
+            pins = self.base.cells[cell]
+            inputs = [changed[pins[name]] if pins[name] in changed else self.now(pins[name]) for name in master.inputs]
+            value = master.eval[pin](*inputs) & MASK
+            if value != self.now(current):
+                changed[current] = value
+        return changed
+
+    def verdict(self, changed, open_targets):
+        """Targets that the change mends, or None if it spoils a sink that was right."""
+        mended = set()
+        for net, bits in changed.items():
+            for load in self.base.loads.get(net, []):
+                synth_net = self.sink_synth.get(load if load[0] != "port" else ("port", load[1]))
+                if synth_net is None:
+                    continue
+                right = self.synth_sim.value(synth_net)
+                if load in open_targets:
+                    if bits == right:
+                        mended.add(load)
+                elif bits != right:
+                    return None
+        return mended
+
+    def rectify(self, targets):
+        """Database nets inside the old cones whose replacement by a synthesis net mends targets."""
+        base_sinks = sinks(self.base, self.library)
+        self.sink_synth = {}
+        for label, net in sinks(self.synth, self.library).items():
+            kind, rest = label.split(":", 1)
+            if kind == "flop":
+                key, pin = rest.rsplit("/", 1)
+                label = "flop:%s/%s" % (self.alias.get(key, key), pin)
+                if self.alias.get(key, key) not in self.base_flops:
+                    continue
+                cell = self.base_flops[self.alias.get(key, key)]
+            elif kind == "port":
+                self.sink_synth[("port", rest)] = net
+                continue
+            else:
+                cell, pin = rest.rsplit("/", 1)
+            if label in base_sinks:
+                self.sink_synth[(cell, pin)] = net
+        self.override = {}
+
+        open_targets = {}
+        reach = defaultdict(int)
+        synth_nets = {}
+        for label, base_label, synth_net in targets:
+            kind, rest = base_label.split(":", 1)
+            if kind == "port":
+                continue
+            owner, pin = rest.rsplit("/", 1)
+            cell = self.base_flops[owner] if kind == "flop" else owner
+            old = self.base.cells[cell][pin]
+            wrong = self.now(old) ^ self.synth_sim.value(synth_net)
+            open_targets[(cell, pin)] = label
+            frontier = [old]
+            for depth in range(RECTIFY_DEPTH):
+                following = []
+                for net in frontier:
+                    if reach[net] & wrong == wrong and depth:
+                        continue
+                    reach[net] |= wrong
+                    driver = self.base.driver.get(net)
+                    if driver is None or driver[0] == "port":
+                        continue
+                    if kind_of(self.library, self.base.masters[driver[0]]) != "comb":
+                        continue
+                    for name in self.library[self.base.masters[driver[0]]].inputs:
+                        following.append(self.base.cells[driver[0]][name])
+                frontier = following
+            frontier = [synth_net]
+            for depth in range(RECTIFY_DEPTH):
+                following = []
+                for net in frontier:
+                    driver = self.synth.driver.get(net)
+                    if driver is None or driver[0] == "port":
+                        continue
+                    master = self.synth.masters[driver[0]]
+                    if kind_of(self.library, master) != "comb":
+                        continue
+                    if not is_buffer(master):
+                        bits = self.synth_sim.value(net)
+                        if bits not in synth_nets or self.copy_cost(net) < self.copy_cost(synth_nets[bits]):
+                            synth_nets[bits] = net
+                    for name in self.library[master].inputs:
+                        following.append(self.synth.cells[driver[0]][name])
+                frontier = following
+
+        # a candidate may differ from the database net only where a target it reaches is wrong
+        groups = defaultdict(list)
+        for net, wrong in reach.items():
+            if net in self.base.port_nets or net in self.base.clock_nets:
+                continue
+            driver = self.base.driver.get(net)
+            if driver is None or driver[0] == "port":
+                continue
+            master = self.base.masters[driver[0]]
+            if kind_of(self.library, master) != "comb" or master.startswith("sg13g2_tie"):
+                continue
+            groups[wrong].append(net)
+        candidates = []
+        for wrong, nets in groups.items():
+            keep = MASK ^ wrong
+            by_kept = defaultdict(list)
+            for bits, synth_net in synth_nets.items():
+                by_kept[bits & keep].append((bits, synth_net))
+            for net in nets:
+                bits_now = self.now(net)
+                for bits, synth_net in by_kept.get(bits_now & keep, []):
+                    if bits != bits_now:
+                        candidates.append((self.copy_cost(synth_net), net, synth_net))
+        candidates.sort()
+        self.log.append("rectification: %d targets, %d candidate substitutions" % (len(open_targets), len(candidates)))
+
+        substitutions = []
+        used = set()
+        tried = 0
+        progress = True
+        while progress and open_targets:
+            progress = False
+            best = None
+            for cost, net, synth_net in candidates:
+                if net in used:
+                    continue
+                tried += 1
+                if tried > RECTIFY_TRIALS:
+                    break
+                changed = self.resimulate(net, self.synth_sim.value(synth_net))
+                mended = self.verdict(changed, open_targets)
+                if not mended:
+                    continue
+                score = len(mended) / (1.0 + cost)
+                if best is None or score > best[0]:
+                    best = (score, net, synth_net, changed, mended)
+            if best is not None:
+                score, net, synth_net, changed, mended = best
+                self.override.update(changed)
+                used.add(net)
+                substitutions.append((net, synth_net, sorted(open_targets[sink] for sink in mended)))
+                for sink in mended:
+                    del open_targets[sink]
+                progress = True
+        # nets whose function changed can no longer stand for the synthesis
+        for bits, nets in self.by_function.items():
+            nets[:] = [net for net in nets if net not in self.override]
+        return substitutions
 
     def clock_root(self, clock):
         """The database net at the root of a synthesis clock: a port or a clock gate's output."""
