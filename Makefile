@@ -61,7 +61,8 @@ picture:
 
 # Determinant floor ECO. The base sources stay as they are; eco/floor.patch is
 # applied to a copy of the tracked files, whose build folder is build/eco/build
-# (build/xpic-eco, the patched synthesis, appears in it under its own name).
+# (build/xpic-eco, the ECO revision, and build/xpic, the base that its layout
+# starts from, appear in it under their own names).
 # The copy's vectors are made by its own generators.
 ECO_PATCH = eco/floor.patch
 ECO_SRC = build/eco/src
@@ -78,6 +79,7 @@ $(ECO_DONE): $(ECO_PATCH) $(shell git ls-files 2>/dev/null)
 	patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $(ECO_PATCH)
 	ln -s ../build $(ECO_SRC)/build
 	ln -sfn ../../xpic-eco build/eco/build/xpic-eco
+	ln -sfn ../../xpic build/eco/build/xpic
 	cd $(ECO_SRC) && $(PYTHON) model/xpic_model.py > build/model_self_test.log
 	cd $(ECO_SRC) && $(PYTHON) model/gen_lane_vectors.py && $(PYTHON) tests/gen_cases.py
 	touch $@

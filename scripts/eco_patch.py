@@ -1043,6 +1043,33 @@ class Patch:
                     queue.append(source)
 
 
+def patched_netlist(patch, directions):
+    """The database's netlist as the patch leaves it, repeaters aside."""
+    base = patch.base
+    netlist = Netlist()
+    netlist.inputs = list(base.inputs)
+    netlist.outputs = list(base.outputs)
+    netlist.port_net = dict(base.port_net)
+    rewired = {sink: plain(source) for sink, source, old in patch.rewired}
+    cells = []
+    for name, pins in base.cells.items():
+        if name in patch.dead_cells:
+            continue
+        pins = {pin: rewired.get((name, pin), net) for pin, net in pins.items()}
+        cells.append((name, base.masters[name], pins))
+    for name, (master, pins, point) in patch.cells.items():
+        cells.append((name, master, {pin: plain(net) for pin, net in pins.items()}))
+    for name, flop in patch.flops.items():
+        cells.append((plain(name), flop["master"], {pin: plain(net) for pin, net in flop["pins"].items()}))
+    for name, master, pins in cells:
+        netlist.add_cell(name, master, pins, directions(master))
+    for port in netlist.inputs:
+        netlist.driver[netlist.port_net[port]] = ("port", port)
+    for port in netlist.outputs:
+        netlist.loads[netlist.port_net[port]].append(("port", port))
+    return netlist
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("command", choices=("patch", "prove"))
@@ -1063,8 +1090,9 @@ def main():
         # next round.
         banned = set()
         targets = None
-        for round_number in range(1, 6):
-            patch = Patch(arguments, library, block, base, synth, alias, frozenset(banned), targets)
+        rectifying = True
+        for round_number in range(1, 8):
+            patch = Patch(arguments, library, block, base, synth, alias, frozenset(banned), targets, rectifying)
             patch.build()
             targets = patch.given_targets
             pairs = [(base_net, synth_net, False) for base_net, synth_net in patch.matches
@@ -1074,15 +1102,25 @@ def main():
             patch.log.append("round %d: %d nets of the database reused, %d not proved equal"
                              % (round_number, len(pairs), len(unproved)))
             if not unproved:
-                break
+                # The substitutions rest on random patterns: the patched netlist
+                # is proved whole, and without them if that fails.
+                patch.sweep()
+                whole = patched_netlist(patch, master_directions(database))
+                if eco_prove.prove(arguments, library, whole, synth, alias, "patch_proof") == 0:
+                    break
+                if not rectifying:
+                    raise SystemExit("eco_patch: the patched netlist is not equal to the synthesis")
+                patch.log.append("round %d: the substitutions did not prove, patched again without them"
+                                 % round_number)
+                rectifying = False
+                continue
             for k in unproved:
                 base_net, synth_net, inverted = pairs[k]
                 print("round %d: %s%s of the synthesis not proved equal to %s" %
                       (round_number, "inverse of " if inverted else "", synth_net, base_net))
                 banned.add(("not", synth_net) if inverted else synth_net)
         else:
-            raise SystemExit("eco_patch: reused nets still not proved equal after five rounds")
-        patch.sweep()
+            raise SystemExit("eco_patch: the patch did not prove in seven rounds")
         import eco_layout
         eco_layout.write(arguments, patch)
     else:

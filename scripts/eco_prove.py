@@ -78,7 +78,7 @@ def write_blif(path, netlist, library, cells, sources, outputs, inputs):
         handle.write("\n".join(lines) + "\n")
 
 
-def prove(arguments, library, base, synth, alias):
+def prove(arguments, library, base, synth, alias, name="prove"):
     for netlist in (base, synth):
         outputs = {}
         for net, (cell, pin) in netlist.driver.items():
@@ -114,29 +114,29 @@ def prove(arguments, library, base, synth, alias):
     synth_cells, synth_sources = cone(synth, library, alias, [synth_net for _, _, synth_net in chosen])
     inputs = sorted({source[0] for source in base_sources.values() if source is not None} |
                     {source[0] for source in synth_sources.values() if source is not None})
-    write_blif(arguments.out + "/cut_database.blif", base, library, base_cells, base_sources,
+    write_blif("%s/%s_database.blif" % (arguments.out, name), base, library, base_cells, base_sources,
                [base_net for _, base_net, _ in chosen], inputs)
-    write_blif(arguments.out + "/cut_synthesis.blif", synth, library, synth_cells, synth_sources,
+    write_blif("%s/%s_synthesis.blif" % (arguments.out, name), synth, library, synth_cells, synth_sources,
                [synth_net for _, _, synth_net in chosen], inputs)
-    with open(arguments.out + "/cut_outputs.txt", "w") as handle:
+    with open("%s/%s_outputs.txt" % (arguments.out, name), "w") as handle:
         for k, (label, _, _) in enumerate(chosen):
             handle.write("o%d %s\n" % (k, label))
     report.append("proof on %d outputs (scope %s): %d cells of the database, %d of the synthesis, %d inputs"
                   % (len(chosen), arguments.scope or "all", len(base_cells), len(synth_cells), len(inputs)))
     try:
-        result = subprocess.run(["yosys-abc", "-c", "cec -T %d -C 100000 %s/cut_database.blif %s/cut_synthesis.blif"
-                                 % (arguments.timeout, arguments.out, arguments.out)], capture_output=True, text=True,
-                                timeout=arguments.timeout + 60)
+        result = subprocess.run(["yosys-abc", "-c", "cec -T %d -C 100000 %s/%s_database.blif %s/%s_synthesis.blif"
+                                 % (arguments.timeout, arguments.out, name, arguments.out, name)],
+                                capture_output=True, text=True, timeout=arguments.timeout + 60)
         text = result.stdout + result.stderr
     except (OSError, subprocess.TimeoutExpired) as error:
         text = "ABC did not finish: %s" % error
-    with open(arguments.out + "/abc.log", "w") as handle:
+    with open("%s/%s_abc.log" % (arguments.out, name), "w") as handle:
         handle.write(text)
     report.extend(line[:200] for line in text.splitlines()
                   if line.startswith(("Networks", "Verification", "Output", "ABC did not")))
     equal = "Networks are equivalent" in text and "NOT" not in text
     report.append("EQUIVALENT" if equal and not unlike and not missing else "NOT PROVED EQUIVALENT")
-    with open(arguments.out + "/prove.txt", "w") as handle:
+    with open("%s/%s.txt" % (arguments.out, name), "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))
     return 0 if equal and not unlike and not missing else 1
