@@ -7,8 +7,8 @@ import eco_patch as netlists
 
 ITERATIONS = 30
 # nets of new cells longer than this get repeaters, one per REPEATER_SPACING
-LONG_NET = 800000
-REPEATER_SPACING = 900000
+LONG_NET = 1200000
+REPEATER_SPACING = 1000000
 REPEATER = "sg13g2_buf_4"
 
 
@@ -93,7 +93,7 @@ def write(arguments, patch):
     # Each cell goes to the medoid of the nets that it joins, a place that one
     # of them holds, so that a cone between two units is cut where the fewest
     # wires cross.
-    def median(points):
+    def medoid(points):
         return min(points, key=lambda point: (sum(manhattan(point, other) for other in points), point))
 
     for _ in range(ITERATIONS):
@@ -108,9 +108,41 @@ def write(arguments, patch):
                     others.append(place)
                 others.extend(place_of(member) for member, _ in loads[net] if member != name)
                 if others:
-                    points.append(median(others))
+                    points.append(medoid(others))
             if points:
-                position[name] = median(points)
+                position[name] = medoid(points)
+
+    # An inverter or buffer whose loads lie in two units gets a twin in the
+    # far one, so that only its input crosses between them.
+    twins = {}
+    for name in list(patch.cells):
+        cell = cells[name]
+        if set(library[cell["master"]].inputs) != {"A"}:
+            continue
+        out = output_pin(name)
+        output = cell["pins"][out]
+        far = [(member, pin) for member, pin in loads[output]
+               if manhattan(place_of(member), position[name]) > LONG_NET]
+        if not far or len(far) == len(loads[output]):
+            continue
+        twin = "%s_twin" % name
+        twin_output = "%s_twin_net" % name
+        patch.nets.append(twin_output)
+        cells[twin] = {"master": cell["master"], "pins": {"A": cell["pins"]["A"], out: twin_output}, "home": None}
+        position[twin] = medoid([place_of(member) for member, _ in far])
+        drivers[twin_output] = twin
+        loads[cell["pins"]["A"]].append((twin, "A"))
+        loads[output] = [load for load in loads[output] if load not in far]
+        loads[twin_output] = far
+        for member, pin in far:
+            if isinstance(member, tuple):
+                for k, ((sink, sink_pin), source, old) in enumerate(patch.rewired):
+                    if sink == member[1] and sink_pin == pin and source == output:
+                        patch.rewired[k] = ((sink, sink_pin), twin_output, old)
+            else:
+                cells[member]["pins"][pin] = twin_output
+        twins[twin] = cells[twin]
+        log.append("cell %s: twin %s for %d loads in another unit" % (name, twin, len(far)))
 
     # repeaters on long nets: far loads move behind a chain of buffers laid
     # along the way from the driver
@@ -194,7 +226,7 @@ def write(arguments, patch):
         lines.append("eco_connect {%s} SCD {%s}" % (raw_cell[after], flop["pins"]["Q"]))
     lines.append("")
     lines.append("# logic")
-    for name in patch.cells:
+    for name in list(patch.cells) + list(twins):
         x, y = position[name]
         lines.append("eco_cell %s {%s} %d %d" % (cells[name]["master"], name, x, y))
         for pin, net in sorted(cells[name]["pins"].items()):
@@ -234,6 +266,7 @@ def write(arguments, patch):
     report.append("pins rewired: %d" % len(patch.rewired))
     report.append("registers added: %d" % len(patch.flops))
     report.append("logic cells added: %d" % len(patch.cells))
+    report.append("twins added: %d" % len(twins))
     report.append("repeaters added: %d" % len(repeaters))
     report.append("cells added: %d" % sum(added.values()))
     report.append("cells removed: %d" % len(patch.dead_cells))
