@@ -24,6 +24,9 @@ foreach group {det_m det_e shift chain0 chain1 chain2} {
     set pins [get_pins -quiet "$lane.$group*/D"]
     if {[llength $pins]} { dict set groups $group $pins }
 }
+# the configuration registers, the new ones among them, and their scan inputs
+dict set groups cfg_d [get_pins -quiet {u_cfg.*/D}]
+dict set groups cfg_scan [get_pins -quiet {u_cfg.*/SCD}]
 if {![dict size $groups]} { error "eco_timing: no lane registers found under $lane" }
 
 set out [open $::env(XPIC_LANE_REPORT) w]

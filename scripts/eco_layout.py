@@ -196,11 +196,13 @@ def write(arguments, patch):
         if port != "core_clk":
             raise SystemExit("eco_layout: %s is clocked from %s, and only core_clk flops join a chain here" %
                              (name, port))
-        choices = [(manhattan(base.location[before], position[name]), before, after) for before, after in links
-                   if (before, after) not in used]
+        # a flop on the same leaf sees the same clock edge, which keeps the
+        # two new scan paths as safe for hold as the link they replace
+        choices = [(base.cells[before].get("CLK") != flop["leaf"], manhattan(base.location[before], position[name]),
+                    before, after) for before, after in links if (before, after) not in used]
         if not choices:
             raise SystemExit("eco_layout: no scan link for %s" % name)
-        distance, before, after = min(choices)
+        other_leaf, distance, before, after = min(choices)
         used.add((before, after))
         scan[name] = (before, after)
         log.append("register %s: scan after %s, before %s" % (flop["key"], before, after))
