@@ -72,7 +72,8 @@ global_route -start_incremental
 source $::env(XPIC_ECO_EDITS)
 global_connect
 
-# only the new cells move
+# Only the new cells move. The others stay locked to the end, since antenna
+# repair legalizes its diodes too.
 set locked {}
 foreach inst [$block getInsts] {
     if {![dict exists $::eco_before [$inst getName]]} continue
@@ -85,26 +86,7 @@ set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
-
-set added {}
-set moved 0
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::eco_before $name]} {
-        if {![string match sg13g2_fill* [[$inst getMaster] getName]]} { lappend added $name }
-        continue
-    }
-    lassign [dict get $::eco_before $name] master location
-    if {$master ne [[$inst getMaster] getName]} { incr resized }
-    if {$location ne [$inst getLocation]} { incr moved }
-}
-set removed 0
-dict for {name item} $::eco_before {
-    if {[$block findInst $name] eq "NULL" && ![string match sg13g2_fill* [lindex $item 0]]} { incr removed }
-}
 
 # every net whose pins changed is routed again
 set rerouted 0
@@ -128,15 +110,33 @@ while {[check_antennas] && $antenna_rounds < 3} {
     detailed_route {*}$route_args
     incr antenna_rounds
 }
-set diodes 0
-foreach inst [$block getInsts] {
-    if {![dict exists $::eco_before [$inst getName]] && [string match sg13g2_antenna* [[$inst getMaster] getName]]} {
-        incr diodes
-    }
-}
 filler_placement $::env(FILL_CELLS)
 global_connect
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
+
+# fill aside, since it is removed and placed again
+set added {}
+set diodes 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::eco_before $name]} {
+        if {[string match sg13g2_fill* $master]} continue
+        lappend added $name
+        if {[string match sg13g2_antenna* $master]} { incr diodes }
+        continue
+    }
+    lassign [dict get $::eco_before $name] before location
+    if {$before ne $master} { incr resized }
+    if {$location ne [$inst getLocation]} { incr moved }
+}
+set removed 0
+dict for {name item} $::eco_before {
+    if {[$block findInst $name] eq "NULL" && ![string match sg13g2_fill* [lindex $item 0]]} { incr removed }
+}
 
 set violations 0
 if {[file exists $::env(REPORTS_DIR)/eco_floor_drc.rpt]} {
