@@ -52,19 +52,23 @@ proc eco_connect {inst_name pin net_name} {
     $iterm connect [eco_find_net $net_name]
     dict set ::eco_touched $net_name 1
 }
+# Dead cells are cut loose here and destroyed only after routing: antenna
+# repair crashed on a cell destroyed while incremental global routing was on.
+set ::eco_dead_cells {}
+set ::eco_dead_nets {}
 proc eco_remove_cell {name} {
     set inst [eco_find_inst $name]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set ::eco_touched [$net getName] 1 }
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set ::eco_touched [$net getName] 1
+        $iterm disconnect
     }
-    odb::dbInst_destroy $inst
+    lappend ::eco_dead_cells $name
 }
 proc eco_remove_net {name} {
-    set net [eco_find_net $name]
-    if {[llength [$net getITerms]] || [llength [$net getBTerms]]} { error "eco: net $name is still connected" }
-    dict unset ::eco_touched $name
-    odb::dbNet_destroy $net
+    eco_find_net $name
+    lappend ::eco_dead_nets $name
 }
 
 remove_fillers
@@ -79,7 +83,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $::eco_before [$inst getName]]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        lappend locked [$inst getName]
     }
 }
 set_placement_padding -global \
@@ -110,9 +114,20 @@ while {[check_antennas] && $antenna_rounds < 3} {
     detailed_route {*}$route_args
     incr antenna_rounds
 }
+foreach name $::eco_dead_cells {
+    odb::dbInst_destroy [$block findInst $name]
+}
+foreach name $::eco_dead_nets {
+    set net [eco_find_net $name]
+    if {[llength [$net getITerms]] || [llength [$net getBTerms]]} { error "eco: dead net $name is still connected" }
+    odb::dbNet_destroy $net
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
-foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+}
 check_placement
 
 # fill aside, since it is removed and placed again
@@ -130,6 +145,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [dict get $::eco_before $name] before location
+    if {[string match sg13g2_fill* $before] || [string match sg13g2_fill* $master]} continue
     if {$before ne $master} { incr resized }
     if {$location ne [$inst getLocation]} { incr moved }
 }

@@ -639,11 +639,8 @@ class Patch:
         if driver is None:
             raise SystemExit("eco_patch: synthesis net %s has no driver" % net)
         cell, pin = driver
-        if cell == "port":
-            self.built[net] = self.base.raw_net[self.base.port_net[pin]]
-            return self.built[net]
-        master = self.synth.masters[cell]
-        kind = kind_of(self.library, master)
+        master = self.synth.masters.get(cell)
+        kind = "port" if cell == "port" else kind_of(self.library, master)
         if kind == "comb" and is_buffer(master):
             self.built[net] = self.realize(self.synth.cells[cell]["A"], point)
             return self.built[net]
@@ -651,9 +648,12 @@ class Patch:
             self.built[net] = self.flop_q[self.alias.get(flop_key(cell), flop_key(cell))]
             return self.built[net]
         if kind != "comb":
-            # a register, latch or macro output, or one of its buffered copies
-            source = self.source_net(cell, pin)
+            # a port, a register, latch or macro output, or one of its buffered copies
+            source = self.base.port_net[pin] if kind == "port" else self.source_net(cell, pin)
             copies = [copy for copy in self.buffered(source) if self.load_count(copy) < MAX_FANOUT]
+            if kind == "port":
+                # a port's own net runs from its pin, and its input buffer's net stands inside
+                copies = [copy for copy in copies if copy != source] or copies
             found = min(copies, key=lambda copy: (self.distance(copy, point), copy)) if copies else source
             if not copies:
                 self.log.append("%s takes a load over the fanout limit (%d loads)" % (found, self.load_count(found)))

@@ -130,18 +130,31 @@ adds `signoff/xpic_eco.toml`.
 | `make eco-lane-bench` | the lane unit bench on the copy, on the vector sets `lane` (floor 0) and `lane_floor` |
 | `make eco-synth` | synthesizes the copy with the base flow into `build/xpic-eco` and counts its cells against the base synthesis |
 | `make eco-function` | `signoff run signoff/xpic_eco.toml --only lock,design,bench,coverage,mutants`, from the copy |
+| `make eco-floor` | the layout ECO on the base's final database: the ECO revision's `6_final.odb` and `6_final.gds` in `build/xpic-eco/results`, and the proof that its netlist equals the patched synthesis |
+| `make eco-floor-scan` | the scan flush (`scripts/scan_shift.sh`) on the ECO database |
+| `make eco-floor-timing` | the lane's determinant, shift and numerator registers and the configuration registers timed on the kit extraction at three corners, before and after the ECO |
 
-The copy's build folder is `build/eco/build`, in which `build/xpic-eco` appears under its own
-name, so that the configuration's paths read as in the base. Targets that are started side by side
-must follow a finished `make eco-src`, because each of them would otherwise make the copy again.
-Results are in `runs/eco-floor.rst`: both benches pass on the copy, and the patched synthesis has
-59 more logic cells, 7 of them flops, than the base synthesis.
+The copy's build folder is `build/eco/build`, in which `build/xpic-eco` and `build/xpic` appear
+under their own names, so that the configuration's paths read as in the base. Targets that are
+started side by side must follow a finished `make eco-src`, because each of them would otherwise
+make the copy again. Results are in `runs/eco-floor.rst`: both benches pass on the copy, and the
+patched synthesis has 59 more logic cells, 7 of them flops, than the base synthesis.
 
-Not done yet: the ECO script on the routed base database, its equivalence proof against
-`build/xpic-eco/results/1_synth.v`, and the ECO's full sign-off at the same limits with a
-`[frozen]` table. `signoff/xpic_eco.toml` names `build/xpic-eco/results/6_final.odb` and
-`6_final.gds`, which no target builds yet, so only its function checks can run. The timing of the
-floor's compare on the determinant path is not measured.
+`make eco-floor` needs `make eco-synth` and the base's `make gds`. No tool computes the patch:
+`scripts/eco_patch.py`, run in OpenROAD's Python, pairs the registers of the patched synthesis
+with those of the base database by name (and by their next state where synthesis kept another
+register of an equal group), finds every register input, clock gate enable, macro input and
+output whose function differs, and copies the new logic gate by gate back to nets of the
+database that compute the same function. Each reused net is proved equal with ABC before it is
+used, and the patched netlist is proved whole against the synthesis before the edits are
+written. Where one new net in an old cone mends several registers (a bit of the lane's
+numerator feeds three of them), that net is replaced instead of the registers' whole inputs.
+Gates that then drive nothing are removed. The new flops join free sinks of their own clock's
+leaves in the tree (the six `FLOOR` bits on the `cfg_regs` clock gate's leaves, `FLOORED` on an
+ungated leaf beside `cfg_regs`) and the scan chain after a flop of the same leaf.
+`flow/eco_floor.tcl` applies the edits, legalizes the new cells with every other cell locked,
+routes the changed nets incrementally, repairs antennas and fills; the final stage then writes
+the database and the GDS.
 
 ## Open items
 
