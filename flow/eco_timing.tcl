@@ -17,17 +17,20 @@ foreach {corner suffix} {slow slow typ nom fast fast} {
     read_spef -corner $corner $spef_base.$suffix.spef
 }
 
-# data pins of the lane registers, by group
-set lane {u_solver.g_lane\[0\].u_lane}
+# data pins of the lane registers, by group; the names hold escaped
+# brackets, which only a wildcard matches
+proc data_pins {pattern pin} {
+    return [get_pins -quiet -of_objects [get_cells -quiet $pattern] -filter "lib_pin_name == $pin"]
+}
 set groups {}
 foreach group {det_m det_e shift chain0 chain1 chain2} {
-    set pins [get_pins -quiet "$lane.$group*/D"]
+    set pins [data_pins "u_solver.g_lane*u_lane.$group*" D]
     if {[llength $pins]} { dict set groups $group $pins }
 }
+if {![dict size $groups]} { error "eco_timing: no lane registers found" }
 # the configuration registers, the new ones among them, and their scan inputs
-dict set groups cfg_d [get_pins -quiet {u_cfg.*/D}]
-dict set groups cfg_scan [get_pins -quiet {u_cfg.*/SCD}]
-if {![dict size $groups]} { error "eco_timing: no lane registers found under $lane" }
+dict set groups cfg_d [data_pins "u_cfg.*" D]
+dict set groups cfg_scan [data_pins "u_cfg.*" SCD]
 
 set out [open $::env(XPIC_LANE_REPORT) w]
 puts $out [format "%-8s %-6s %10s %10s" group corner setup_ns hold_ns]
@@ -35,10 +38,15 @@ dict for {group pins} $groups {
     foreach corner {slow typ fast} {
         set slacks {}
         foreach side {max min} {
-            set path [find_timing_paths -to $pins -path_delay $side -corner $corner -group_path_count 1]
-            lappend slacks [get_property $path slack]
+            # one worst path for each clock group
+            set worst ""
+            foreach path [find_timing_paths -to $pins -path_delay $side -corner $corner -group_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
+            lappend slacks [expr {$worst eq "" ? "none" : [format %.3f $worst]}]
         }
-        puts $out [format "%-8s %-6s %10.3f %10.3f" $group $corner {*}$slacks]
+        puts $out [format "%-8s %-6s %10s %10s" $group $corner {*}$slacks]
     }
 }
 close $out

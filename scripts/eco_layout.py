@@ -5,11 +5,13 @@ from collections import defaultdict
 
 import eco_patch as netlists
 
-ITERATIONS = 30
+ITERATIONS = 60
+NEAR = 1000000
 # nets of new cells longer than this get repeaters, one per REPEATER_SPACING
 LONG_NET = 1200000
 REPEATER_SPACING = 1000000
 REPEATER = "sg13g2_buf_4"
+LOCAL_NET = 150000
 
 
 def clock_domains(base, library):
@@ -90,9 +92,10 @@ def write(arguments, patch):
             return None
         return base.location[driver[0]]
 
-    # Each cell goes to the medoid of the nets that it joins, a place that one
-    # of them holds, so that a cone between two units is cut where the fewest
-    # wires cross.
+    # Each cell goes to the centre of the nets that it joins, so that new
+    # logic spreads along the way from its inputs to its register. Pins over
+    # a millimetre from the cell's register (the far end of a net between two
+    # units) are left out, or they would pull the cell into the space between.
     def medoid(points):
         return min(points, key=lambda point: (sum(manhattan(point, other) for other in points), point))
 
@@ -100,6 +103,7 @@ def write(arguments, patch):
         for name, cell in cells.items():
             if cell.get("fixed"):
                 continue
+            home = cell["home"] or position[name]
             points = []
             for pin, net in cell["pins"].items():
                 others = []
@@ -107,10 +111,11 @@ def write(arguments, patch):
                 if place is not None and drivers.get(net) != name:
                     others.append(place)
                 others.extend(place_of(member) for member, _ in loads[net] if member != name)
+                others = [point for point in others if manhattan(point, home) < NEAR]
                 if others:
-                    points.append(medoid(others))
+                    points.append(centroid(others))
             if points:
-                position[name] = medoid(points)
+                position[name] = centroid(points)
 
     # An inverter or buffer whose loads lie in two units gets a twin in the
     # far one, so that only its input crosses between them.
@@ -196,13 +201,21 @@ def write(arguments, patch):
         if port != "core_clk":
             raise SystemExit("eco_layout: %s is clocked from %s, and only core_clk flops join a chain here" %
                              (name, port))
-        # a flop on the same leaf sees the same clock edge, which keeps the
-        # two new scan paths as safe for hold as the link they replace
-        choices = [(base.cells[before].get("CLK") != flop["leaf"], manhattan(base.location[before], position[name]),
-                    before, after) for before, after in links if (before, after) not in used]
+        # The new flop goes before a flop on its own leaf, so that both new
+        # scan paths see the clock edges of the link they replace and stay as
+        # safe for hold. The flop before it should have a local output, since
+        # a net that gains a load is routed again whole, and a long one then
+        # breaks the antenna rule.
+        def span(flop_name):
+            here = base.location[flop_name]
+            return max([manhattan(here, base.location[cell]) for cell, pin in base.loads[base.cells[flop_name]["Q"]]
+                        if cell != "port"] or [0])
+        choices = [(base.cells[after].get("CLK") != flop["leaf"], span(before) > LOCAL_NET,
+                    manhattan(base.location[before], position[name]), before, after)
+                   for before, after in links if (before, after) not in used]
         if not choices:
             raise SystemExit("eco_layout: no scan link for %s" % name)
-        other_leaf, distance, before, after = min(choices)
+        other_leaf, long_output, distance, before, after = min(choices)
         used.add((before, after))
         scan[name] = (before, after)
         log.append("register %s: scan after %s, before %s" % (flop["key"], before, after))
