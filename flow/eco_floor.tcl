@@ -90,6 +90,41 @@ set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+
+# A new cell that drives a long wire gets the kit's next drive strength,
+# where there is one, and the new cells are legalized again.
+set dbu [$block getDbUnitsPerMicron]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {[dict exists $::eco_before [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_.*)_1$} $master -> stem]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output [$iterm getNet] }
+    }
+    if {$output eq ""} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$output getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$length < $::env(XPIC_ECO_LONG_WIRE)} continue
+    foreach strength {2 4} {
+        set stronger [[ord::get_db] findMaster ${stem}_$strength]
+        if {$stronger ne "NULL"} {
+            $inst swapMaster $stronger
+            incr upsized
+            break
+        }
+    }
+}
+puts "eco: $upsized new cells on wires over $::env(XPIC_ECO_LONG_WIRE) um upsized"
+detailed_placement
 check_placement -verbose
 
 # every net whose pins changed is routed again
