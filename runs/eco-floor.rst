@@ -104,4 +104,113 @@ ABC maps the whole flat design again, so the counts of most cell types move by u
 while the total moves by 59. The resynthesis is therefore the reference of the equivalence proof,
 not a measure of the cells that the layout ECO adds or moves.
 
-Not run: timing of either netlist, the layout ECO, and every check that needs a routed database.
+Layout ECO
+----------
+
+``make eco-floor`` applies the change to the base's final database (the method is in the README,
+section Determinant floor ECO). Its first full run, floor-1, had no final database of the fifth
+pass to start from, so it ran on a stand-in: that pass's ``4_cts.odb``, routed in the ECO's build
+folder by the base's route stage without the repair after global routing. The stand-in was
+never repaired on its wires, so its own lane paths already miss setup at the slow corner, and the
+figures below show what the ECO changes, not a signed-off state.
+
+The patch pairs 6,703 registers of the patched synthesis by name and nine more by their output
+nets' names (``u_acc``'s shift and term registers, which synthesis merged under other names);
+seven are new. 83 register inputs differ on random patterns, and a proof finds 7 more
+(``u_cfg.exponent_snap_q[6:0]``, which the floor's write path loads in a state that random
+patterns hardly reach). 67 substitutions inside the old cones mend the 83, eleven of them
+several registers at once (a bit of the lane's numerator serves ``chain0``, ``chain1`` and
+``chain2``), and the other 7 get their inputs from copied cones.
+
+.. code-block:: text
+
+    build/xpic-eco/eco/patch.txt (floor-1)
+    pins rewired: 86
+    registers added: 7
+    logic cells added: 336
+    twins added: 3
+    repeaters added: 23
+    cells added: 369
+    cells removed: 227
+
+    build/xpic-eco/reports/eco_floor.txt (floor-1)
+    cells added: 391 (antenna diodes among them: 22)
+    cells removed: 227
+    cells moved: 0
+    cells added and moved: 391
+    nets routed again: 564
+    antenna repair rounds: 2
+    routing violations: 0
+
+The 23 repeaters carry the six ``FLOOR`` bits and the lane's floored event across the 2.5 mm
+between ``cfg_regs`` and the lane, one every millimetre. The new flops joined free sinks: three
+``FLOOR`` bits on each of two leaves of the ``cfg_regs`` clock gate (5 sinks each before), and
+``FLOORED`` on an ungated leaf beside ``cfg_regs``; no clock cell was added, moved or resized.
+``signoff run --only frozen`` with the ``[frozen]`` table of ``xpic_eco.toml``, run on the ECO
+placed on the clock tree database of the same pass (no routing), passed with the seven flops as
+the only clock tree changes and figures cells_added 369, cells_moved 0.
+
+The ECO netlist equals the patched synthesis: the cut at the registers, 16,839 outputs, proved
+equal by ABC in 6 s (``build/xpic-eco/eco/prove.txt``). The same proof on the unpatched database
+fails, as it must. ``scripts/scan_shift.sh`` passed on the ECO database: 6,719 flops in chains of
+839 to 844 (0.60%), five new flops in chain 2 and two in chain 1. The run took
+27 minutes on 4 threads, 15 of them in detailed routing and its two antenna rounds.
+
+Lane slack on the kit extraction (``make eco-floor-timing``), in ns, worst of each register
+group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - setup slow, before
+     - setup slow, after
+     - setup typ, before
+     - setup typ, after
+     - hold fast, before
+     - hold fast, after
+   * - ``det_m``
+     - -1.594
+     - -2.110
+     - 2.017
+     - 1.776
+     - 0.327
+     - 0.328
+   * - ``shift``
+     - -3.875
+     - -5.266
+     - 0.792
+     - 0.105
+     - 0.303
+     - 0.494
+   * - ``chain0`` to ``chain2``
+     - -2.094
+     - -7.253
+     - 1.724
+     - -1.146
+     - 0.200
+     - 0.204
+   * - ``u_cfg`` data inputs
+     - -0.458
+     - -4.875
+     - 1.256
+     - -1.243
+     - 0.084
+     - 0.080
+   * - ``u_cfg`` scan inputs
+     - 4.050
+     - 3.975
+     - 5.258
+     - 5.212
+     - 0.075
+     - 0.091
+
+Hold is unchanged. Setup is not: the copied cones are placed between their inputs and their
+registers and drive wires of up to 900 um with single-strength gates (``eco_floor_109``, a
+``nand4_1``, 171 fF and 2.5 ns at the slow corner on the worst numerator path), and the new
+write path of ``exponent_snap_q`` adds 2.5 ns behind ``cfg_in_valid``. Since floor-1 the stage
+gives new cells on wires over 150 um the kit's next drive strength (50 cells on the stand-in),
+which was not yet timed on a routed database.
+
+Not done: timing repair of the ECO's paths; ``FLOOR`` bits are placed beside ``cfg_regs``, so
+their paths to the lane cross the die. The full ``signoff run signoff/xpic_eco.toml`` has not run.

@@ -304,3 +304,13 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - 1,091,920 um2 cells; 47.4 mW
      - ``excerpts/signoff4-report.txt``
+   * - floor-1
+     - layout ECO of the determinant floor on a stand-in for the fifth pass's final database (its
+       clock tree database, routed without repair)
+     - -7.253 (lane numerator registers; -2.094 before)
+     - n/j
+     - +0.080 fast (``u_cfg``)
+     - n/j
+     - 0
+     - 391 cells added (22 diodes), 0 moved, 227 removed
+     - ``eco-floor.rst``

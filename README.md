@@ -156,6 +156,14 @@ ungated leaf beside `cfg_regs`) and the scan chain after a flop of the same leaf
 routes the changed nets incrementally, repairs antennas and fills; the final stage then writes
 the database and the GDS.
 
+On a stand-in for the fifth pass's final database (its clock tree database, routed without
+repair), the ECO added 391 cells, 22 of them antenna diodes, moved none, removed 227, and
+routed with no violation; its netlist proved equal to the patched synthesis and its chains
+flushed (`runs/eco-floor.rst`, floor-1). Not done: the ECO's paths miss setup where they
+cross between `cfg_regs` and the lane and through the new cones (the numerator registers read
+-7.25 ns at the slow corner against -2.09 before), and no timing repair follows the patch. The
+ECO's full sign-off at the same limits has not run.
+
 ## Open items
 
 - Not signed off. signoff-4 (`runs/excerpts/signoff4-report.txt`) leaves slack, electrical and
