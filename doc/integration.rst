@@ -417,8 +417,11 @@ revision (Interface, Registers). The base revision keeps room for it: the plan a
 setup slack on the path into each lane's determinant registers, and the tree's leaves near
 ``cfg_regs`` keep at least eight free sinks (16 in cts-5).
 
-The ECO revision is built in ``build/xpic-eco``, and ``make views BUILD_DIR=build/xpic-eco``
-writes its views. Its figures, its insertion delays and its port timing come from its own
+The ECO revision is built in ``build/xpic-eco`` by ``make eco-floor`` from the base's final
+database, and ``make views BUILD_DIR=build/xpic-eco`` writes its views. Its clock tree, pins and
+outline are the base's. Synthesis clocks the six ``FLOOR`` flops from the ``cfg_regs`` clock
+gate, so they take free sinks on that gate's leaves, and ``FLOORED`` takes one of the free
+ungated sinks. Its figures, its insertion delays and its port timing come from its own
 sign-off and views. None of the figures in this manual apply to it.
 
 Open items
