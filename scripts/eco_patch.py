@@ -1,15 +1,7 @@
-"""Functional ECO of a routed database against a resynthesized netlist.
+"""Functional ECO of a routed database against the synthesis of changed RTL.
 
-Run with openroad -python. Registers, ports, clock gates and macros are paired
-by name between the database and the new synthesis; registers that synthesis
-merged under another name are paired by their next state. Every such sink
-whose function differs is a target. Its cone is copied from the synthesis gate
-by gate, back to nets of the database that compute the same function on 8,192
-random and biased patterns, and the gates that then drive nothing are removed.
-
-  patch: writes the edits as Tcl for flow/eco_floor.tcl, with a report.
-  prove: cuts the database and the synthesis at their registers and proves
-         them equal with ABC, register by register.
+Run with openroad -python. 'patch' writes the edits as Tcl for flow/eco_floor.tcl;
+'prove' proves a database equal to the synthesis, register by register.
 """
 
 import argparse
@@ -26,9 +18,6 @@ UNIFORM_BITS = 4096
 BIASED_BITS = 4096
 WIDTH = UNIFORM_BITS + BIASED_BITS
 MASK = (1 << WIDTH) - 1
-# Signatures with fewer ones or zeros than this are not paired, because a rare
-# condition (a wide compare) looks like a constant on random patterns.
-RARE = 0
 MAX_FANOUT = 8
 # substitutions inside the old cones: levels searched back from each target,
 # and resimulations tried
@@ -594,11 +583,6 @@ class Patch:
             return None
         return min(found, key=lambda net: (self.distance(net, point), net))
 
-    @staticmethod
-    def rare(bits):
-        ones = bin(bits).count("1")
-        return ones < RARE or ones > WIDTH - RARE
-
     def new_net(self):
         self.count += 1
         name = "%s_net_%d" % (self.prefix, self.count)
@@ -625,7 +609,7 @@ class Patch:
                     cost = self.copy_cost(self.synth.cells[cell]["A"])
                 else:
                     bits = self.synth_sim.value(net)
-                    if self.rare(bits) or not self.by_function.get(bits):
+                    if not self.by_function.get(bits):
                         cost = 1 + sum(self.copy_cost(self.synth.cells[cell][name])
                                        for name in self.library[master].inputs if self.synth.cells[cell].get(name))
         self.cost_memo[net] = cost
@@ -662,14 +646,13 @@ class Patch:
             return self.built[net]
         bits = self.synth_sim.value(net)
         tie = master.startswith("sg13g2_tie")
-        if tie or not self.rare(bits):
-            found = self.candidate(bits, point, tie, synth_net=net)
-            if found is not None:
-                self.matches.append((found, net))
-                self.added_loads[found] += 1
-                self.built[net] = self.base.raw_net[found]
-                return self.built[net]
-        if not self.rare(bits) and self.copy_cost(net) > 1:
+        found = self.candidate(bits, point, tie, synth_net=net)
+        if found is not None:
+            self.matches.append((found, net))
+            self.added_loads[found] += 1
+            self.built[net] = self.base.raw_net[found]
+            return self.built[net]
+        if self.copy_cost(net) > 1:
             inverse = self.candidate(bits ^ MASK, point, synth_net=("not", net))
             if inverse is not None:
                 self.inverse_matches.append((inverse, net))

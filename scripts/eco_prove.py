@@ -1,11 +1,4 @@
-"""Proof that a patched database equals the synthesis, register by register.
-
-Both netlists are cut at their registers, latches, clock gates and macros:
-each register's output is an input of the cut, and each register input, clock
-gate enable, macro input and output port is an output. The cones of the
-chosen outputs are written as BLIF and proved equal with ABC's cec. Every
-output is compared on the random patterns first.
-"""
+"""Proof that a patched database equals the synthesis, with both cut at their registers."""
 
 import itertools
 import re
