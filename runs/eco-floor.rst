@@ -146,9 +146,14 @@ The 23 repeaters carry the six ``FLOOR`` bits and the lane's floored event acros
 between ``cfg_regs`` and the lane, one every millimetre. The new flops joined free sinks: three
 ``FLOOR`` bits on each of two leaves of the ``cfg_regs`` clock gate (5 sinks each before), and
 ``FLOORED`` on an ungated leaf beside ``cfg_regs``; no clock cell was added, moved or resized.
-``signoff run --only frozen`` with the ``[frozen]`` table of ``xpic_eco.toml``, run on the ECO
-placed on the clock tree database of the same pass (no routing), passed with the seven flops as
-the only clock tree changes and figures cells_added 369, cells_moved 0.
+``signoff run signoff/xpic_eco.toml --only frozen``, from the copy with the stand-in as the start,
+passed with the seven flops as the only clock tree changes. It counts logic cells and leaves
+antenna diodes and fill out:
+
+.. code-block:: text
+
+    PASS  frozen       5 of 5 items passed, 108 s
+    figures: cells_added=369 cells_removed=225 cells_resized=0 cells_moved=0 nets_rerouted=1171
 
 The ECO netlist equals the patched synthesis: the cut at the registers, 16,839 outputs, proved
 equal by ABC in 6 s (``build/xpic-eco/eco/prove.txt``). The same proof on the unpatched database
