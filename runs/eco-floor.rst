@@ -217,5 +217,27 @@ write path of ``exponent_snap_q`` adds 2.5 ns behind ``cfg_in_valid``. Since flo
 gives new cells on wires over 150 um the kit's next drive strength (50 cells on the stand-in),
 which was not yet timed on a routed database.
 
+floor-2 ran the same stage, with the upsizing, on the fifth pass's routed and filled database
+(``5_3_fillcell.odb``, before its post-route repair), since its final database was not written
+in time. The patch was the same (369 cells, proved whole before the edits were written); 33
+new cells were upsized, and the stage reported:
+
+.. code-block:: text
+
+    cells added: 390 (antenna diodes among them: 21)
+    cells removed: 239
+    cells moved: 0
+    cells added and moved: 390
+    nets routed again: 580
+    antenna repair rounds: 3
+    routing violations: 0
+
+The third antenna round inserted one diode and was the last the stage allows, so whether an
+antenna violation is left after its routing was not checked. On that routed base, before the
+ECO, the lane meets setup at the slow corner on the kit extraction: ``det_m`` +0.969 ns,
+``shift`` +0.780 ns, the numerator registers +0.281 ns at worst, ``u_cfg`` +0.867 ns; hold at
+the fast corner is +0.042 ns at worst (``u_cfg``). The ECO's lane timing, its proof and its scan
+flush on floor-2 had not finished when this record was written.
+
 Not done: timing repair of the ECO's paths; ``FLOOR`` bits are placed beside ``cfg_regs``, so
 their paths to the lane cross the die. The full ``signoff run signoff/xpic_eco.toml`` has not run.
