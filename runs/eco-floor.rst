@@ -237,7 +237,10 @@ antenna violation is left after its routing was not checked. On that routed base
 ECO, the lane meets setup at the slow corner on the kit extraction: ``det_m`` +0.969 ns,
 ``shift`` +0.780 ns, the numerator registers +0.281 ns at worst, ``u_cfg`` +0.867 ns; hold at
 the fast corner is +0.042 ns at worst (``u_cfg``). The ECO's lane timing, its proof and its scan
-flush on floor-2 had not finished when this record was written.
+floor-2's netlist proved equal to the patched synthesis (6 s), its chains flushed, and its GDS was
+written. Its lane on the kit extraction, worst setup at the slow corner before and after: ``det_m``
++0.969 to +0.089 ns, ``shift`` +0.780 to -2.427, numerator registers +0.281 to -5.021, ``u_cfg``
+data inputs +0.867 to -1.365; hold at the fast corner stays above +0.038 ns.
 
 Not done: timing repair of the ECO's paths; ``FLOOR`` bits are placed beside ``cfg_regs``, so
 their paths to the lane cross the die. The full ``signoff run signoff/xpic_eco.toml`` has not run.
