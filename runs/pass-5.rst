@@ -131,3 +131,74 @@ sizing, with 0.4 ns to spare on its outputs and 0.15 ns of hold on its inputs, i
 later by a ``buf_2`` at its clock pin, twice at most. On cts-8's database this moved
 ``weight_top[0][22]`` from -0.168 to +0.014 ns before any sizing, with five buffers. Tree nets
 over the capacitance limit get a repeater for their farther sinks, as for clock slew.
+
+postroute-5c, the stage as committed at 03094a0, then reaches for registers within 0.25 ns of
+failing after sizing, repairs with margins of 0.1 ns for setup and 0.2 ns for hold, and runs up
+to five rounds. Each round's timing of its own wires, on the sign-off extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup slow
+     - hold slow / typ / fast
+     - capacitance misses
+     - repair
+   * - 1
+     - -0.054
+     - -0.097 / -0.027 / -0.007
+     - 13
+     - 3,764 cells added (hold buffers for the 0.2 ns margin), 6 skew buffers
+   * - 2
+     - -0.282 (TNS -2.82)
+     - +0.105 / +0.059 / +0.019
+     - 5
+     - 204 cells added, 35 skew buffers
+   * - 3
+     - +0.168
+     - -0.145 / -0.134 / -0.130
+     - 3
+     - 99 cells added
+   * - 4
+     - +0.113
+     - +0.041 / +0.006 / -0.025
+     - 5
+     - 70 cells added
+   * - 5
+     - -0.028
+     - +0.073 / -0.011 / -0.063
+     - 4
+     - none (last round), status ``missed``
+
+The rounds converge, but every round's new wires move the figures by 0.1 to 0.2 ns against the
+estimates on which it repaired (EST-0027: the resizer has no estimate for a net it adds), so each
+repair leaves a smaller miss of its own. The skew buffers moved setup misses into hold misses
+once routed (round 3), and hold buffers took setup back (round 2). The capacitance misses left
+are clock repeaters that still drive a long wire to their farther half. The register skew rose
+to 1.184 ns at the slow corner on the final database (0.769 after the tree).
+
+Sign-off
+--------
+
+signoff-5 ran every check, drc and lvs included, on the final database (``make signoff``,
+``runs/excerpts/signoff5-report.txt``):
+
+::
+
+    FAIL  crossings    4 of 5 items passed
+            fail unlisted/func: 1 crossings with no [[crossing]] entry: u_smp_fifo.wr_bin[3] (smp_clk) to u_smp_fifo.u_wr_ptr_sync.stage_q[7] (core_clk)
+    OPEN  electrical   17 of 19 items passed
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_cap_h1.u_macro/B_DOUT[12] 64.43 fF (at most 64)
+    FAIL  slack        31 of 36 items passed
+            fail hold/func/typ_1p20V_25C: -0.011376 ns (at least 0), u_solver.wt0_wdata[60]$_DFF_P_/Q to u_wt_0.u_macro/A_DIN[60]; 2 of 14294 endpoints miss
+            fail setup/func/slow_1p08V_125C: -0.028173 ns (at least 0), u_wt_0.u_macro/A_DOUT[52] to u_wt_0.rdata[52]$_DFF_P_/D; 3 of 14309 endpoints miss
+            fail hold/func/fast_1p32V_m40C: -0.063081 ns (at least 0), u_solver.wt_addr[6]$_DFF_P_/Q to u_wt_0.u_macro/A_ADDR[6]; 14 of 14294 endpoints miss
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 152.4 ps (at most 150), u_capture.word_q[23]$_DFF_P_/CLK; 1 of 6714 pins over
+
+Synthesis on this machine merged the write pointer's Gray top bit into ``wr_bin[3]``, as it had
+merged the read pointer's before; the crossing is listed with the others in
+``signoff/xpic.toml``, and ``signoff run --only crossings`` on the same database passes (5 of 5).
+Hold at typical had passed in signoff-4 and has a pending row again. Every other check passed,
+drc and lvs among them (25 in all): power 48.9 mW on the bench workload, static IR drop 0.26%
+(3.1 mV) on VSS and 0.18% on VDD, line and branch coverage 99.8% and 99.5%, mutants 93.3%.

@@ -304,6 +304,96 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - 1,091,920 um2 cells; 47.4 mW
      - ``excerpts/signoff4-report.txt``
+   * - cts-7
+     - tree of the fifth pass (RTL after freeze), twins for fanout over 8 after the tree
+     - -0.764
+     - n/j
+     - +0.130 slow, +0.070 fast
+     - n/j
+     - n/j
+     - 156 rebuffer cells, 7 rows up to 38; 967 hold buffers
+     - ``pass-5.rst``
+   * - cts-7a
+     - cts-7 with data slew bound 0.75 ns and no buffering in timing repair
+     - -0.260
+     - -0.516
+     - +0.032 slow, +0.064 fast
+     - n/j
+     - n/j
+     - 1,040 hold buffers
+     - ``pass-5.rst``
+   * - cts-7b
+     - cts-7 with data slew bound 0.75 ns and rebuffer rows removed
+     - -0.170
+     - -0.257
+     - +0.032 slow, +0.064 fast
+     - n/j
+     - n/j
+     - 90 rebuffer cells removed
+     - ``pass-5.rst``
+   * - cts-8
+     - tree as committed (both changes)
+     - -0.168
+     - -0.253
+     - +0.032 slow, +0.064 fast
+     - n/j
+     - n/j
+     - skew 0.769 ns slow, SRAM lead 0.379 ns, 1,040 hold buffers
+     - ``pass-5.rst``
+   * - carry-select
+     - cts-8 with carry selects in the lane's two wide sums (RTL trial, not kept)
+     - -0.126
+     - n/j
+     - +0.128 slow, +0.070 fast
+     - n/j
+     - n/j
+     - same depth after ABC
+     - ``pass-5.rst``
+   * - route-5
+     - global and detailed routing of cts-8
+     - -0.640 (global route); -0.054 extracted
+     - n/j
+     - -0.166 slow (global route); -0.097 extracted
+     - 0
+     - 0
+     - DR 645 s
+     - ``pass-5.rst``
+   * - postroute-5a
+     - post-route repair, first version, stopped in round 2
+     - -1.008 (round 2)
+     - -25.55
+     - -0.016 fast (round 2)
+     - 0
+     - n/j
+     - 542 cells added in round 1
+     - ``pass-5.rst``
+   * - postroute-5b
+     - post-route repair without delay-cell buffers, clock slew by repeaters, stopped in round 2
+     - -0.146 (round 2)
+     - -0.226
+     - -0.079 fast (round 2)
+     - 0
+     - n/j
+     - 176 cells added in round 1
+     - ``pass-5.rst``
+   * - postroute-5c
+     - post-route repair as committed at 03094a0, five rounds
+     - -0.028 (round 5)
+     - -0.061
+     - -0.063 fast, -0.011 typ (round 5)
+     - 0
+     - 0
+     - 4,137 cells added over four repairs; skew 1.184 ns slow on the final database
+     - ``pass-5.rst``
+   * - signoff-5
+     - full signoff run on postroute-5c, every check
+     - -0.028
+     - -0.061
+     - -0.063 fast, -0.011 typ
+     - 0
+     - 0
+     - 1,188,600 um2 cells; 48.9 mW; IR 0.26%
+     - ``pass-5.rst``
    * - floor-1
      - layout ECO of the determinant floor on a stand-in for the fifth pass's final database (its
        clock tree database, routed without repair)
