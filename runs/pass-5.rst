@@ -201,4 +201,6 @@ merged the read pointer's before; the crossing is listed with the others in
 ``signoff/xpic.toml``, and ``signoff run --only crossings`` on the same database passes (5 of 5).
 Hold at typical had passed in signoff-4 and has a pending row again. Every other check passed,
 drc and lvs among them (25 in all): power 48.9 mW on the bench workload, static IR drop 0.26%
-(3.1 mV) on VSS and 0.18% on VDD, line and branch coverage 99.8% and 99.5%, mutants 93.3%.
+(3.1 mV) on VSS and 0.18% on VDD, line and branch coverage 99.8% and 99.5%, mutants 93.3%. The project's own checks then passed on the final database: the scan flush
+through all 8 chains of 839 flops, the four-state reset, 46,996 logic cells (1.022 of the planned
+46,000) and the floorplan.

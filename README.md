@@ -37,12 +37,12 @@ below come from the runs named in each row; `runs/runs.rst` lists every run.
 | power | on the bench workload | 48.9 mW (signoff-5); 47.4 mW (signoff-4) | `runs/excerpts/signoff5-report.txt` |
 | block period | one block per 8,192 cycles | 2,938 cycles from marker to accumulated | bench `workload` |
 | latency less solve time | at most 13,452 cycles | 7,177 (11,273 at one lane) | bench `workload` |
-| solver lanes | 1 to 3, nearest 32,000 instances | 1 (45,813 logic cells at the trial synthesis; 46,919 in the final netlist of the third pass) | `runs/synth-lanes.rst`, `scripts/check_netlist.py` |
+| solver lanes | 1 to 3, nearest 32,000 instances | 1 (45,813 logic cells at the trial synthesis; 46,996 in the final netlist of the fifth pass) | `runs/synth-lanes.rst`, `scripts/check_netlist.py` |
 | outline | 2.2:1, 50% utilization | die 2902.08 x 1319.22 um (2.200:1), core 2841.60 x 1258.74 um, 49.9% as sized, 51.6% placed with macros | flow `floorplan`, place-8 |
 | global route | no overflow | 0 (route-5, route-4, route-3); 45 before the capacity change (route-1) | `runs/pass-5.rst`, `runs/pass-2.rst` |
 | DRC, LVS, routing | clean | DRC 0 markers on the kit's main decks (extra decks left out as at a release), LVS and routing pass (signoff-5, signoff-4) | `runs/excerpts/signoff5-report.txt` |
 | IR drop | 3% per rail | 0.26% (3.1 mV) worst rail, static (signoff-5); 0.29% (signoff-4) | `runs/pass-5.rst` |
-| scan | 8 chains within 2% | 8 chains of 834 to 835 flops (0.12%), flushed on the final netlist of the third pass | `scripts/check_floorplan.py`, `scripts/scan_shift.sh` |
+| scan | 8 chains within 2% | 8 chains of 839 flops (0.00%), flushed on the final netlist of the fifth pass (`make own-checks` after signoff-5) | `scripts/check_floorplan.py`, `scripts/scan_shift.sh` |
 | SRAM clock lead | about 0.35 ns | 0.379 ns slow (mean, cts-8); 0.346 ns slow, 0.198 ns fast (cts-6) | `runs/pass-5.rst`, `runs/excerpts/cts6-clock-report.txt` |
 | spare clock sinks near `cfg_regs` | 8, one ungated | 46 on ungated leaves near `u_cfg` (cts-8); 16 (cts-6) | `runs/pass-5.rst` |
 | clock skew at the registers | under 0.35 ns, slow corner | 0.769 ns after the tree (cts-8), 1.184 ns on the final database of pass 5, with the post-route stage's repeaters and useful-skew buffers; missed | `runs/pass-5.rst` |
