@@ -204,3 +204,13 @@ drc and lvs among them (25 in all): power 48.9 mW on the bench workload, static 
 (3.1 mV) on VSS and 0.18% on VDD, line and branch coverage 99.8% and 99.5%, mutants 93.3%. The project's own checks then passed on the final database: the scan flush
 through all 8 chains of 839 flops, the four-state reset, 46,996 logic cells (1.022 of the planned
 46,000) and the floorplan.
+
+Hand-off views
+--------------
+
+``make views`` (views-2) wrote every view of the fifth pass's final database in 2 min 37 s: the
+GDS, the LEF abstract (2902.08 x 1319.22 um, 531 signal pins, VDD and VSS), the netlist, SPEF
+and a timing model at each corner, each model in a session of its own, and both modes' SDC.
+Each model has 780 arc sets and no pin without one. The clock-to-output of ``tap_valid`` at
+its smallest load reads 4.49 ns in the slow view, 2.82 ns in the typical and 1.90 ns in the
+fast, so the fast view carries the fast corner's delays.

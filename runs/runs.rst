@@ -394,6 +394,15 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - 1,188,600 um2 cells; 48.9 mW; IR 0.26%
      - ``pass-5.rst``
+   * - views-2
+     - hand-off views of the fifth pass's final database
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 780 arc sets in each timing model
+     - ``pass-5.rst``
    * - floor-1
      - layout ECO of the determinant floor on a stand-in for the fifth pass's final database (its
        clock tree database, routed without repair)
