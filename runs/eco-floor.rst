@@ -236,7 +236,8 @@ The third antenna round inserted one diode and was the last the stage allows, so
 antenna violation is left after its routing was not checked. On that routed base, before the
 ECO, the lane meets setup at the slow corner on the kit extraction: ``det_m`` +0.969 ns,
 ``shift`` +0.780 ns, the numerator registers +0.281 ns at worst, ``u_cfg`` +0.867 ns; hold at
-the fast corner is +0.042 ns at worst (``u_cfg``). The ECO's lane timing, its proof and its scan
+the fast corner is +0.042 ns at worst (``u_cfg``).
+
 floor-2's netlist proved equal to the patched synthesis (6 s), its chains flushed, and its GDS was
 written. Its lane on the kit extraction, worst setup at the slow corner before and after: ``det_m``
 +0.969 to +0.089 ns, ``shift`` +0.780 to -2.427, numerator registers +0.281 to -5.021, ``u_cfg``
@@ -244,3 +245,18 @@ data inputs +0.867 to -1.365; hold at the fast corner stays above +0.038 ns.
 
 Not done: timing repair of the ECO's paths; ``FLOOR`` bits are placed beside ``cfg_regs``, so
 their paths to the lane cross the die. The full ``signoff run signoff/xpic_eco.toml`` has not run.
+
+floor-3 ran ``make eco-floor`` on the fifth pass's final database (signoff-5's), on 3 threads:
+
+.. code-block:: text
+
+    cells added: 396 (antenna diodes among them: 27)
+    cells removed: 242
+    cells moved: 0
+    cells added and moved: 396
+    antenna repair rounds: 2
+    Networks are equivalent.  Time =     5.29 sec
+
+Detailed routing ended with 0 violations after each of the two antenna rounds, and the GDS was
+written. Its lane timing (``make eco-floor-timing``), its scan flush and the full sign-off of the
+ECO revision had not run when this record was written.

@@ -413,3 +413,21 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - 391 cells added (22 diodes), 0 moved, 227 removed
      - ``eco-floor.rst``
+   * - floor-2
+     - layout ECO of the determinant floor on the fifth pass's routed database before post-route repair
+     - -5.021 (lane numerator registers; +0.281 before)
+     - n/j
+     - +0.038 fast
+     - n/j
+     - 0
+     - 390 cells added (21 diodes), 0 moved, 239 removed
+     - ``eco-floor.rst``
+   * - floor-3
+     - layout ECO of the determinant floor on the fifth pass's final database
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 0
+     - 396 cells added (27 diodes), 0 moved, 242 removed; proved equal
+     - ``eco-floor.rst``

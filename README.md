@@ -162,8 +162,10 @@ repair), the ECO added 391 cells, 22 of them antenna diodes, moved none, removed
 routed with no violation; its netlist proved equal to the patched synthesis and its chains
 flushed (`runs/eco-floor.rst`, floor-1). Not done: the ECO's paths miss setup where they
 cross between `cfg_regs` and the lane and through the new cones (the numerator registers read
--7.25 ns at the slow corner against -2.09 before), and no timing repair follows the patch. The
-ECO's full sign-off at the same limits has not run.
+-7.25 ns at the slow corner against -2.09 before), and no timing repair follows the patch. On the fifth pass's
+final database (floor-3) it added 396 cells, 27 of them diodes, moved none, routed clean and
+proved equal; its lane timing there was not measured. The ECO's full sign-off at the same limits
+has not run.
 
 ## Open items
 
