@@ -258,5 +258,39 @@ floor-3 ran ``make eco-floor`` on the fifth pass's final database (signoff-5's),
     Networks are equivalent.  Time =     5.29 sec
 
 Detailed routing ended with 0 violations after each of the two antenna rounds, and the GDS was
-written. Its lane timing (``make eco-floor-timing``), its scan flush and the full sign-off of the
-ECO revision had not run when this record was written.
+written. ``make eco-floor-timing`` then timed the lane and the configuration registers on the
+kit extraction, worst slack of each group before and after the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup slow, base
+     - setup slow, ECO
+     - hold fast, base
+     - hold fast, ECO
+   * - ``det_m``
+     - +1.042
+     - +0.200
+     - +0.307
+     - +0.307
+   * - ``shift``
+     - +0.229
+     - -2.485
+     - +0.311
+     - +0.327
+   * - numerator registers (worst of three)
+     - +0.368
+     - -4.750
+     - +0.217
+     - +0.217
+   * - ``u_cfg`` data inputs
+     - +0.292
+     - -2.119
+     - +0.214
+     - +0.117
+
+The compare and substitution cost the determinant path 0.84 ns of its 1.04 ns, within the 0.7 ns
+kept for them only in part, and the copied cones of the numerators and the shift miss by up to
+4.75 ns with no timing repair. Its scan flush and the full sign-off of the ECO revision have not
+run.

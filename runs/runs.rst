@@ -424,7 +424,7 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - ``eco-floor.rst``
    * - floor-3
      - layout ECO of the determinant floor on the fifth pass's final database
-     - n/j
+     - -4.750 (lane numerator registers; +0.368 before)
      - n/j
      - n/j
      - n/j

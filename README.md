@@ -164,7 +164,8 @@ flushed (`runs/eco-floor.rst`, floor-1). Not done: the ECO's paths miss setup wh
 cross between `cfg_regs` and the lane and through the new cones (the numerator registers read
 -7.25 ns at the slow corner against -2.09 before), and no timing repair follows the patch. On the fifth pass's
 final database (floor-3) it added 396 cells, 27 of them diodes, moved none, routed clean and
-proved equal; its lane timing there was not measured. The ECO's full sign-off at the same limits
+proved equal; there the lane's numerator registers read -4.75 ns at the slow corner (+0.37
+before). The ECO's full sign-off at the same limits
 has not run.
 
 ## Open items
