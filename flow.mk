@@ -24,9 +24,9 @@ place_inputs = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl post_glob
 cts_inputs = $(addprefix $(FLOW_ROOT)/flow/,cts.mk pre_detail_place.tcl pre_cts.tcl post_cts.tcl clock_split.tcl rebuffer_chains.tcl) \
 	$(FLOW_ROOT)/scripts/endpoint_slacks.tcl
 route_inputs = $(addprefix $(FLOW_ROOT)/flow/,route.mk pre_global_route.tcl route_diodes.tcl route_antennas.tcl)
-postroute_inputs = $(FLOW_ROOT)/flow/postroute_extract.tcl $(FLOW_ROOT)/flow/postroute.tcl $(FLOW_ROOT)/flow/kit_extraction.tcl \
-	$(FLOW_ROOT)/flow/clock_split.tcl \
-	$(FLOW_ROOT)/scripts/endpoint_slacks.tcl
+postroute_inputs = $(addprefix $(FLOW_ROOT)/flow/,postroute_extract.tcl postroute.tcl postroute_common.tcl \
+	kit_extraction.tcl clock_split.tcl) $(FLOW_ROOT)/scripts/endpoint_slacks.tcl
+fix_inputs = $(FLOW_ROOT)/flow/postroute_fix.tcl
 final_inputs = $(FLOW_ROOT)/flow/final_report.tcl
 
 synth_after =
@@ -35,7 +35,8 @@ place_after = floorplan
 cts_after = place
 route_after = cts
 postroute_after = route
-final_after = postroute
+fix_after = postroute
+final_after = fix
 
 # Each stage is redone when the content of its inputs, or of an earlier
 # stage's inputs, changes. A stage's .sum file is rewritten only then, so its
@@ -52,9 +53,10 @@ $(STAMPS)/place.sum: $(STAMPS)/floorplan.sum
 $(STAMPS)/cts.sum: $(STAMPS)/place.sum
 $(STAMPS)/route.sum: $(STAMPS)/cts.sum
 $(STAMPS)/postroute.sum: $(STAMPS)/route.sum
-$(STAMPS)/final.sum: $(STAMPS)/postroute.sum
+$(STAMPS)/fix.sum: $(STAMPS)/postroute.sum
+$(STAMPS)/final.sum: $(STAMPS)/fix.sum
 
-.PHONY: FORCE synth floorplan place cts route postroute final gds place-check flow-test
+.PHONY: FORCE synth floorplan place cts route postroute fix final gds place-check flow-test
 FORCE:
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
@@ -101,7 +103,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 	touch $@
 
 # Post-route repair reads the routed and filled database and writes
-# 5_route.odb, which the final stage reads. Each round extracts and times its
+# 5_4_loop.odb, which the clean-up reads. Each round extracts and times its
 # input; a round that repairs routes its changes, and the next one times
 # them, so the loop ends on a timing of the final wires: clean, or missed
 # after POSTROUTE_ROUNDS rounds or a repair that changed nothing. The first
@@ -112,26 +114,39 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 # the first clean timing.
 POSTROUTE_ROUNDS ?= 5
 $(STAMPS)/postroute.done: $(STAMPS)/postroute.sum $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_route.odb
-	input=5_3_fillcell.odb; round=1; \
-	while :; do \
-		last=$$([ $$round -ge $(POSTROUTE_ROUNDS) ] && echo 1 || echo 0); \
-		slacks=$$([ $$round -eq 1 ] && echo $(BUILD_DIR)/reports/slacks_route.csv); \
-		$(call postroute_round,$$input,5_4_round$$round,$$last,$$slacks) || exit 1; \
-		status=$$(cat $(RESULTS)/5_4_round$$round.status) || exit 1; \
-		echo "post-route round $$round: $$status"; \
-		if [ "$$status" != repaired ]; then cp $(RESULTS)/$$input $(RESULTS)/5_route.odb; break; fi; \
-		input=5_4_round$$round.odb; round=$$((round + 1)); \
-	done
+	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_5_* $(RESULTS)/5_route.odb
+	$(call round_loop,5_3_fillcell.odb,5_4_round,$(POSTROUTE_ROUNDS),postroute.tcl,5_4_loop.odb,$(BUILD_DIR)/reports/slacks_route.csv)
+	test -s $(RESULTS)/5_4_loop.odb
+	touch $@
+
+# The clean-up mends what the loop's layout left (postroute_fix.tcl) in
+# rounds of the same kind, and writes 5_route.odb for the final stage.
+FIX_ROUNDS ?= 3
+$(STAMPS)/fix.done: $(STAMPS)/fix.sum $(STAMPS)/postroute.done
+	rm -f $(RESULTS)/5_5_* $(RESULTS)/5_route.odb
+	$(call round_loop,5_4_loop.odb,5_5_fix,$(FIX_ROUNDS),postroute_fix.tcl,5_route.odb,)
 	test -s $(RESULTS)/5_route.odb
 	touch $@
+
+# rounds from input $(1), named $(2)N, at most $(3) of $(4), the last input
+# copied to $(5); the first round writes its endpoint slacks to $(6)
+round_loop = input=$(1); round=1; \
+	while :; do \
+		last=$$([ $$round -ge $(3) ] && echo 1 || echo 0); \
+		slacks=$$([ $$round -eq 1 ] && echo $(6)); \
+		$(call postroute_round,$$input,$(2)$${round},$$last,$$slacks,$(4)) || exit 1; \
+		status=$$(cat $(RESULTS)/$(2)$${round}.status) || exit 1; \
+		echo "$(2)$${round}: $$status"; \
+		if [ "$$status" != repaired ]; then cp $(RESULTS)/$$input $(RESULTS)/$(5); break; fi; \
+		input=$(2)$${round}.odb; round=$$((round + 1)); \
+	done
 
 postroute_round = XPIC_ROUND_IN=$(1) XPIC_ROUND_SPEF=$(2).spef $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/postroute_extract.tcl \
 		RUN_LOG_NAME_STEM=$(2)_extract && \
 	XPIC_ROUND_IN=$(1) XPIC_ROUND_SPEF=$(2).spef XPIC_ROUND_OUT=$(2).odb XPIC_ROUND_LAST=$(3) XPIC_ROUND_SLACKS=$(4) \
-		$(ORFS) "CORNERS=slow typ fast" run RUN_SCRIPT=$(FLOW_ROOT)/flow/postroute.tcl RUN_LOG_NAME_STEM=$(2)
+		$(ORFS) "CORNERS=slow typ fast" run RUN_SCRIPT=$(FLOW_ROOT)/flow/$(5) RUN_LOG_NAME_STEM=$(2)
 
-$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/postroute.done
+$(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/fix.done
 	rm -f $(RESULTS)/6_*
 	$(ORFS) SKIP_REPORT_METRICS=1 do-finish do-gds
 	$(call clock_report,$(RESULTS)/6_final.odb,$(BUILD_DIR)/reports/clock_final.txt)
@@ -145,6 +160,7 @@ floorplan: $(STAMPS)/floorplan.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 postroute: $(STAMPS)/postroute.done
+fix: $(STAMPS)/fix.done
 final: $(STAMPS)/final.done
 gds: $(STAMPS)/final.done
 	test -s $(RESULTS)/6_final.gds
