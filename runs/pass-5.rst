@@ -177,6 +177,72 @@ once routed (round 3), and hold buffers took setup back (round 2). The capacitan
 are clock repeaters that still drive a long wire to their farther half. The register skew rose
 to 1.184 ns at the slow corner on the final database (0.769 after the tree).
 
+Clean-up after the loop
+-----------------------
+
+Every miss that postroute-5c left sat at one SRAM, ``u_wt_0``, or at a cell that the loop's own
+rounds had left out of place. Read on signoff-5's extraction:
+
+- ``u_wt_0``'s clock pin arrived at 3.391 ns at the slow corner, 1.133 ns after that of its
+  neighbour ``u_wt_1`` (2.258 ns), where post_cts.tcl had set both taps on the same tree net.
+  The loop's clock repairs had put four repeaters in front of its tap
+  (``postroute_clock_twin_17``, ``27``, ``34`` and ``39``, the last 500 um from the one before).
+  A late SRAM clock costs setup on the read data and hold on the address and write data: all
+  3 setup and all 16 hold misses of signoff-5 were on its pins.
+- The one clock pin over 150 ps, ``u_capture.word_q[23]``, was driven by a repeater 600 um away,
+  whose net also ran another 600 um to an antenna diode left there by an earlier round
+  (275 fF for one register).
+- The buffer on ``u_cap_h1``'s ``B_DOUT[12]`` stood 194 um from the pin, not beside it.
+
+::
+
+    1    8.4232    0.0244    0.2851    1.5543 ^ postroute_clock_twin_39/X (sg13g2_buf_16)
+    1    5.8922    0.0166    0.0594    1.6136 ^ sram_clock_tap_10/X (sg13g2_buf_4)
+
+The repairs that made them are those of every round: clock nets split by repeaters towards
+their farther sinks, diodes counted as sinks in the split (``clock_split.tcl``), and legalization
+of new buffers. A further loop round would repeat the cause, so a clean-up stage now follows
+the loop (``make fix``, ``flow/postroute_fix.tcl``) in rounds of the same kind, on the
+sign-off extraction. It adds no logic. An SRAM tap that the loop moved off the tree and whose
+SRAM misses timing more than 0.2 ns after the nearest tap still on the tree is fed from that
+tap's output. Clock buffers left with nothing but diodes are removed with their diodes, as
+are diodes on a clock net more than 30 um from every other pin of it. A repeater more than
+100 um from the registers whose clock pins it drives over 160 ps at the slow corner is moved to
+their centre. A buffer on an SRAM output over 62 fF (the Liberty limit is 64 fF, and sign-off
+read 64.43 fF where this extraction read 64.40) is moved beside the pin, and a register on such
+a net gets a ``buf_4`` of its own there.
+
+fix-1, the stage without the SRAM outputs, ran on postroute-5c's database. Its first round
+re-fed ``sram_clock_tap_10`` from ``sram_clock_tap_11``, removed four repeaters and three
+diodes and moved one repeater 610 um, and routed 6 nets again. Its second round timed clean.
+A sign-off run of slack, clocks and electrical on the result (``--only``) passed slack and
+clocks, and left the 64.43 fF output open. fix-2, the stage as committed, added the SRAM
+outputs: of seven outputs over 62 fF, two buffers were moved beside their pins and five
+registers got a buffer there (10 cells added with their diodes, 20 nets routed again, 0
+routing violations after its antenna rounds).
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup slow
+     - hold slow / typ / fast
+     - capacitance
+     - clock pins over 150 ps (typ)
+   * - postroute-5c (signoff-5)
+     - -0.028
+     - +0.073 / -0.011 / -0.063
+     - 1 (64.43 fF)
+     - 1 (152.4 ps)
+   * - fix-2, second round
+     - +0.229
+     - +0.399 / +0.291 / +0.136
+     - 0
+     - 0 (stage's count at 160 ps slow)
+
+The register skew is not changed by the stage: 1.186 ns at the slow corner on the final
+database (``clock_final.txt``), against 1.184 before.
+
 Sign-off
 --------
 
@@ -205,6 +271,24 @@ drc and lvs among them (25 in all): power 48.9 mW on the bench workload, static 
 through all 8 chains of 839 flops, the four-state reset, 46,996 logic cells (1.022 of the planned
 46,000) and the floorplan.
 
+signoff-6 ran every check again on the final database after the clean-up (``make signoff``,
+flow at e3770a7, ``runs/excerpts/signoff6-report.txt``) with ``signoff/pending`` removed:
+
+::
+
+    PASS  slack        36 of 36 items passed, 155 s
+    PASS  electrical   19 of 19 items passed, 152 s
+    PASS  clocks       16 of 16 items passed, 305 s
+    SIGNOFF PASS xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup slack is +0.229 ns at the slow corner and hold +0.136 ns at the fast one, the slowest
+register clock pin 121.96 ps at typical, drc 0 markers on the main decks, lvs, equiv, gatesim
+and rtl pass, power 48.71 mW, static IR drop 0.26% on VSS and 0.18% on VDD, lines 100% and
+branches 99.7% covered, mutants 93.3%. The own checks passed on the same database: the scan
+flush through 8 chains of 839, the four-state reset, 46,996 logic cells and the floorplan.
+The core clock's port registers read 0.494 ns of skew against the bar of 0.5 ns, the figure
+with the least room.
+
 Hand-off views
 --------------
 
@@ -214,3 +298,6 @@ and a timing model at each corner, each model in a session of its own, and both 
 Each model has 780 arc sets and no pin without one. The clock-to-output of ``tap_valid`` at
 its smallest load reads 4.49 ns in the slow view, 2.82 ns in the typical and 1.90 ns in the
 fast, so the fast view carries the fast corner's delays.
+
+views-3 wrote the same views of the final database after the clean-up, with the same 780 arc
+sets in each model and ``tap_valid`` at 4.49, 2.82 and 1.90 ns.

@@ -394,8 +394,45 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - 1,188,600 um2 cells; 48.9 mW; IR 0.26%
      - ``pass-5.rst``
+   * - fix-1
+     - post-route clean-up on postroute-5c's database, without the SRAM outputs; slack,
+       clocks and electrical signed off on it with ``--only``
+     - +0.229
+     - 0
+     - +0.136 fast
+     - 0
+     - 0
+     - 4 clock buffers and 3 diodes removed, 1 repeater moved; 64.43 fF output left open
+     - ``pass-5.rst``
+   * - fix-2
+     - post-route clean-up as committed at e3770a7, on postroute-5c's database
+     - +0.229
+     - 0
+     - +0.136 fast, +0.291 typ
+     - 0
+     - 0
+     - as fix-1, and 2 buffers moved, 5 buffers and 5 diodes added at SRAM outputs
+     - ``pass-5.rst``
+   * - signoff-6
+     - full signoff run on fix-2, every check; SIGNOFF PASS
+     - +0.229
+     - 0
+     - +0.136 fast
+     - 0
+     - 0
+     - 1,188,470 um2 cells; 48.71 mW; IR 0.26%
+     - ``pass-5.rst``
    * - views-2
      - hand-off views of the fifth pass's final database
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 780 arc sets in each timing model
+     - ``pass-5.rst``
+   * - views-3
+     - hand-off views of the signed-off final database (fix-2)
      - n/j
      - n/j
      - n/j
