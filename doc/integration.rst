@@ -3,13 +3,14 @@ Integration
 
 ``xpic`` is delivered as one hard block in IHP SG13G2. It has two asynchronous clocks, two
 active-low resets, a sample port, a configuration stream, a tap link, a 161-bit soft-decision bus
-that passes through two register stages, and eight scan chains. Its signals are routed on Metal1
+that passes through two register stages, and eight scan chains. Its signals are routed on Metal2
 to Metal5, and its supply grid reaches up to TopMetal2, where its supply pins are. The ports and
 their protocols are defined in the interface document (Interface).
 
 Every figure below names the run it comes from, as the run table does. Figures of the layout are
-from the final database of the third pass (eco-3), which signoff-3 judged, and from its hand-off
-views (views-1). They hold for the base revision only.
+from the final database of the fifth pass after its post-route clean-up (fix-2), which signoff-6
+signed off, and from the hand-off views of that database (views-3). They hold for the base
+revision only.
 
 Outline
 -------
@@ -22,19 +23,19 @@ Outline
      - source
    * - die (the block's outline)
      - 2902.08 x 1319.22 um, origin at the south-west corner
-     - views-1, abstract
+     - views-3, abstract
    * - core inside the die
      - 30.24 um from every edge, 2841.60 x 1258.74 um
-     - place-7, eco-3
+     - fix-2, signoff-6 placement
    * - signal layers
-     - Metal1 to Metal5
-     - signoff-3, routing
+     - Metal2 to Metal5, no signal wire on Metal1 or above Metal5
+     - signoff-6, routing
    * - supply layers
      - TopMetal1 and TopMetal2 (grid), Metal5 (straps over the SRAMs)
      - power grid script
    * - obstruction in the abstract
      - Metal1 to TopMetal2 over the whole outline
-     - views-1
+     - views-3
 
 The chip routes no wire across the block on any layer. The twelve SRAMs stand in two rows at the
 north edge and two rows at the south edge, and the soft bus crosses the middle band from west to
@@ -78,10 +79,10 @@ the placer chooses the order. Positions are along the edge from the die's south-
      - 161
      - east
      - between the SRAM rows, 15 um clear of each
-     - y 630.32 to 835.48 um
+     - y 629.48 to 835.48 um
      - Metal3
 
-The placed spans are from views-1. Signal pins are 0.20 um wide and reach 0.72 um into the die.
+The placed spans are from views-3. Signal pins are 0.20 um wide and reach 0.72 um into the die.
 Within the north-west window the clock pins stand at x 103.10 to 125.38 um and the reset pins at
 x 169.34 to 189.70 um.
 
@@ -91,7 +92,8 @@ Supply
 ``VDD`` and ``VSS`` are the only supply pins, both on TopMetal2. Each net has horizontal straps of
 5 um at a pitch of 75.6 um, from x 6.24 to 2895.84 um, and ``VSS`` straps lie halfway between
 ``VDD`` straps. The ring's TopMetal2 sides along the north and south edges are part of the pins
-(8 um wide, ``VDD`` outside and ``VSS`` inside).
+(8 um wide, ``VDD`` outside and ``VSS`` inside). The shapes below are those of the abstract in
+views-3.
 
 .. list-table::
    :header-rows: 1
@@ -116,11 +118,12 @@ Below TopMetal2 the grid has TopMetal1 straps of 2.2 um at 75.6 um, the Metal1 r
 and, over each SRAM, Metal5 straps of 2 um at 20 um that join the macro's Metal4 supply pins. The
 SRAMs' array supply is tied to ``VDD``.
 
-Power is 48.2 mW on the bench workload (signoff-3). Sign-off's static drop is 0.30% (3.6 mV) on
-the worst rail (signoff-3), with each net fed over all its TopMetal2 pin shapes as ideal
-supplies. The figure holds for a chip that joins every pin shape of both nets. The grid was sized
-to be fed at the straps' west and east ends only, where the straps add an estimated 10 mV (0.9%)
-of their own for an assumed 0.2 W (power grid script).
+Power is 48.71 mW on the bench workload at the typical corner (signoff-6). The activity comes
+from a simulation without cell delays, so glitch power is not included. Sign-off's static drop is
+0.26% (3.1 mV) on ``VSS`` and 0.18% (2.1 mV) on ``VDD`` (signoff-6), with each net fed over all
+its TopMetal2 pin shapes as ideal supplies. These figures hold for a chip that joins every pin
+shape of both nets. The grid was sized to be fed at the straps' west and east ends only, where
+the straps add an estimated 10 mV (0.9%) of their own for an assumed 0.2 W (power grid script).
 
 Clocks
 ------
@@ -155,7 +158,7 @@ both clock ports carry the tester's shift clock.
 Each clock has its own tree inside the block. ``core_clk`` is carried from its port to a trunk
 at the die's centre, and ``smp_clk`` has a small tree in the north-west (Design plan, Outline and
 floorplan). The timing models give each tree's insertion delay as clock tree paths and the clock
-pins' capacitance (views-1, rising edge):
+pins' capacitance (views-3, rising edge):
 
 .. list-table::
    :header-rows: 1
@@ -166,17 +169,54 @@ pins' capacitance (views-1, rising edge):
      - fast (ns)
      - pin capacitance, slow, typical, fast (pF)
    * - ``core_clk``
-     - 2.702, 3.644
-     - 1.795, 2.445
-     - 1.288, 1.761
-     - 0.438, 0.397, 0.356
+     - 2.049, 3.463
+     - 1.358, 2.239
+     - 0.952, 1.569
+     - 0.211, 0.191, 0.172
    * - ``smp_clk``
-     - 1.036, 1.117
-     - 0.673, 0.747
-     - 0.476, 0.528
-     - 0.236, 0.217, 0.198
+     - 0.886, 0.974
+     - 0.574, 0.626
+     - 0.394, 0.442
+     - 0.123, 0.116, 0.109
 
-The chip's tree allows for these delays when it balances the block against its own registers.
+The shortest ``core_clk`` path ends at the clock pin of the SRAM ``u_wt_1``, because the tree
+clocks the SRAMs ahead of the registers. The chip's tree allows for these delays when it balances
+the block against its own registers.
+
+The clock report of fix-2 (``scripts/clock_report.tcl``) gives the latency at the register clock
+pins alone, as the mean of early and late arrival, on the nominal extraction at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - register clock pins
+     - min, mean, max (ns)
+     - skew (ns)
+   * - ``core_clk``
+     - slow
+     - 6,193
+     - 2.328, 2.562, 3.514
+     - 1.186
+   * - ``core_clk``
+     - fast
+     - 6,193
+     - 1.117, 1.237, 1.653
+     - 0.536
+   * - ``smp_clk``
+     - slow
+     - 521
+     - 0.954, 1.004, 1.076
+     - 0.122
+   * - ``smp_clk``
+     - fast
+     - 521
+     - 0.426, 0.452, 0.481
+     - 0.056
+
+The 16 SRAM clock pins lead the registers' mean by 0.324 ns at the slow corner and 0.165 ns at the
+fast one.
 
 Resets
 ------
@@ -216,6 +256,12 @@ block meets setup and hold for every input that changes between 0 and 3.3 ns aft
 An output budget of 0 to 3.2 ns means that the output is valid 3.2 ns before the next edge at
 that reference and does not change before the edge itself. The budgets are the specification's
 limits (``signoff/xpic.limits.toml``) and are written into the block's constraints.
+
+In signoff-6 the reference register of ``core_clk`` is clocked 2.648 ns after the edge at the
+port at the slow corner, 1.718 ns at typical and 1.193 ns at fast. For ``smp_clk`` the figures
+are 1.027, 0.656 and 0.442 ns. The 514 port registers of ``core_clk`` are clocked within
+0.494 ns of the reference at the slow corner, where sign-off allows 0.5 ns in mode func, and the
+50 of ``smp_clk`` within 0.059 ns.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +334,8 @@ handshake and no reset. A stage loads its data only with a valid word, so ``soft
 the last valid word while ``soft_out_valid`` is low (Interface, Soft-decision bus).
 
 The two stages of 161 flops are held in placement regions at one third and two thirds of the core
-width, so that the three wire segments are about equal (eco-3):
+width, so that the three wire segments are about equal. Every flop of a stage lies inside its
+region (fix-2):
 
 .. list-table::
    :header-rows: 1
@@ -323,22 +370,23 @@ the scan data at every flop. In functional use both are held low.
      - source
    * - chains
      - 8, from ``scan_in[k]`` to ``scan_out[k]``
-     - place-8
+     - fix-2
    * - flops
-     - 6,674, 834 or 835 a chain
-     - place-8, signoff-3
+     - 6,712, 839 in every chain
+     - fix-2
    * - ``smp_clk`` segment
-     - 520 flops in the middle of chain 6, behind a lockup latch (sg13g2_dllrq_1) at each end
-     - place-8
+     - 520 flops in the middle of chain 6, after 159 ``core_clk`` flops and before 160, behind a
+       lockup latch (sg13g2_dllrq_1) at each end
+     - fix-2
    * - chain ends
      - a ``core_clk`` flop with a reset in every chain, so ``scan_out`` is known right after reset
-     - place-8
+     - fix-2
 
 Every scan port is timed on ``core_clk``, and the two clock ports carry the same shift clock in
 mode shift. The tester holds both resets high while it shifts, else the chains clear. A flush of
 a random and a walking pattern through all eight chains of the final netlist passed in phase and
-with ``smp_clk`` 10 ns late and early (``scripts/scan_shift.sh``, signoff-3). No test patterns
-are delivered with the views.
+with ``smp_clk`` 10 ns late and early (``scripts/scan_shift.sh`` in ``make own-checks`` on
+fix-2). No test patterns are delivered with the views.
 
 Views
 -----
@@ -346,8 +394,9 @@ Views
 ``make views`` writes the hand-off views of a final database. For the base revision it reads
 ``build/xpic/results`` and writes ``build/xpic/views``. ``RESULTS`` and ``VIEWS`` point it at any
 other results folder, which it only reads. The target fails when a view is missing or empty, or
-when the abstract or a timing model does not read back with every signal pin timed. It took
-3 min 39 s on 3 threads (views-1).
+when the abstract or a timing model does not read back with every signal pin timed. The run time
+of views-3 was not logged. The same target took 2 min 37 s on the database before the clean-up
+(views-2).
 
 .. list-table::
    :header-rows: 1
@@ -395,14 +444,64 @@ because with several corners loaded the fast model takes the slow corner's clock
 The models are written from the func constraints without ``set_driving_cell``, since the chip
 drives the ports itself. Input arcs are single setup and hold values, and clock-to-output arcs are
 tables over the output load. The models hold the block's delays without its 5% derates and
-without clock uncertainty. At the slow corner the model read into a chip matched flat timing of
-the netlist and SPEF without derates, and flat timing with the derates read 0.23 ns less margin
-on the soft-bus bits that were compared (views-1). Flat timing with the block's own netlist and parasitics is therefore the
-reference for the chip's sign-off. Mode shift has no model. The models list ``VDD`` and ``VSS`` as
-plain input pins without capacitance.
+without clock uncertainty.
 
-The netlist keeps the 2,115 antenna diodes although they are physical cells, because the
-parasitics name their pins. OpenSTA reads the netlist with each SPEF without a warning.
+.. list-table:: ports in the timing models (views-3)
+   :header-rows: 1
+
+   * - ports
+     - input capacitance, slow (fF)
+     - clock-to-output at 1 fF, slow / typical / fast (ns)
+   * - ``sample_*``
+     - 5.1 to 55.5
+     -
+   * - ``cfg_in_valid``, ``cfg_in_data``, ``cfg_in_last``, ``cfg_out_ready``
+     - 5.5 to 44.4
+     -
+   * - ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``, ``cfg_out_last``
+     -
+     - 3.29 to 4.53 / 2.12 to 2.87 / 1.48 to 1.95
+   * - ``tap_ready``
+     - 62.0
+     -
+   * - ``tap_valid``, ``tap_data``, ``tap_last``
+     -
+     - 3.37 to 4.71 / 2.16 to 2.94 / 1.49 to 1.96
+   * - ``soft_in_*``
+     - 4.4 to 134.4
+     -
+   * - ``soft_out_*``
+     -
+     - 3.59 to 4.53 / 2.34 to 2.86 / 1.62 to 1.90
+   * - ``scan_in``
+     - 8.9 to 91.9
+     -
+   * - ``scan_out``
+     -
+     - 3.48 to 4.56 / 2.25 to 2.91 / 1.54 to 1.99
+   * - ``core_rst_n``, ``smp_rst_n``
+     - 53.4 to 63.4
+     -
+   * - ``test_mode``, ``scan_en``
+     - 10.0 to 12.6
+     -
+
+The models were checked against flat timing of the netlist and SPEF at the slow corner, with every
+port timed from a zero delay at its clock and 20 fF on every output (views-3). Without derates,
+the setup and hold slack of the 523 timed ports agreed within 7 ps, except for the hold side of
+``cfg_in_ready``. That output is launched by ``u_cfg.ready_q`` and by the core reset synchronizer,
+and its model keeps only the later launch, so the port can change 0.89 ns earlier at the slow
+corner and 0.34 ns earlier at the fast corner than the model shows. Flat timing with the block's
+derates read 0.07 to 0.27 ns less margin than without them, and 0.18 to 0.27 ns less on the soft
+bus. Flat timing with the block's own netlist and parasitics is therefore the reference for the
+chip's sign-off. Mode shift has no model. The models list ``VDD`` and ``VSS`` as plain input pins
+without capacitance, and the reserved inputs ``cfg_in_data[27:24]``, which nothing inside the
+block reads, have neither capacitance nor arcs.
+
+The netlist keeps the 1,983 antenna diodes although they are physical cells, because the
+parasitics name their pins. OpenSTA reads the netlist with each SPEF without a warning
+(views-3). The 588 drivers left without parasitics have no wire. They are 584 dummy clock loads
+(``clkload*``) and the four reserved inputs.
 
 The two constraint files are the block's sign-off constraints. They source the sign-off's
 ``sdc.tcl`` for ``at_mean_arrival``, which sets the port budgets' reference register once
@@ -413,22 +512,38 @@ Base and ECO revisions
 
 The ECO revision adds a determinant floor to the solver. Its floor field is ``RUN_CONFIG`` bits
 21:16 and its sticky status bit is ``STATUS`` bit 18, both reserved and read as zero in the base
-revision (Interface, Registers). The base revision keeps room for it: the plan asks for 0.7 ns of
-setup slack on the path into each lane's determinant registers, and the tree's leaves near
-``cfg_regs`` keep at least eight free sinks (16 in cts-5).
+revision (Interface, Registers). The base revision keeps room for it. The path into each lane's
+determinant registers is to keep 0.7 ns of setup slack (Design plan, Provision for the
+determinant floor), and ``det_m`` reads +1.029 ns at the slow corner in signoff-6. The tree's
+leaves near ``cfg_regs`` keep at least eight free sinks, and fix-2 has 48 on ungated leaves and
+188 on the leaves of the ``cfg_regs`` clock gate.
 
 The ECO revision is built in ``build/xpic-eco`` by ``make eco-floor`` from the base's final
 database, and ``make views BUILD_DIR=build/xpic-eco`` writes its views. Its clock tree, pins and
 outline are the base's. Synthesis clocks the six ``FLOOR`` flops from the ``cfg_regs`` clock
 gate, so they take free sinks on that gate's leaves, and ``FLOORED`` takes one of the free
-ungated sinks. Its figures, its insertion delays and its port timing come from its own
-sign-off and views. None of the figures in this manual apply to it.
+ungated sinks. Its figures, its insertion delays and its port timing will come from its own
+sign-off and views, which do not exist yet. None of the figures in this manual apply to it.
 
 Open items
 ----------
 
-The block is not signed off. Its open items and their figures are listed in the README (Open
-items) and in ``signoff/pending``. Two of them concern the chip directly: setup misses on paths
-from the ``tap_ready`` and ``cfg_out_ready`` inputs, and slew misses on the clock gates' scan
-enables, whose ``test_mode`` net comes from its port. The views' own limits are listed in the
-record of views-1.
+The base revision is signed off. signoff-6 ran every check on fix-2, drc and lvs among them, in
+both modes and at three corners, and ended SIGNOFF PASS with 29 checks passed and nothing
+pending. The project's own checks passed on the same database. The README lists the open items
+(Open items). These concern the chip:
+
+- The registers' clock skew is 1.186 ns at the slow corner against a goal of 0.35 ns (fix-2).
+  The block is signed off with it, and its port registers lie within 0.494 ns of the budgets'
+  reference (Port budgets).
+- The ECO revision is not signed off and has no views. Its last layout (floor-3) was built on the
+  database before the clean-up stage, and it misses setup by up to 4.75 ns at the slow corner on
+  the lane's numerator registers, since no timing repair follows the patch.
+- DRC ran the kit's main decks (590 rules, 0 markers). The kit's extra decks were left out, as
+  sign-off does for a design of over 10,000 cells. Density was not checked, and the SRAMs were
+  treated as black boxes.
+- A stricter copy of the kit's antenna deck, in which a diode joined only by a higher metal does
+  not count, found 24 markers of rule Ant.b at six gates on the third pass's GDS, where sign-off's
+  antenna check passed. It has not been run on the GDS of fix-2, so those gates remain open.
+- No comparison of the GDS with the abstract is recorded for views-3, and the views have been
+  read only by OpenROAD and OpenSTA.
