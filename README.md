@@ -193,6 +193,11 @@ has not run.
   pass's GDS (18 at four gates on the eco-2 GDS), where sign-off's antenna check passes on both
   (`runs/pass-3.rst`). The project keeps no variant of a sign-off check, so the probe's script
   was removed; the gates stay open.
+- Weakness found by a check of the timing models against flat timing of the netlist and SPEF
+  (views-3, slow corner; the manual Integration, Views): `cfg_in_ready` is launched by
+  `u_cfg.ready_q` and by the core reset synchronizer, and the model keeps only the later launch,
+  so the output can change 0.89 ns earlier at the slow corner (0.34 ns at fast) than the model
+  shows. Every other timed port agreed within 7 ps.
 - rtl rests on random runs for one register (`u_capture.block_flag0`), which the proof left
   undecided (signoff-4, signoff-3).
 - The planned size of 32,000 instances is missed by 43% at one lane; the plan's size is corrected
