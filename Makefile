@@ -42,7 +42,18 @@ signoff: gds
 	@failed=""; \
 	$(SIGNOFF) run signoff/xpic.toml --record -j $(NUM_CORES) --out build/signoff/full || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	echo "make signoff: failed:$${failed:- none}"; test -z "$$failed"
+
+# The ECO revision: its layout on the base's final database, the full sign-off
+# run of the patched copy's configuration, and the own checks on its database.
+eco-signoff:
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-floor
+	@failed=""; \
+	( cd $(ECO_SRC) && $(SIGNOFF) run signoff/xpic_eco.toml -j $(NUM_CORES) --out build/signoff/eco ) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks RESULTS=$(abspath $(ECO_RESULTS)) || failed="$$failed own-checks"; \
+	echo "make eco-signoff: failed:$${failed:- none}"; test -z "$$failed"
 
 # the project's own checks of the final database, for what signoff does not measure
 own-checks:
@@ -117,7 +128,7 @@ eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CON
 	RESULTS_DIR=$(abspath $(1))/results LOG_DIR=$(abspath $(1))/logs REPORTS_DIR=$(abspath $(1))/reports \
 	OBJECTS_DIR=$(abspath $(1))/objects NUM_CORES=$(NUM_CORES)
 
-.PHONY: eco-floor eco-floor-timing eco-floor-scan
+.PHONY: eco-floor eco-floor-timing eco-floor-scan eco-signoff
 eco-floor: $(ECO_BUILD)/eco/prove.txt
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_PATCH_SCRIPTS) flow/eco_floor.tcl
