@@ -125,6 +125,33 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $upsized new cells on wires over $::env(XPIC_ECO_LONG_WIRE) um upsized"
 detailed_placement
+
+# Setup repair sizes the new cells alone, on placement estimates. Base cells
+# are marked dont_touch for it, and buffering is left out, since every
+# added cell counts against the frozen budget.
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+set_dont_use sg13g2_dlygate*
+foreach inst [$block getInsts] {
+    if {[dict exists $::eco_before [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+set sizes_before {}
+foreach inst [$block getInsts] {
+    dict set sizes_before [$inst getName] [[$inst getMaster] getName]
+}
+estimate_parasitics -placement
+repair_timing -setup -sequence "sizeup" -setup_margin $::env(XPIC_ECO_SETUP_MARGIN) -max_passes 20
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+set sized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $sizes_before $name] && [dict get $sizes_before $name] ne [[$inst getMaster] getName]} { incr sized }
+}
+puts "eco: $sized new cells sized for setup"
+detailed_placement
 check_placement -verbose
 
 # every net whose pins changed is routed again

@@ -12,6 +12,8 @@ LONG_NET = 1200000
 REPEATER_SPACING = 1000000
 REPEATER = "sg13g2_buf_4"
 LOCAL_NET = 150000
+# cells are kept this far outside a macro, beyond its halo
+MACRO_CLEARANCE = 15000
 
 
 def clock_domains(base, library):
@@ -39,6 +41,36 @@ def clock_domains(base, library):
                         seen.add(output)
                         queue.append(output)
     return domain
+
+
+def macro_boxes(block, clearance):
+    boxes = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            boxes.append((box.xMin() - clearance, box.yMin() - clearance,
+                          box.xMax() + clearance, box.yMax() + clearance))
+    return boxes
+
+
+def route_length(a, b, boxes):
+    """Manhattan length, with the way round a macro that lies across both ends' span."""
+    extra = 0
+    for x0, y0, x1, y1 in boxes:
+        if x0 < a[0] < x1 and x0 < b[0] < x1 and (max(a[1], b[1]) >= y1 and min(a[1], b[1]) <= y0):
+            extra = max(extra, 2 * min(min(a[0], b[0]) - x0, x1 - max(a[0], b[0])))
+        if y0 < a[1] < y1 and y0 < b[1] < y1 and (max(a[0], b[0]) >= x1 and min(a[0], b[0]) <= x0):
+            extra = max(extra, 2 * min(min(a[1], b[1]) - y0, y1 - max(a[1], b[1])))
+    return abs(a[0] - b[0]) + abs(a[1] - b[1]) + extra
+
+
+def clear_of_macros(point, pins, boxes):
+    """A point inside a macro moves to the side from which its pins are reached soonest."""
+    for x0, y0, x1, y1 in boxes:
+        if x0 < point[0] < x1 and y0 < point[1] < y1:
+            sides = [(x0, point[1]), (x1, point[1]), (point[0], y0), (point[0], y1)]
+            return min(sides, key=lambda side: (sum(route_length(side, pin, boxes) for pin in pins), side))
+    return point
 
 
 def write(arguments, patch):
@@ -99,12 +131,18 @@ def write(arguments, patch):
     def medoid(points):
         return min(points, key=lambda point: (sum(manhattan(point, other) for other in points), point))
 
+    # A cell whose centre falls on a macro goes to the side of it from
+    # which its pins are reached soonest. Otherwise a cone splits between the
+    # two sides, and its wires run round the macro (a 200 um hop across an
+    # SRAM routed at 700 um).
+    boxes = macro_boxes(patch.block, MACRO_CLEARANCE)
     for _ in range(ITERATIONS):
         for name, cell in cells.items():
             if cell.get("fixed"):
                 continue
             home = cell["home"] or position[name]
             points = []
+            pins = []
             for pin, net in cell["pins"].items():
                 others = []
                 place = driver_place(net)
@@ -114,8 +152,9 @@ def write(arguments, patch):
                 others = [point for point in others if manhattan(point, home) < NEAR]
                 if others:
                     points.append(centroid(others))
+                    pins.extend(others)
             if points:
-                position[name] = centroid(points)
+                position[name] = clear_of_macros(centroid(points), pins, boxes)
 
     # An inverter or buffer whose loads lie in two units gets a twin in the
     # far one, so that only its input crosses between them.
@@ -170,6 +209,7 @@ def write(arguments, patch):
             output = "%s_repeater_net_%d" % (patch.prefix, count)
             fraction = (stage + 0.5) / stages
             place = (int(start[0] + (end[0] - start[0]) * fraction), int(start[1] + (end[1] - start[1]) * fraction))
+            place = clear_of_macros(place, [start, end], boxes)
             repeaters[name] = {"master": REPEATER, "pins": {"A": source, "X": output}, "place": place}
             patch.nets.append(output)
             source = output
