@@ -5,10 +5,13 @@ Run with openroad -python. 'patch' writes the edits as Tcl for flow/eco_floor.tc
 """
 
 import argparse
+import functools
 import hashlib
+import itertools
 import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -23,6 +26,12 @@ MAX_FANOUT = 8
 # and resimulations tried
 RECTIFY_DEPTH = 12
 RECTIFY_TRIALS = 20000
+# A substitution whose change to the old net depends on this many registers
+# or ports at most is made by a gate after the old net, not by a copied cone.
+CORRECTION_SUPPORT = 10
+# corrections closer than this share their gates
+CORRECTION_REACH = 500000
+CORRECTION_GATES = {"or": "sg13g2_or2_1", "and": "sg13g2_and2_1", "xor": "sg13g2_xor2_1"}
 # scan outputs are tied low in synthesis and stitched in layout
 SCAN_PORTS = ("scan_out",)
 FLOP_SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+_$")
@@ -291,6 +300,7 @@ def master_directions(database):
 
 # simulation
 
+@functools.lru_cache(maxsize=None)
 def key_bits(key):
     seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
     rng = random.Random(seed)
@@ -322,10 +332,11 @@ def source_key(netlist, library, alias, cell, pin):
 
 
 class Simulator:
-    def __init__(self, netlist, library, alias=None):
+    def __init__(self, netlist, library, alias=None, forced=None):
         self.netlist = netlist
         self.library = library
         self.alias = alias or {}
+        self.forced = forced or {}
         self.values = {}
 
     def value(self, net):
@@ -343,7 +354,7 @@ class Simulator:
             cell, pin = driver
             key, inverted = source_key(self.netlist, self.library, self.alias, cell, pin)
             if key is not None:
-                bits = key_bits(key)
+                bits = self.forced[key] if key in self.forced else key_bits(key)
                 self.values[current] = bits ^ MASK if inverted else bits
                 stack.pop()
                 continue
@@ -514,9 +525,11 @@ def differing_sinks(library, base, synth, alias, base_sim, synth_sim, log, folde
 
 class Patch:
     def __init__(self, arguments, library, block, base, synth, alias, banned=frozenset(), targets=None,
-                 rectifying=True):
+                 rectifying=True, correcting=True):
         self.prefix = arguments.prefix
         self.rectifying = rectifying
+        self.correcting = correcting
+        self.liberty = arguments.liberty
         self.folder = arguments.out
         self.banned = banned
         self.given_targets = targets
@@ -745,9 +758,14 @@ class Patch:
         self.rewired = []
         mended = set()
         if self.rectifying:
-            for net, synth_net, labels in self.rectify(targets):
+            substitutions = self.rectify(targets)
+            corrected = self.correct(substitutions) if self.correcting else {}
+            for net, synth_net, labels in substitutions:
                 driver = self.base.driver[net][0]
-                source = self.realize(synth_net, self.base.location[driver])
+                if net in corrected:
+                    source = corrected[net]
+                else:
+                    source = self.realize(synth_net, self.base.location[driver])
                 for load in self.base.loads.get(net, []):
                     if load[0] == "port" or self.base.masters[load[0]].startswith("sg13g2_antenna"):
                         continue
@@ -780,6 +798,268 @@ class Patch:
             for pin in ("D", "RESET_B"):
                 if self.synth.cells[synth_name].get(pin) is not None:
                     flop["pins"][pin] = self.realize(self.synth.cells[synth_name][pin], flop["point"])
+
+    # corrections
+
+    def fan_in(self, net):
+        """Nets of the database's combinational cone behind a net, the net among them."""
+        found = {net}
+        stack = [net]
+        while stack:
+            driver = self.base.driver.get(stack.pop())
+            if driver is None or driver[0] == "port":
+                continue
+            if kind_of(self.library, self.base.masters[driver[0]]) != "comb":
+                continue
+            for name in self.library[self.base.masters[driver[0]]].inputs:
+                source = self.base.cells[driver[0]].get(name)
+                if source is not None and source not in found:
+                    found.add(source)
+                    stack.append(source)
+        return found
+
+    def difference(self, net, synth_net, forced):
+        base_sim = Simulator(self.base, self.library, forced=forced)
+        synth_sim = Simulator(self.synth, self.library, self.alias, forced=forced)
+        return base_sim.value(net) ^ synth_sim.value(synth_net)
+
+    def correction(self, net, synth_net):
+        """How a substitution follows from the old net and a few registers or ports.
+
+        Returns the gate after the old net (or, and, xor), the sources, the
+        truth table of the change on them and the mask, or None when more
+        sources take part. A mask is an input of the old net's driver, true
+        (or false) wherever the change is, such as a register's load enable:
+        the change is then the mask and a function of fewer sources."""
+        old = self.base_sim.value(net)
+        wrong = old ^ self.synth_sim.value(synth_net)
+        if not wrong:
+            return None
+        bits = self.base_support.value(net) | self.synth_support.value(synth_net)
+        names = {index: key for key, index in Support.index.items()}
+        keys = [names[index] for index in range(bits.bit_length()) if bits >> index & 1]
+        if any(not key.startswith(("flop:", "port:")) for key in keys):
+            return None
+        masks = [(None, MASK)]
+        cell = self.base.driver[net][0]
+        for pin in self.library[self.base.masters[cell]].inputs:
+            source = self.base.cells[cell].get(pin)
+            if source is None or source in self.base.clock_nets:
+                continue
+            for positive in (True, False):
+                care = self.base_sim.value(source) ^ (0 if positive else MASK)
+                if care != MASK and not wrong & ~care & MASK:
+                    masks.append(((source, positive), care))
+        found = []
+        for mask, care in masks:
+            support = self.change_support(net, synth_net, keys, wrong, mask, care)
+            if support is not None:
+                found.append((len(support), len(found), mask, care, support))
+        if not old & wrong:
+            gate = "or"
+        elif not wrong & ~old & MASK:
+            gate = "and"
+        else:
+            gate = "xor"
+        for _, _, mask, care, support in sorted(found, key=lambda item: item[:2]):
+            table = self.change_table(net, synth_net, wrong, mask, care, support)
+            if table is not None:
+                return gate, support, table, mask
+        return None
+
+    def change_table(self, net, synth_net, wrong, mask, care, support):
+        """The change where the mask holds, by the values of its sources, or None if it is no function of them."""
+        columns = [format(key_bits(key), "0%db" % WIDTH)[::-1] for key in support]
+        wrong_bits = format(wrong, "0%db" % WIDTH)[::-1]
+        care_bits = format(care, "0%db" % WIDTH)[::-1]
+        table = {}
+        for k in range(WIDTH):
+            if care_bits[k] != "1":
+                continue
+            row = tuple(column[k] == "1" for column in columns)
+            if table.setdefault(row, wrong_bits[k] == "1") != (wrong_bits[k] == "1"):
+                return None
+        # rows that no pattern reached are simulated with those sources held
+        for row in itertools.product((False, True), repeat=len(support)):
+            if row in table:
+                continue
+            forced = {key: MASK if bit else 0 for key, bit in zip(support, row)}
+            change = self.difference(net, synth_net, forced)
+            held_care = MASK
+            if mask is not None:
+                held_care = Simulator(self.base, self.library, forced=forced).value(mask[0]) ^ (0 if mask[1] else MASK)
+            change &= held_care
+            if change not in (0, held_care):
+                return None
+            table[row] = bool(change)
+        return table
+
+    def change_support(self, net, synth_net, keys, wrong, mask, care):
+        """Sources on which the change depends where the mask holds, or None when too many."""
+        support = []
+        for key in keys:
+            if key not in self.flip_cache:
+                self.flip_cache[key] = (Simulator(self.base, self.library, forced={key: key_bits(key) ^ MASK}),
+                                        Simulator(self.synth, self.library, self.alias,
+                                                  forced={key: key_bits(key) ^ MASK}))
+            base_flipped, synth_flipped = self.flip_cache[key]
+            change = wrong ^ base_flipped.value(net) ^ synth_flipped.value(synth_net)
+            if mask is not None:
+                change &= care & (base_flipped.value(mask[0]) ^ (0 if mask[1] else MASK))
+            if change:
+                support.append(key)
+                if len(support) > CORRECTION_SUPPORT:
+                    return None
+        return support if support else None
+
+    def key_net(self, key, point):
+        """The raw name of a net that carries a register or port, near a point."""
+        kind, name = key.split(":", 1)
+        if kind == "flop" and name in self.flop_q:
+            return self.flop_q[name]
+        if kind == "flop":
+            source = self.base.cells[self.base_flops[name]]["Q"]
+        else:
+            source = self.base.port_net[name]
+        copies = [copy for copy in self.buffered(source) if self.load_count(copy) < MAX_FANOUT]
+        if kind == "port":
+            copies = [copy for copy in copies if copy != source] or copies
+        found = min(copies, key=lambda copy: (self.distance(copy, point), copy)) if copies else source
+        self.added_loads[found] += 1
+        return self.base.raw_net[found]
+
+    def correct(self, substitutions):
+        """Substitutions made by a gate after the old net, {old net: raw name of the new one}."""
+        self.flip_cache = {}
+        self.base_support = Support(self.base, self.library)
+        self.synth_support = Support(self.synth, self.library, self.alias)
+        nets = {net for net, _, _ in substitutions}
+        groups = []
+        for net, synth_net, labels in substitutions:
+            if net in self.base.port_nets or (self.fan_in(net) - {net}) & nets:
+                continue
+            result = self.correction(net, synth_net)
+            if result is None:
+                continue
+            # The new registers' logic (the floor compare) is copied once and
+            # shared by the targets that read it, which a correction would repeat.
+            if any(key.startswith("flop:") and key[5:] in self.flop_q for key in result[1]):
+                continue
+            self.log.append("correction found for %s: %s on %d sources%s, copy cost %d"
+                            % (net, result[0], len(result[1]), " and a mask" if result[3] else "",
+                               self.copy_cost(synth_net)))
+            point = self.base.location[self.base.driver[net][0]]
+            for group in groups:
+                if manhattan(group[0], point) < CORRECTION_REACH:
+                    group[1].append((net, synth_net) + result)
+                    break
+            else:
+                groups.append((point, [(net, synth_net) + result]))
+        corrected = {}
+        for number, (point, found) in enumerate(groups):
+            corrected.update(self.map_corrections(found, point, "%s/correction_%d" % (self.folder, number)))
+        return corrected
+
+    def map_corrections(self, found, point, path):
+        """The gates of a group of corrections near one point. The other input
+        of each gate is mapped by ABC from its truth table, all of the group in
+        one netlist so that they share gates."""
+        # The gate after the old net: an and-or with the mask where the
+        # change only sets bits, else a plain gate whose other input ABC maps
+        # with the mask among its sources.
+        functions = []
+        for net, synth_net, gate, support, table, mask in found:
+            if mask is not None and mask[1] and gate == "or":
+                functions.append((tuple(support), table, False))
+                continue
+            inputs = tuple(support)
+            rows = dict(table)
+            if mask is not None:
+                inputs = (("mask",) + mask,) + inputs
+                rows = {(held,) + row: bit and held == mask[1] for row, bit in table.items() for held in (False, True)}
+            invert = gate == "and"
+            functions.append((inputs, rows, invert))
+        sources = sorted({source for inputs, rows, invert in functions for source in inputs}, key=str)
+        variable = {source: "v%d" % k for k, source in enumerate(sources)}
+        outputs = {}
+        lines = [".model correction", ".inputs " + " ".join(variable[source] for source in sources)]
+        body = []
+        for inputs, rows, invert in functions:
+            ones = tuple(sorted(row for row, bit in rows.items() if bit != invert))
+            signature = (inputs, ones)
+            if signature in outputs:
+                continue
+            outputs[signature] = "g%d" % len(outputs)
+            body.append(".names %s %s" % (" ".join(variable[source] for source in inputs), outputs[signature]))
+            body.extend("%s 1" % "".join("1" if bit else "0" for bit in row) for row in ones)
+        lines.append(".outputs " + " ".join(outputs.values()))
+        lines.extend(body)
+        lines.append(".end")
+        with open(path + ".blif", "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        subprocess.run(["yosys-abc", "-c", "read_lib -w %s; read_blif %s.blif; strash; dch; map; topo; write_blif %s_mapped.blif"
+                        % (self.liberty, path, path)], check=True, capture_output=True, text=True)
+        gates = []
+        wires = {}
+        with open(path + "_mapped.blif") as handle:
+            text = handle.read().replace("\\\n", " ")
+        statements = text.split("\n")
+        k = 0
+        while k < len(statements):
+            words = statements[k].split()
+            k += 1
+            if not words:
+                continue
+            if words[0] == ".gate":
+                gates.append((words[1], dict(word.split("=", 1) for word in words[2:])))
+            elif words[0] == ".names":
+                table_rows = []
+                while k < len(statements) and statements[k] and not statements[k].startswith("."):
+                    table_rows.append(statements[k].split())
+                    k += 1
+                if len(words) == 3 and table_rows == [["1", "1"]]:
+                    wires[words[2]] = words[1]
+                else:
+                    self.log.append("correction: ABC left logic unmapped in %s, its substitutions are copied" % path)
+                    return {}
+
+        named = {}
+
+        def net_of(name):
+            name = wires.get(name, name)
+            if name.startswith("v") and name[1:].isdigit():
+                source = sources[int(name[1:])]
+                if name not in named:
+                    if isinstance(source, tuple):
+                        self.added_loads[source[1]] += 1
+                        named[name] = self.base.raw_net[source[1]]
+                    else:
+                        named[name] = self.key_net(source, point)
+                return named[name]
+            if name not in named:
+                named[name] = self.new_net()
+            return named[name]
+
+        for master, pins in gates:
+            self.new_cell(master, {pin: net_of(net) for pin, net in pins.items()}, point)
+        corrected = {}
+        for (net, synth_net, gate, support, table, mask), (inputs, rows, invert) in zip(found, functions):
+            ones = tuple(sorted(row for row, bit in rows.items() if bit != invert))
+            other = net_of(outputs[(inputs, ones)])
+            output = self.new_net()
+            place = self.base.location[self.base.driver[net][0]]
+            if mask is not None and mask[1] and gate == "or":
+                self.added_loads[mask[0]] += 1
+                self.new_cell("sg13g2_a21o_1", {"A1": self.base.raw_net[mask[0]], "A2": other,
+                                                "B1": self.base.raw_net[net], "X": output}, place)
+            else:
+                self.new_cell(CORRECTION_GATES[gate], {"A": self.base.raw_net[net], "B": other, "X": output}, place)
+            self.added_loads[net] += 1
+            corrected[net] = output
+            self.log.append("correction: %s %s after %s%s, from %s" % (output, gate, net,
+                            " with mask %s" % mask[0] if mask else "", " ".join(support)))
+        self.log.append("correction group %s: %d corrections, %d gates" % (path, len(found), len(gates)))
+        return corrected
 
     # rectification
 
@@ -1074,8 +1354,10 @@ def main():
         banned = set()
         targets = None
         rectifying = True
+        correcting = True
         for round_number in range(1, 8):
-            patch = Patch(arguments, library, block, base, synth, alias, frozenset(banned), targets, rectifying)
+            patch = Patch(arguments, library, block, base, synth, alias, frozenset(banned), targets, rectifying,
+                          correcting)
             patch.build()
             targets = patch.given_targets
             pairs = [(base_net, synth_net, False) for base_net, synth_net in patch.matches
@@ -1093,6 +1375,10 @@ def main():
                     break
                 if not rectifying:
                     raise SystemExit("eco_patch: the patched netlist is not equal to the synthesis")
+                if correcting:
+                    print("round %d: the corrections did not prove, patched again without them" % round_number)
+                    correcting = False
+                    continue
                 patch.log.append("round %d: the substitutions did not prove, patched again without them"
                                  % round_number)
                 rectifying = False
