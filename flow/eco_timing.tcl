@@ -49,6 +49,39 @@ dict for {group pins} $groups {
         puts $out [format "%-8s %-6s %10s %10s" $group $corner {*}$slacks]
     }
 }
+
+# Slew and capacitance misses, at the limits of the post-route stage, and
+# those on nets that join a cell of the ECO (its prefix or a new register)
+set_max_capacitance 0.3 [current_design]
+set drv [file rootname $::env(XPIC_LANE_REPORT)]_drv.txt
+sta::redirect_file_begin $drv
+report_check_types -max_slew -max_capacitance -violators -digits 3
+sta::redirect_file_end
+set misses 0
+set eco_misses {}
+set in [open $drv]
+while {[gets $in line] >= 0} {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    incr misses
+    set plain [string map {\\ {}} $name]
+    set pin [get_pins -quiet $plain]
+    if {$pin eq ""} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $plain]] }
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]] {
+        set cell_name [get_full_name $cell]
+        if {[string match eco_floor_* $cell_name] || [string match u_cfg.floor* $cell_name]} {
+            lappend eco_misses $plain
+            break
+        }
+    }
+}
+close $in
+puts $out "slew and capacitance misses: $misses, on nets of ECO cells: [llength $eco_misses]"
+foreach name [lrange $eco_misses 0 19] {
+    puts $out "  $name"
+}
 close $out
 
 # the worst path into each group at the slow and fast corners

@@ -550,6 +550,8 @@ class Patch:
         self.cells = {}
         self.nets = []
         self.built = {}
+        self.reused = {}
+        self.spares = {}
         self.added_loads = defaultdict(int)
         self.count = 0
         self.cost_memo = {}
@@ -631,7 +633,28 @@ class Patch:
     def realize(self, net, point):
         """The raw name of a database net that computes the synthesis net."""
         if net in self.built:
-            return self.built[net]
+            # a reused net that has reached the fanout limit is left for another copy
+            reused = self.reused.get(net)
+            if reused is None:
+                return self.built[net]
+            if self.load_count(reused) < MAX_FANOUT:
+                self.added_loads[reused] += 1
+                return self.built[net]
+            found = self.candidate(self.synth_sim.value(net), point, synth_net=net)
+            if found is not None:
+                self.matches.append((found, net))
+                self.added_loads[found] += 1
+                self.reused[net] = found
+                self.built[net] = self.base.raw_net[found]
+                return self.built[net]
+            # every copy is at the limit: a new buffer on the reused net takes the later loads
+            output = self.new_net()
+            self.new_cell("sg13g2_buf_2", {"A": self.built[net], "X": output}, point)
+            self.added_loads[reused] += 1
+            self.reused[net] = None
+            self.built[net] = output
+            self.log.append("%s: buffer %s for the loads over the fanout limit of %s" % (net, output, reused))
+            return output
         driver = self.synth.driver.get(net)
         if driver is None:
             raise SystemExit("eco_patch: synthesis net %s has no driver" % net)
@@ -639,30 +662,31 @@ class Patch:
         master = self.synth.masters.get(cell)
         kind = "port" if cell == "port" else kind_of(self.library, master)
         if kind == "comb" and is_buffer(master):
-            self.built[net] = self.realize(self.synth.cells[cell]["A"], point)
-            return self.built[net]
+            return self.realize(self.synth.cells[cell]["A"], point)
         if kind == "flop" and self.alias.get(flop_key(cell), flop_key(cell)) in self.flop_q:
             self.built[net] = self.flop_q[self.alias.get(flop_key(cell), flop_key(cell))]
             return self.built[net]
         if kind != "comb":
-            # a port, a register, latch or macro output, or one of its buffered copies
+            # A port, a register, latch or macro output, or one of its buffered
+            # copies, chosen again for each load: the seven new flops took one
+            # copy of the reset together and broke its slew limit.
             source = self.base.port_net[pin] if kind == "port" else self.source_net(cell, pin)
             copies = [copy for copy in self.buffered(source) if self.load_count(copy) < MAX_FANOUT]
             if kind == "port":
                 # a port's own net runs from its pin, and its input buffer's net stands inside
                 copies = [copy for copy in copies if copy != source] or copies
-            found = min(copies, key=lambda copy: (self.distance(copy, point), copy)) if copies else source
             if not copies:
-                self.log.append("%s takes a load over the fanout limit (%d loads)" % (found, self.load_count(found)))
+                return self.spare_copy(source, point)
+            found = min(copies, key=lambda copy: (self.distance(copy, point), copy))
             self.added_loads[found] += 1
-            self.built[net] = self.base.raw_net[found]
-            return self.built[net]
+            return self.base.raw_net[found]
         bits = self.synth_sim.value(net)
         tie = master.startswith("sg13g2_tie")
         found = self.candidate(bits, point, tie, synth_net=net)
         if found is not None:
             self.matches.append((found, net))
             self.added_loads[found] += 1
+            self.reused[net] = found
             self.built[net] = self.base.raw_net[found]
             return self.built[net]
         if self.copy_cost(net) > 1:
@@ -684,6 +708,20 @@ class Patch:
         pins[pin] = output
         self.new_cell(master, pins, point)
         return output
+
+    def spare_copy(self, source, point):
+        """A new buffer for loads of a source whose copies are all at the fanout limit."""
+        spare = self.spares.get(source)
+        if spare is None or spare[1] >= MAX_FANOUT:
+            copies = self.buffered(source)
+            least = min(copies, key=lambda copy: (self.load_count(copy), self.distance(copy, point), copy))
+            spare = [self.new_net(), 0]
+            self.new_cell("sg13g2_buf_2", {"A": self.base.raw_net[least], "X": spare[0]}, point)
+            self.added_loads[least] += 1
+            self.spares[source] = spare
+            self.log.append("%s: buffer %s on %s, whose copies are all at the fanout limit" % (source, spare[0], least))
+        spare[1] += 1
+        return spare[0]
 
     def source_net(self, cell, pin):
         """The database net of a register, latch or macro output of the synthesis."""
@@ -921,10 +959,13 @@ class Patch:
             source = self.base.cells[self.base_flops[name]]["Q"]
         else:
             source = self.base.port_net[name]
-        copies = [copy for copy in self.buffered(source) if self.load_count(copy) < MAX_FANOUT]
-        if kind == "port":
-            copies = [copy for copy in copies if copy != source] or copies
-        found = min(copies, key=lambda copy: (self.distance(copy, point), copy)) if copies else source
+        # The register's own net drives the paths that start there (the
+        # lane's shift), so a copy behind its buffers takes the load, the
+        # least loaded where all are at the fanout limit.
+        copies = [copy for copy in self.buffered(source) if copy != source] or [source]
+        found = min(copies, key=lambda copy: (self.load_count(copy) >= MAX_FANOUT, self.load_count(copy)
+                                              if self.load_count(copy) >= MAX_FANOUT else 0,
+                                              self.distance(copy, point), copy))
         self.added_loads[found] += 1
         return self.base.raw_net[found]
 
