@@ -92,9 +92,11 @@ set_placement_padding -global \
 detailed_placement
 
 # A new cell that drives a long wire gets the kit's next drive strength,
-# where there is one, and the new cells are legalized again.
+# or a buffer at its output where the kit has no stronger one (a22oi,
+# o21ai), and the new cells are legalized again.
 set dbu [$block getDbUnitsPerMicron]
 set upsized 0
+set single {}
 foreach inst [$block getInsts] {
     if {[dict exists $::eco_before [$inst getName]]} continue
     set master [[$inst getMaster] getName]
@@ -114,45 +116,28 @@ foreach inst [$block getInsts] {
     set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
     if {$length < $::env(XPIC_ECO_LONG_WIRE)} continue
+    set sized 0
     foreach strength {2 4} {
         set stronger [[ord::get_db] findMaster ${stem}_$strength]
         if {$stronger ne "NULL"} {
             $inst swapMaster $stronger
             incr upsized
+            set sized 1
             break
         }
     }
+    if {!$sized} { lappend single $inst $output }
 }
-puts "eco: $upsized new cells on wires over $::env(XPIC_ECO_LONG_WIRE) um upsized"
+set buffered 0
+foreach {inst output} $single {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$output getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_floor_buffer_$buffered -net_name eco_floor_buffer_net_$buffered
+    incr buffered
+}
+puts "eco: $upsized new cells on wires over $::env(XPIC_ECO_LONG_WIRE) um upsized, $buffered buffered"
 detailed_placement
-
-# Setup repair sizes the new cells alone, on placement estimates. Base cells
-# are marked dont_touch for it, and buffering is left out, since every
-# added cell counts against the frozen budget.
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-    set_dont_use $::env(DONT_USE_CELLS)
-}
-set_dont_use sg13g2_dlygate*
-foreach inst [$block getInsts] {
-    if {[dict exists $::eco_before [$inst getName]]} { $inst setDoNotTouch 1 }
-}
-set sizes_before {}
-foreach inst [$block getInsts] {
-    dict set sizes_before [$inst getName] [[$inst getMaster] getName]
-}
-estimate_parasitics -placement
-repair_timing -setup -sequence "sizeup" -setup_margin $::env(XPIC_ECO_SETUP_MARGIN) -max_passes 20
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-}
-set sized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $sizes_before $name] && [dict get $sizes_before $name] ne [[$inst getMaster] getName]} { incr sized }
-}
-puts "eco: $sized new cells sized for setup"
-detailed_placement
-check_placement -verbose
 
 # every net whose pins changed is routed again
 set rerouted 0
@@ -165,6 +150,37 @@ foreach name [dict keys $::eco_touched] {
         incr rerouted
     }
 }
+global_route -end_incremental
+
+# Setup repair sizes the new cells alone, on the global routes: placement
+# estimates missed the detours round the SRAMs (a 150 um hop routed at 700
+# um). Base cells are marked dont_touch for it. Buffering is left out, since
+# it found no tree in the global routes of the routed base (RSZ-0074).
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+set_dont_use sg13g2_dlygate*
+foreach inst [$block getInsts] {
+    if {[dict exists $::eco_before [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+set sizes_before {}
+foreach inst [$block getInsts] {
+    dict set sizes_before [$inst getName] [[$inst getMaster] getName]
+}
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -sequence "sizeup" -setup_margin $::env(XPIC_ECO_SETUP_MARGIN) -max_passes 20
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+set sized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $sizes_before $name] && [dict get $sizes_before $name] ne [[$inst getMaster] getName]} { incr sized }
+}
+puts "eco: $sized new cells sized for setup"
+detailed_placement
+check_placement -verbose
 global_route -end_incremental
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_floor_drc.rpt -verbose 1]

@@ -14,6 +14,9 @@ REPEATER = "sg13g2_buf_4"
 LOCAL_NET = 150000
 # cells are kept this far outside a macro, beyond its halo
 MACRO_CLEARANCE = 15000
+# A net that a base cell drives counts this many times in a new cell's place,
+# since its driver keeps its size and a new cell can be sized for its wire.
+BASE_NET_WEIGHT = 4
 
 
 def clock_domains(base, library):
@@ -151,8 +154,9 @@ def write(arguments, patch):
                 others.extend(place_of(member) for member, _ in loads[net] if member != name)
                 others = [point for point in others if manhattan(point, home) < NEAR]
                 if others:
-                    points.append(centroid(others))
-                    pins.extend(others)
+                    weight = 1 if net in drivers else BASE_NET_WEIGHT
+                    points.extend([centroid(others)] * weight)
+                    pins.extend(others * weight)
             if points:
                 position[name] = clear_of_macros(centroid(points), pins, boxes)
 
