@@ -14,9 +14,11 @@ REPEATER = "sg13g2_buf_4"
 LOCAL_NET = 150000
 # cells are kept this far outside a macro, beyond its halo
 MACRO_CLEARANCE = 15000
-# A net that a base cell drives counts this many times in a new cell's place,
-# since its driver keeps its size and a new cell can be sized for its wire.
-BASE_NET_WEIGHT = 4
+# A pin of a cell that does not move (a base cell or a new flop) counts this
+# many times in a new cell's place, and so does its net: a base driver keeps
+# its size, and a new cell next to a register keeps the register's input
+# short, while a new cell can be sized for the wire between new cells.
+FIXED_WEIGHT = 4
 
 
 def clock_domains(base, library):
@@ -114,6 +116,9 @@ def write(arguments, patch):
         if cell != "port":
             loads[source].append((("fixed", cell), pin))
 
+    def fixed(member):
+        return isinstance(member, tuple) or bool(cells[member].get("fixed"))
+
     def place_of(member):
         if isinstance(member, tuple):
             return base.location[member[1]]
@@ -150,13 +155,14 @@ def write(arguments, patch):
                 others = []
                 place = driver_place(net)
                 if place is not None and drivers.get(net) != name:
-                    others.append(place)
-                others.extend(place_of(member) for member, _ in loads[net] if member != name)
-                others = [point for point in others if manhattan(point, home) < NEAR]
+                    others.append((place, net not in drivers or fixed(drivers[net])))
+                others.extend((place_of(member), fixed(member)) for member, _ in loads[net] if member != name)
+                others = [(point, still) for point, still in others if manhattan(point, home) < NEAR]
                 if others:
-                    weight = 1 if net in drivers else BASE_NET_WEIGHT
-                    points.extend([centroid(others)] * weight)
-                    pins.extend(others * weight)
+                    weighted = [point for point, still in others for _ in range(FIXED_WEIGHT if still else 1)]
+                    weight = FIXED_WEIGHT if any(still for point, still in others) else 1
+                    points.extend([centroid(weighted)] * weight)
+                    pins.extend(weighted)
             if points:
                 position[name] = clear_of_macros(centroid(points), pins, boxes)
 

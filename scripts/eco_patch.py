@@ -899,11 +899,39 @@ class Patch:
             gate = "and"
         else:
             gate = "xor"
-        for _, _, mask, care, support in sorted(found, key=lambda item: item[:2]):
+        # A mask nearly as deep as the old net is late, and a gate on it would
+        # add a stage to the path (a chain register read -0.137 ns so), so
+        # an early mask is taken first.
+        level = self.level(net)
+        found = [(mask is not None and self.level(mask[0]) >= level - 2,) + item for item in found]
+        for _, _, _, mask, care, support in sorted(found, key=lambda item: item[:3]):
             table = self.change_table(net, synth_net, wrong, mask, care, support)
             if table is not None:
                 return gate, support, table, mask
         return None
+
+    def level(self, net):
+        """Gates between a database net and the registers and ports behind it."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.levels:
+                stack.pop()
+                continue
+            driver = self.base.driver.get(current)
+            if driver is None or driver[0] == "port" or kind_of(self.library, self.base.masters[driver[0]]) != "comb":
+                self.levels[current] = 0
+                stack.pop()
+                continue
+            inputs = [self.base.cells[driver[0]].get(pin) for pin in self.library[self.base.masters[driver[0]]].inputs]
+            inputs = [source for source in inputs if source is not None]
+            missing = [source for source in inputs if source not in self.levels]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.levels[current] = 1 + max([self.levels[source] for source in inputs] or [0])
+            stack.pop()
+        return self.levels[net]
 
     def change_table(self, net, synth_net, wrong, mask, care, support):
         """The change where the mask holds, by the values of its sources, or None if it is no function of them."""
@@ -972,6 +1000,7 @@ class Patch:
     def correct(self, substitutions):
         """Substitutions made by a gate after the old net, {old net: raw name of the new one}."""
         self.flip_cache = {}
+        self.levels = {}
         self.base_support = Support(self.base, self.library)
         self.synth_support = Support(self.synth, self.library, self.alias)
         nets = {net for net, _, _ in substitutions}
