@@ -179,6 +179,86 @@ foreach inst [$block getInsts] {
     if {[dict exists $sizes_before $name] && [dict get $sizes_before $name] ne [[$inst getMaster] getName]} { incr sized }
 }
 puts "eco: $sized new cells sized for setup"
+
+# Nets of new cells over the slew or capacitance limit (the flow SDC's slew,
+# sign-off's 300 fF): a new driver takes its strongest size, and where that
+# is not enough, or the driver is a base cell, a buffer takes the new loads.
+# repair_design stopped on the base's dont_touch loads (RSZ-3006) and on the
+# global routes (RSZ-0074).
+set_max_capacitance 0.3 [current_design]
+set buffers_before [llength [$block getInsts]]
+set handled {}
+foreach round {1 2} {
+    estimate_parasitics -global_routing
+    set report $::env(REPORTS_DIR)/eco_floor_drv_$round.txt
+    sta::redirect_file_begin $report
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+    sta::redirect_file_end
+    set nets {}
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set plain [string map {\\ {}} $name]
+        set pin [get_pins -quiet $plain]
+        if {$pin eq ""} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $plain]] }
+        if {$pin eq ""} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        dict set nets [$net getName] $net
+    }
+    close $in
+    dict for {name net} $nets {
+        set driver ""
+        set fresh {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {![dict exists $::eco_before [[$iterm getInst] getName]]} {
+                lappend fresh $iterm
+            }
+        }
+        if {$driver eq "" || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} continue
+        set inst [$driver getInst]
+        if {![dict exists $::eco_before [$inst getName]]} {
+            set master [[$inst getMaster] getName]
+            if {$round == 1 && [regexp {^(sg13g2_.*)_(\d+)$} $master -> stem strength]} {
+                set strongest ""
+                foreach size {2 4 8 16} {
+                    if {$size > $strength && [[ord::get_db] findMaster ${stem}_$size] ne "NULL"} { set strongest ${stem}_$size }
+                }
+                if {$strongest ne ""} {
+                    $inst swapMaster [[ord::get_db] findMaster $strongest]
+                    puts "eco: $name over a limit, [$inst getName] sized up to $strongest"
+                    continue
+                }
+            }
+            lassign [$inst getLocation] x y
+            set loads [sta::find_net $name]
+            set option -net
+        } elseif {[llength $fresh] && ![dict exists $handled $name]} {
+            # The new loads go behind one buffer beside the base driver, which
+            # then drives a short wire. At the loads' centre it left the long
+            # wire on the driver (four nets buffered twice).
+            lassign [$inst getLocation] x y
+            set loads {}
+            foreach pin [get_pins -of_objects [sta::find_net $name]] {
+                if {[get_property $pin direction] ne "input"} continue
+                set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                if {![dict exists $::eco_before [$load getName]]} { lappend loads $pin }
+            }
+            set option -load_pins
+        } else {
+            continue
+        }
+        while {[$block findInst "eco_floor_drv_buffer_$buffered"] ne "NULL"} { incr buffered }
+        insert_buffer -buffer_cell sg13g2_buf_8 $option $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_floor_drv_buffer_$buffered -net_name eco_floor_drv_net_$buffered
+        puts "eco: $name over a limit, buffered by eco_floor_drv_buffer_$buffered"
+        dict set handled $name 1
+        incr buffered
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - $buffers_before}] buffers for slew and capacitance"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
