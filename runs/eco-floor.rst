@@ -294,3 +294,120 @@ The compare and substitution cost the determinant path 0.84 ns of its 1.04 ns, w
 kept for them only in part, and the copied cones of the numerators and the shift miss by up to
 4.75 ns with no timing repair. Its scan flush and the full sign-off of the ECO revision have not
 run.
+
+floor-4: timing repair inside the ECO
+-------------------------------------
+
+floor-3's worst paths had three causes. A copied cone ran from the middle of the lane's shifter
+to the numerator registers, four to five gates more than the base after the shifter's late
+nets. Legalization had split cones between the two sides of ``u_acc_p2``'s SRAM, so that a
+200 um hop between two new gates routed at 700 um (``eco_floor_112``, 155 fF, 1.9 ns). New
+gates of a single drive strength then drove these wires. The stage now works on each cause.
+
+The patch makes a substitution by one gate after the old net wherever the change to that net
+depends on ten registers or fewer, once a mask is allowed for. The mask is an input of the old
+net's driver that is true wherever the change is, such as a chain register's load enable. The
+change is then the mask and a function of the shift and the sign bit, which ABC maps for all
+such nets together. An early mask is preferred, since a gate on a late one adds a stage. The
+38 numerator substitutions became 17 ``or`` and 21 ``and`` gates after the old nets and 71
+shared gates. Substitutions that would read the new ``FLOOR`` registers are still copied,
+because the floor compare is copied once and shared. A reused net or register copy at the
+fanout limit hands later loads to another copy or to a new buffer (the seven new flops had
+taken one reset buffer to 13 loads).
+
+The layout keeps a new cell off a macro, on the side from which its pins are reached soonest,
+and weighs the pins of unmoving cells (base cells and new flops) four times, so that a new
+gate stays by its base driver or its register. After legalization, a new single-drive gate
+on a wire over 150 um gets a buffer. The changed nets are then routed globally, and setup
+repair sizes the new cells alone on those routes, with every base cell dont_touch. Placement
+estimates had missed the detours round the SRAMs. Last, nets of new cells over the slew or
+capacitance limit on the global routes get their driver's strongest size or a buffer beside
+the driver.
+
+``make eco-floor`` ran on the fifth pass's final database (signoff-5's), on 4 threads, in
+31.6 minutes (``make eco-floor-timing`` adds two minutes for each revision):
+
+.. code-block:: text
+
+    build/xpic-eco/eco/patch.txt (floor-4)
+    logic cells added: 316
+    repeaters added: 23
+    cells added: 349
+    cells removed: 82
+
+    6_0_eco_floor.log (floor-4)
+    eco: 46 new cells on wires over 150 um upsized, 25 buffered
+    eco: 9 new cells sized for setup
+    eco: 18 buffers for slew and capacitance
+    cells added: 412 (antenna diodes among them: 20)
+    cells moved: 0
+    antenna repair rounds: 2
+    routing violations: 0
+    Networks are equivalent.  Time =     9.29 sec
+
+``signoff run signoff/xpic_eco.toml --only frozen`` from the copy passed (5 of 5 items, the
+seven new flops as the only clock tree changes) with ``cells_added=392 cells_removed=81
+cells_resized=0 cells_moved=0 nets_rerouted=1063``, so 392 of the 400 allowed.
+``scripts/scan_shift.sh`` passed on the ECO database: 6,719 flops in chains of 839 to 844
+(0.60%).
+
+Lane slack on the kit extraction, in ns, worst of each group, before the ECO (base), after
+floor-3 and after floor-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup slow, base / floor-3 / floor-4
+     - setup typ, base / floor-3 / floor-4
+     - hold fast, base / floor-3 / floor-4
+   * - ``det_m``
+     - +1.042 / +0.200 / +0.899
+     - +3.362 / +2.992 / +3.304
+     - +0.307 / +0.307 / +0.307
+   * - ``shift``
+     - +0.229 / -2.485 / -0.551
+     - +2.831 / +1.446 / +2.348
+     - +0.311 / +0.327 / +0.379
+   * - ``chain0``
+     - +0.407 / -4.115 / +0.155
+     - +2.965 / +0.408 / +2.887
+     - +0.227 / +0.227 / +0.227
+   * - ``chain1``
+     - +0.402 / -4.750 / +0.080
+     - +2.968 / +0.047 / +2.814
+     - +0.217 / +0.217 / +0.217
+   * - ``chain2``
+     - +0.368 / -4.143 / -0.070
+     - +2.973 / +0.393 / +2.769
+     - +0.245 / +0.247 / +0.247
+   * - ``u_cfg`` data inputs
+     - +0.292 / -2.119 / -0.955
+     - +1.622 / +0.254 / +0.946
+     - +0.214 / +0.117 / +0.172
+   * - ``u_cfg`` scan inputs
+     - +3.860 / +3.850 / +3.849
+     - +5.109 / +5.104 / +5.103
+     - +0.201 / +0.200 / +0.201
+
+Setup at the typical corner and hold at the fast corner are met everywhere. The lane timing
+also counts slew and capacitance misses at the post-route stage's limits (0.75 ns, 300 fF):
+35 in all and 25 on nets that join an ECO cell, against 338 and 331 on floor-3 and 4 and 0 on
+the base. The check was seen to fail on floor-3's database.
+
+Intermediate runs on the same base separate the steps. Macro-aware placement with sizing on
+placement estimates alone left the numerator registers at -6.08 ns. The corrections brought
+them to -0.04 ns, with ``shift`` at -3.77 ns and ``u_cfg`` at -2.12 ns. Sizing on the global
+routes and the buffers on single-drive gates brought ``shift`` to -1.76 ns and ``u_cfg`` to
+-1.58 ns.
+
+Not met at the slow corner: ``shift`` by 0.551 ns, ``chain2`` by 0.070 ns and the ``u_cfg``
+data inputs by 0.955 ns. ``shift[0]`` still reads the last stage of the leading-one search
+(``o21ai_1``) through a buffer, a new ``a22oi_1`` and a second buffer, with two wires of about
+140 fF, because the new gate sits away from both its driver and its register. The worst
+``u_cfg`` path is the new write path of ``exponent_snap_q``, which enters the copied cone four
+gates before the register behind ``cfg_in_valid`` (7.83 ns there). A correction cannot be
+found for these registers, because random patterns never reach the write state that
+changes them (the proof found those targets). The 25 slew misses on ECO nets (worst 0.901
+ns at 0.75) are left open. The full ``signoff run signoff/xpic_eco.toml`` has not run, and the
+stage was not rerun on a changed base.
