@@ -343,6 +343,8 @@ the driver.
     cells moved: 0
     antenna repair rounds: 2
     routing violations: 0
+
+    build/xpic-eco/eco/prove.txt (floor-4)
     Networks are equivalent.  Time =     9.29 sec
 
 ``signoff run signoff/xpic_eco.toml --only frozen`` from the copy passed (5 of 5 items, the

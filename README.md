@@ -153,9 +153,14 @@ numerator feeds three of them), that net is replaced instead of the registers' w
 Gates that then drive nothing are removed. The new flops join free sinks of their own clock's
 leaves in the tree (the six `FLOOR` bits on the `cfg_regs` clock gate's leaves, `FLOORED` on an
 ungated leaf beside `cfg_regs`) and the scan chain after a flop of the same leaf.
+Where the change to a substituted net depends on ten registers or fewer, given a mask at its
+driver (such as a register's load enable), the net is corrected by one gate after it instead
+of a copied cone, and ABC maps the other inputs of these gates together.
 `flow/eco_floor.tcl` applies the edits, legalizes the new cells with every other cell locked,
 routes the changed nets incrementally, repairs antennas and fills; the final stage then writes
-the database and the GDS.
+the database and the GDS. New cells are kept off the macros and near their unmoving pins, sized
+for setup on the global routes with every base cell untouched, and buffered where a new net
+breaks the slew or capacitance limit.
 
 On a stand-in for the fifth pass's final database (its clock tree database, routed without
 repair), the ECO added 391 cells, 22 of them antenna diodes, moved none, removed 227, and
@@ -165,8 +170,11 @@ cross between `cfg_regs` and the lane and through the new cones (the numerator r
 -7.25 ns at the slow corner against -2.09 before), and no timing repair follows the patch. On the fifth pass's
 final database (floor-3) it added 396 cells, 27 of them diodes, moved none, routed clean and
 proved equal; there the lane's numerator registers read -4.75 ns at the slow corner (+0.37
-before). The ECO's full sign-off at the same limits
-has not run.
+before). With the timing repair (floor-4) the stage adds 392 cells by signoff's count and
+moves none, routes clean, proves equal and flushes its chains; at the slow corner the
+numerator registers read -0.07 ns, `shift` -0.55 ns and the `u_cfg` data inputs -0.96 ns,
+while typical setup and fast hold are met. The ECO's full sign-off at the same limits has
+not run.
 
 ## Open items
 
@@ -186,9 +194,10 @@ has not run.
   buffers add to it. Delay stages on early subtrees brought it to 0.34 ns after the tree in pass
   4 but cost 0.8 ns of setup there, and were left out (`runs/pass-4.rst`).
 - The determinant floor ECO (`make eco-floor`) proves equal to the patched synthesis, routes
-  clean and flushes its chains, but it has no timing repair: its copied cones are single-drive
-  gates on wires that cross the die, and the lane's numerator registers miss setup by about 5 ns
-  at the slow corner (`runs/eco-floor.rst`). The ECO revision has no full sign-off and no views,
+  clean and flushes its chains, but misses setup at the slow corner on `shift` (0.55 ns),
+  one numerator register (0.07 ns) and the new write path of `exponent_snap_q` behind
+  `cfg_in_valid` (0.96 ns), and leaves 25 slew misses on its nets (`runs/eco-floor.rst`,
+  floor-4). The ECO revision has no full sign-off and no views,
   and release 1.0 has not been made.
 - The kit's extra DRC decks are left out, as at a release of over 10,000 cells; in signoff-1 two
   of them had not ended after 55 minutes (`runs/pass-3.rst`).
