@@ -289,6 +289,22 @@ flush through 8 chains of 839, the four-state reset, 46,996 logic cells and the 
 The core clock's port registers read 0.494 ns of skew against the bar of 0.5 ns, the figure
 with the least room.
 
+signoff-7 repeated the whole build from a clean clone of commit 9d85d5a, with an empty build
+folder, on 8 threads: ``make signoff`` from synthesis to GDS, the full sign-off run and the own
+checks (``runs/excerpts/signoff7-release-base.txt``). Every stage's database up to the final one
+was byte-identical to the one built step by step above (``4_cts.odb``, ``5_3_fillcell.odb``, each
+post-route round, ``5_5_fix1.odb`` and ``6_final.odb`` compared), and sign-off gave the same
+figures: SIGNOFF PASS with 29 checks, and the own checks passed. ``signoff run --release`` on
+the same build (release-base) then passed 30 checks, the recorded figures among them:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+At a release the kit's extra DRC rules are left out for a design of over 10,000 cells, and
+density is not checked; the notes of the run are in the excerpt.
+
 Hand-off views
 --------------
 

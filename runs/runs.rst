@@ -431,6 +431,25 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - 780 arc sets in each timing model
      - ``pass-5.rst``
+   * - signoff-7
+     - ``make signoff`` from a clean clone of 9d85d5a, synthesis to GDS and the full sign-off;
+       every database byte-identical to fix-2's build; SIGNOFF PASS
+     - +0.229
+     - 0
+     - +0.136 fast
+     - 0
+     - 0
+     - as signoff-6
+     - ``pass-5.rst``
+   * - release-base
+     - ``signoff run signoff/xpic.toml --release`` on signoff-7's build; SIGNOFF PASS, 30 checks
+     - +0.229
+     - 0
+     - +0.136 fast
+     - 0
+     - 0
+     - figures equal to ``runs/signoff.csv``
+     - ``pass-5.rst``
    * - views-3
      - hand-off views of the signed-off final database (fix-2)
      - n/j

@@ -21,7 +21,10 @@ The base revision is **signed off**: signoff-6, the full `signoff run signoff/xp
 final database of the fifth pass (flow at commit e3770a7, the RTL after freeze; every check, drc
 and lvs included, both modes, three corners; `runs/signoff.csv`,
 `runs/excerpts/signoff6-report.txt`), ends SIGNOFF PASS with 29 checks passed and nothing
-pending, and the project's own checks pass on the same database. The determinant floor ECO
+pending, and the project's own checks pass on the same database. `make signoff` from a clean
+clone of commit 9d85d5a rebuilt every database byte for byte and passed again (signoff-7), and
+`signoff run signoff/xpic.toml --release` on that build passed 30 checks (release-base,
+`runs/excerpts/signoff7-release-base.txt`). The determinant floor ECO
 revision is not signed off (see Open items). The figures below come from the runs named in each
 row; `runs/runs.rst` lists every run.
 
