@@ -131,7 +131,7 @@ eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CON
 .PHONY: eco-floor eco-floor-timing eco-floor-scan eco-signoff
 eco-floor: $(ECO_BUILD)/eco/prove.txt
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_PATCH_SCRIPTS) flow/eco_floor.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_PATCH_SCRIPTS) flow/eco_floor.tcl flow/antenna_diodes.tcl
 	@test -s $(ECO_RESULTS)/1_synth.v || { echo "no patched synthesis: run make eco-synth"; exit 1; }
 	rm -f $(ECO_RESULTS)/6_*
 	mkdir -p $(ECO_BUILD)/eco

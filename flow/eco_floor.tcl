@@ -266,9 +266,10 @@ global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_floor_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 # repeated, since new long wires can break the antenna rule again
+source $::env(XPIC_FLOW)/antenna_diodes.tcl
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas
+    insert_antenna_diodes eco_floor_diode
     detailed_route {*}$route_args
     incr antenna_rounds
 }
