@@ -413,3 +413,54 @@ found for these registers, because random patterns never reach the write state t
 changes them (the proof found those targets). The 25 slew misses on ECO nets (worst 0.901
 ns at 0.75) are left open. The full ``signoff run signoff/xpic_eco.toml`` has not run, and the
 stage was not rerun on a changed base.
+
+floor-5: the ECO on the signed-off base
+---------------------------------------
+
+floor-5 ran the stage of floor-4 on the signed-off final database (fix-2, signoff-6). Its
+first antenna repair after detailed routing ended in a segmentation fault inside
+``repair_antennas`` (``grt::RepairAntennas::setDiodeLoc``, in ``dbInst::getBBox``), on 8 and on
+4 threads alike, with 14 antenna violations reported. The crash was reproduced in a session of
+its own on a database written just before the repair. The stage now places an
+``sg13g2_antennanp`` beside each gate pin that ``check_antennas`` reports and legalizes it with
+every other cell locked (``flow/antenna_diodes.tcl``); with it the stage ran through:
+
+.. code-block:: text
+
+    antenna diodes: 14 diodes for 14 violations
+    cells added: 406 (antenna diodes among them: 14)
+
+Its database timed on the kit's extraction at three corners (the post-route stage's timing)
+reads setup -0.980 ns at the slow corner (TNS -4.591 ns), +0.929 ns at typical and +1.953 ns at
+fast, hold +0.399 / +0.291 / +0.136 ns (the base's figures), 26 slew and 2 capacitance misses at
+the stage's limits. The slow-corner misses are the same classes as floor-4's.
+
+A clean-up round after the stage was tried on this database and not kept. It lined up each run
+of new cells on a failing path between the base pins it joins and sized new cells only, in
+rounds of the post-route kind. Lining up the chains lengthened the wires of their other
+inputs, so each round read worse on its own wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup slow (TNS)
+     - slew / capacitance misses
+     - changes
+   * - floor-5 as routed
+     - -0.980 (-4.591)
+     - 26 / 2
+     - 25 new cells moved, 2 sized
+   * - after round 1
+     - -1.340 (-16.353)
+     - 46 / 2
+     - 69 new cells moved or resized
+   * - after round 2
+     - -1.400 (-22.416)
+     - 63 / 3
+     - none (last round)
+
+The proof of that trial's database against the patched synthesis was EQUIVALENT (8.75 s); the
+trial moved and resized cells only. floor-5's own database was not proved, scanned or signed
+off, and the ECO revision has no full sign-off run and no views.
+

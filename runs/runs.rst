@@ -487,3 +487,23 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - 396 cells added (27 diodes), 0 moved, 242 removed; proved equal
      - ``eco-floor.rst``
+   * - floor-4
+     - layout ECO with timing repair inside the stage, on the fifth pass's final database before
+       the clean-up
+     - -0.955 (``u_cfg``); ``shift`` -0.551, ``chain2`` -0.070
+     - n/j
+     - n/j
+     - n/j
+     - 0
+     - 392 cells added by sign-off's frozen count, 0 moved; proved equal; chains flushed
+     - ``eco-floor.rst``
+   * - floor-5
+     - the same stage on the signed-off base, with the ECO's own antenna diodes
+     - -0.980
+     - -4.591
+     - +0.136 fast
+     - n/j
+     - 0
+     - 406 cells added (14 diodes); a clean-up trial read -1.400 after two rounds, not kept
+     - ``eco-floor.rst``
+

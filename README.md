@@ -25,7 +25,8 @@ pending, and the project's own checks pass on the same database. `make signoff` 
 clone of commit 9d85d5a rebuilt every database byte for byte and passed again (signoff-7), and
 `signoff run signoff/xpic.toml --release` on that build passed 30 checks (release-base,
 `runs/excerpts/signoff7-release-base.txt`). The determinant floor ECO
-revision is not signed off (see Open items). The figures below come from the runs named in each
+revision is not signed off, so release 1.0 of both revisions has not been made and no
+release tag exists (see Open items). The figures below come from the runs named in each
 row; `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
@@ -196,8 +197,11 @@ not run.
   clean and flushes its chains, but misses setup at the slow corner on `shift` (0.55 ns),
   one numerator register (0.07 ns) and the new write path of `exponent_snap_q` behind
   `cfg_in_valid` (0.96 ns), and leaves 25 slew misses on its nets (`runs/eco-floor.rst`,
-  floor-4). The ECO revision has no full sign-off and no views,
-  and release 1.0 has not been made.
+  floor-4). On the signed-off base (floor-5) it reads -0.980 ns at the slow corner with 26 slew
+  and 2 capacitance misses, after the stage's own antenna diodes replaced `repair_antennas`,
+  which crashed there; a clean-up round that lined up the new cells' chains made it worse
+  (-1.400 ns) and was not kept. The ECO revision has no full sign-off and no views, and
+  release 1.0 has not been made.
 - The kit's extra DRC decks are left out, as at a release of over 10,000 cells; in signoff-1 two
   of them had not ended after 55 minutes (`runs/pass-3.rst`).
 - Weakness found by a probe: a stricter copy of the kit's antenna deck, in which a diode joined
