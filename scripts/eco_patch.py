@@ -525,8 +525,9 @@ def differing_sinks(library, base, synth, alias, base_sim, synth_sim, log, folde
 
 class Patch:
     def __init__(self, arguments, library, block, base, synth, alias, banned=frozenset(), targets=None,
-                 rectifying=True, correcting=True):
+                 rectifying=True, correcting=True, loads=()):
         self.prefix = arguments.prefix
+        self.load_hints = loads
         self.rectifying = rectifying
         self.correcting = correcting
         self.liberty = arguments.liberty
@@ -794,9 +795,9 @@ class Patch:
                                                  self.synth_sim, self.log, self.folder)
         targets = self.given_targets
         self.rewired = []
-        mended = set()
+        mended = self.load_muxes(targets)
         if self.rectifying:
-            substitutions = self.rectify(targets)
+            substitutions = self.rectify([target for target in targets if target[0] not in mended])
             corrected = self.correct(substitutions) if self.correcting else {}
             for net, synth_net, labels in substitutions:
                 driver = self.base.driver[net][0]
@@ -836,6 +837,90 @@ class Patch:
             for pin in ("D", "RESET_B"):
                 if self.synth.cells[synth_name].get(pin) is not None:
                     flop["pins"][pin] = self.realize(self.synth.cells[synth_name][pin], flop["point"])
+
+    # new loads of existing registers
+
+    def load_muxes(self, targets):
+        """Targets made by a multiplexer after the old net, {labels}.
+
+        A hint names a register that the change loads in a new write, a base
+        register loaded in the same write, and the value written. The write's
+        select is found in the other register's input logic, and the target
+        takes select ? value : old input, so that the write path has the
+        depth of the base register's. Random patterns seldom reach a write,
+        so each select is proved by ABC before it is used."""
+        import eco_prove
+        mended = set()
+        labels = {label: (base_label, net) for label, base_label, net in targets}
+        for target, reference, value in self.load_hints:
+            label = "flop:%s/D" % target
+            if label not in labels or labels[label][0] is None:
+                self.log.append("load hint %s: not a changed register input, left to the cone copy" % target)
+                continue
+            synth_net = labels[label][1]
+            cell = self.base_flops[target]
+            old = self.base.cells[cell]["D"]
+            point = self.base.location[cell]
+            reference_cell = self.base_flops.get(reference)
+            if reference_cell is None:
+                raise SystemExit("eco_patch: load hint %s names %s, which is not in the database" % (target, reference))
+            # the nets of the reference register's input logic, nearest first
+            found = []
+            frontier = [self.base.cells[reference_cell]["D"]]
+            for _ in range(4):
+                following = []
+                for net in frontier:
+                    driver = self.base.driver.get(net)
+                    if driver is None or driver[0] == "port" or net in found:
+                        continue
+                    if kind_of(self.library, self.base.masters[driver[0]]) != "comb":
+                        continue
+                    found.append(net)
+                    following.extend(self.base.cells[driver[0]][name]
+                                     for name in self.library[self.base.masters[driver[0]]].inputs)
+                frontier = following
+            data = self.key_net(value, point)
+            chosen = None
+            for select in found[1:]:
+                for hold in (1, 0):
+                    pins = {"A0": plain(data), "A1": old} if hold else {"A0": old, "A1": plain(data)}
+                    pins.update({"S": select, "X": "load_mux_trial"})
+                    self.base.add_cell("load_mux_trial", "sg13g2_mux2_1", pins,
+                                       {"A0": "input", "A1": "input", "S": "input", "X": "output"})
+                    if hasattr(self.base, "driver_net"):
+                        del self.base.driver_net
+                    unproved = eco_prove.miter(self.folder, "load_mux", self.base, self.synth, self.library,
+                                               self.alias, [("load_mux_trial", synth_net)])
+                    del self.base.cells["load_mux_trial"], self.base.masters["load_mux_trial"]
+                    del self.base.driver["load_mux_trial"]
+                    for net in pins.values():
+                        self.base.loads[net] = [load for load in self.base.loads[net] if load[0] != "load_mux_trial"]
+                    del self.base.driver_net
+                    if not unproved:
+                        chosen = (select, hold, pins)
+                        break
+                if chosen:
+                    break
+            if chosen is None:
+                self.log.append("load hint %s: no select in the input logic of %s proved, left to the cone copy"
+                                % (target, reference))
+                continue
+            select, hold, pins = chosen
+            output = self.new_net()
+            pins = dict(pins)
+            pins["S"] = self.base.raw_net[select]
+            pins["A1" if hold else "A0"] = self.base.raw_net[old]
+            pins["A0" if hold else "A1"] = data
+            pins["X"] = output
+            self.new_cell("sg13g2_mux2_1", pins, point)
+            self.added_loads[select] += 1
+            self.added_loads[old] += 1
+            self.rewired.append(((cell, "D"), output, old))
+            mended.add(label)
+            self.log.append("load hint %s: %s = %s ? %s : %s, the select of %s, proved" %
+                            (target, output, select, "old input" if hold else value,
+                             value if hold else "old input", reference))
+        return mended
 
     # corrections
 
@@ -1413,6 +1498,7 @@ def main():
     parser.add_argument("--prefix", default="eco_floor")
     parser.add_argument("--scope", default="", help="prove: name prefixes of the outputs, comma separated")
     parser.add_argument("--timeout", type=int, default=3600, help="prove: seconds for ABC")
+    parser.add_argument("--loads", help="patch: new loads of existing registers, one 'register reference value' a line")
     arguments = parser.parse_args()
 
     library, database, block, base, synth, alias = load(arguments)
@@ -1421,13 +1507,21 @@ def main():
         # Nets are paired on random patterns; each pair that the patch uses is
         # proved, and a synthesis net whose pair is not proved is copied in the
         # next round.
+        hints = []
+        if arguments.loads:
+            for line in open(arguments.loads):
+                words = line.split("#", 1)[0].split()
+                if words:
+                    if len(words) != 3:
+                        raise SystemExit("eco_patch: %s: cannot read '%s'" % (arguments.loads, line.strip()))
+                    hints.append(tuple(words))
         banned = set()
         targets = None
         rectifying = True
         correcting = True
         for round_number in range(1, 8):
             patch = Patch(arguments, library, block, base, synth, alias, frozenset(banned), targets, rectifying,
-                          correcting)
+                          correcting, hints)
             patch.build()
             targets = patch.given_targets
             pairs = [(base_net, synth_net, False) for base_net, synth_net in patch.matches
