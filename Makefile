@@ -36,13 +36,17 @@ early:
 floorplan-check: flow-test
 
 # From a clean checkout to GDS, then the full sign-off run (figures into
-# runs/signoff.csv) and the project's own checks on the final database. Every
-# step runs; the target fails when any of them failed.
+# runs/signoff.csv) and the project's own checks on the final database, while
+# the ECO revision is built on that database and signed off beside them
+# (its log in build/eco-signoff.log, printed at the end). Every step runs;
+# the target fails when any of them failed.
 signoff: gds
 	@failed=""; \
+	$(MAKE) --no-print-directory eco-signoff > build/eco-signoff.log 2>&1 & eco=$$!; \
 	$(SIGNOFF) run signoff/xpic.toml --record -j $(NUM_CORES) --out build/signoff/full || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
+	wait $$eco || failed="$$failed eco-signoff"; \
+	cat build/eco-signoff.log; \
 	echo "make signoff: failed:$${failed:- none}"; test -z "$$failed"
 
 # The ECO revision: its layout on the base's final database, the full sign-off
@@ -131,17 +135,42 @@ eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CON
 .PHONY: eco-floor eco-floor-timing eco-floor-scan eco-signoff
 eco-floor: $(ECO_BUILD)/eco/prove.txt
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_PATCH_SCRIPTS) flow/eco_floor.tcl flow/antenna_diodes.tcl
+$(ECO_RESULTS)/6_0_floor.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_PATCH_SCRIPTS) flow/eco_floor.tcl flow/antenna_diodes.tcl eco/loads.txt
 	@test -s $(ECO_RESULTS)/1_synth.v || { echo "no patched synthesis: run make eco-synth"; exit 1; }
 	rm -f $(ECO_RESULTS)/6_*
 	mkdir -p $(ECO_BUILD)/eco
 	ln -sf $(abspath $(RESULTS)/6_final.odb) $(ECO_RESULTS)/base.odb
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/base.sdc
 	$(eco_python) patch --db $(RESULTS)/6_final.odb --synth $(ECO_RESULTS)/1_synth.v --liberty $(ECO_LIBERTY) \
-		--out $(ECO_BUILD)/eco
+		--loads eco/loads.txt --out $(ECO_BUILD)/eco
 	$(call eco_orfs,$(ECO_BUILD)) XPIC_ECO_IN=base.odb XPIC_ECO_SDC=base.sdc XPIC_ECO_LONG_WIRE=150 XPIC_ECO_SETUP_MARGIN=0.2 \
 		XPIC_ECO_EDITS=$(abspath $(ECO_BUILD)/eco/edits.tcl) run RUN_SCRIPT=$(CURDIR)/flow/eco_floor.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_floor
+	test -s $@
+
+# Post-route repair rounds of the ECO's own cells (flow/eco_repair.tcl), as
+# the base's rounds: each extracts and times its input on the kit's rules,
+# and one that repairs routes its changes for the next to time, so that the
+# last timing is on the final wires. The last input becomes 6_1_fill.odb.
+ECO_ROUNDS ?= 4
+eco_round = XPIC_ROUND_IN=$(1) XPIC_ROUND_SPEF=$(2).spef $(call eco_orfs,$(ECO_BUILD)) run \
+		RUN_SCRIPT=$(CURDIR)/flow/postroute_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract && \
+	XPIC_ROUND_IN=$(1) XPIC_ROUND_SPEF=$(2).spef XPIC_ROUND_OUT=$(2).odb XPIC_ROUND_LAST=$(3) \
+		XPIC_ECO_CELLS=$(abspath $(ECO_RESULTS))/6_0_eco_cells.txt \
+		$(call eco_orfs,$(ECO_BUILD)) "CORNERS=slow typ fast" run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl \
+		RUN_LOG_NAME_STEM=$(2)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_floor.odb flow/eco_repair.tcl $(postroute_inputs)
+	rm -f $(ECO_RESULTS)/6_0_repair* $@
+	cp $(ECO_RESULTS)/base.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	input=6_0_floor.odb; round=1; \
+	while :; do \
+		last=$$([ $$round -ge $(ECO_ROUNDS) ] && echo 1 || echo 0); \
+		$(call eco_round,$$input,6_0_repair$${round},$$last) || exit 1; \
+		status=$$(cat $(ECO_RESULTS)/6_0_repair$${round}.status) || exit 1; \
+		echo "6_0_repair$${round}: $$status"; \
+		if [ "$$status" != repaired ]; then cp $(ECO_RESULTS)/$$input $@; break; fi; \
+		input=6_0_repair$${round}.odb; round=$$((round + 1)); \
+	done
 	cp $(ECO_RESULTS)/base.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

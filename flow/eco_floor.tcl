@@ -3,7 +3,8 @@
 # Reads the base database (XPIC_ECO_IN, with XPIC_ECO_SDC, both in
 # RESULTS_DIR), applies the edits that scripts/eco_patch.py wrote
 # (XPIC_ECO_EDITS), legalizes the new cells with every other cell locked,
-# routes the changed nets and writes 6_1_fill.odb for the final stage.
+# routes the changed nets and writes 6_0_floor.odb, with the names of the
+# ECO's cells in 6_0_eco_cells.txt, for the repair rounds.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(XPIC_ECO_IN) $::env(XPIC_ECO_SDC)
 set block [ord::get_db_block]
@@ -334,4 +335,9 @@ puts $out "routing violations: $violations"
 close $out
 puts [exec cat $report]
 
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# the ECO's cells, which the repair rounds (eco_repair.tcl) may change
+set out [open $::env(RESULTS_DIR)/6_0_eco_cells.txt w]
+puts $out [join $added \n]
+close $out
+
+write_db $::env(RESULTS_DIR)/6_0_floor.odb

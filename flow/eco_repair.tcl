@@ -1,0 +1,165 @@
+# Post-route repair of the ECO revision, one round
+#
+# The post-route round of the base (postroute.tcl, with postroute_common.tcl)
+# on the ECO's routed database, restricted to the ECO's own cells: every
+# cell of the base is dont_touch, so that the frozen clock tree, placement
+# and sizes of the base stay as they are, and only cells that the ECO added
+# are sized, with buffers where a net of the ECO is over a limit. The cells
+# of the ECO are those named in XPIC_ECO_CELLS (written by eco_floor.tcl)
+# and those that earlier rounds added (eco_repair_*). Status and outputs
+# are those of the base's rounds: clean, repaired or missed.
+source $::env(SCRIPTS_DIR)/load.tcl
+set_thread_count 1
+source $::env(XPIC_FLOW)/postroute_common.tcl
+source $::env(XPIC_FLOW)/antenna_diodes.tcl
+load_round
+set block [ord::get_db_block]
+
+set misses [xpic_summary before]
+if {$misses == 0} {
+    xpic_status clean
+    exit 0
+}
+if {[env_var_equals XPIC_ROUND_LAST 1]} {
+    xpic_status missed
+    exit 0
+}
+
+# repair_antennas crashed on the ECO's databases (antenna_diodes.tcl), and
+# finish_changes calls it after routing: in these rounds the diodes are
+# placed beside the reported gates instead.
+rename repair_antennas xpic_kit_repair_antennas
+proc repair_antennas {args} {
+    insert_antenna_diodes eco_repair_diode
+}
+
+set ::eco_cells {}
+set in [open $::env(XPIC_ECO_CELLS)]
+while {[gets $in line] >= 0} {
+    if {[string trim $line] ne ""} { dict set ::eco_cells [string trim $line] 1 }
+}
+close $in
+proc is_eco_cell {name} {
+    return [expr {[dict exists $::eco_cells $name] || [string match eco_repair_* $name]}]
+}
+if {![dict size $::eco_cells]} { error "eco_repair: no cell listed in $::env(XPIC_ECO_CELLS)" }
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+begin_changes
+set touchable 0
+foreach inst [$block getInsts] {
+    if {[is_eco_cell [$inst getName]]} {
+        incr touchable
+    } else {
+        $inst setDoNotTouch 1
+    }
+}
+puts "eco_repair: $touchable cells of the ECO may change"
+
+# Nets over the slew or capacitance limit on their extracted wires: a driver
+# of the ECO takes its next stronger size, and where it has none, or the
+# driver is a base cell, a buffer beside the driver takes the ECO's loads.
+# The limits are the flow SDC's and load_round's, as in the base's rounds.
+set dbu [$block getDbUnitsPerMicron]
+set report $::env(REPORTS_DIR)/[file rootname $::env(XPIC_ROUND_OUT)]_drv.txt
+sta::redirect_file_begin $report
+report_check_types -max_slew -max_capacitance -violators -digits 3
+sta::redirect_file_end
+set nets {}
+set in [open $report]
+while {[gets $in line] >= 0} {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set plain [string map {\\ {}} $name]
+    set pin [get_pins -quiet $plain]
+    if {$pin eq ""} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $plain]] }
+    if {$pin eq ""} { error "eco_repair: violator $plain is not a pin" }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set nets [$net getName] $net
+}
+close $in
+set sized 0
+set buffered 0
+dict for {name net} $nets {
+    set driver ""
+    set eco_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[is_eco_cell [[$iterm getInst] getName]]} {
+            lappend eco_loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} {
+        puts "eco_repair: $name over a limit has no cell driver, left"
+        continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_eco_cell [$inst getName]] && [regexp {^(sg13g2_.*)_(\d+)$} $master -> stem strength]} {
+        set stronger ""
+        foreach size {2 4 8 16} {
+            if {$size > $strength && [[ord::get_db] findMaster ${stem}_$size] ne "NULL"} {
+                set stronger ${stem}_$size
+                break
+            }
+        }
+        if {$stronger ne ""} {
+            $inst swapMaster [[ord::get_db] findMaster $stronger]
+            puts "eco_repair: $name over a limit, [$inst getName] sized up to $stronger"
+            incr sized
+            continue
+        }
+        set option -net
+        set loads [sta::find_net $name]
+    } elseif {[llength $eco_loads]} {
+        set option -load_pins
+        set loads $eco_loads
+    } else {
+        puts "eco_repair: $name over a limit, driven by base cell [$inst getName] without loads of the ECO, left"
+        continue
+    }
+    set box [$driver getBBox]
+    while {[$block findInst "eco_repair_buffer_$buffered"] ne "NULL"} { incr buffered }
+    insert_buffer -buffer_cell sg13g2_buf_8 $option $loads \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+        -buffer_name eco_repair_buffer_$buffered -net_name eco_repair_net_$buffered
+    puts "eco_repair: $name over a limit, buffered beside [$inst getName] by eco_repair_buffer_$buffered"
+    incr buffered
+}
+puts "eco_repair: $sized drivers sized up and $buffered buffers for slew and capacitance"
+
+# Setup by sizing the ECO's cells on the extraction, with the margin of the
+# base's rounds for the wires that a change reroutes; the resizer's own
+# buffering has no estimate of a routed net (postroute.tcl).
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use [concat {sg13g2_buf_1 sg13g2_buf_2} $delay_cells]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap"
+unset_dont_use $delay_cells
+# Hold only where the ECO broke it: the base met hold at every corner, and a
+# margin on every endpoint under it would buffer base paths.
+set hold_miss 0
+foreach corner {slow typ fast} {
+    if {[sta::worst_slack -corner $corner -min] < 0.01} { set hold_miss 1 }
+}
+# The resizer stops (RSZ-3009) where a hold path ends on a dont_touch cell of
+# the base; the round then goes on with what it repaired, and the miss stays
+# in the next round's timing.
+if {$hold_miss && [catch {repair_timing -hold -hold_margin 0.05} message]} {
+    puts "eco_repair: hold repair stopped: $message"
+}
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+xpic_summary repaired
+
+if {![any_cell_changed]} {
+    puts "eco_repair: the repair changed no cell"
+    xpic_status missed
+    exit 0
+}
+
+finish_changes $::env(RESULTS_DIR)/$::env(XPIC_ROUND_OUT) \
+    $::env(REPORTS_DIR)/[file rootname $::env(XPIC_ROUND_OUT)]_drc.rpt
+xpic_status repaired

@@ -157,12 +157,21 @@ leaves in the tree (the six `FLOOR` bits on the `cfg_regs` clock gate's leaves, 
 ungated leaf beside `cfg_regs`) and the scan chain after a flop of the same leaf.
 Where the change to a substituted net depends on ten registers or fewer, given a mask at its
 driver (such as a register's load enable), the net is corrected by one gate after it instead
-of a copied cone, and ABC maps the other inputs of these gates together.
+of a copied cone, and ABC maps the other inputs of these gates together. A register that the
+change loads in a new write (the exponent snapshot, in which the floor and the `FLOORED`
+clear bit wait until EXECUTE) is listed in `eco/loads.txt` with a base register loaded in the
+same write: it takes a multiplexer after its old input, whose select is that register's write
+select, proved equal to the patched synthesis by ABC before it is used. Random patterns
+never reach that write, and a copied cone put the new write path four gates behind
+`cfg_in_valid`.
 `flow/eco_floor.tcl` applies the edits, legalizes the new cells with every other cell locked,
 routes the changed nets incrementally, repairs antennas and fills; the final stage then writes
 the database and the GDS. New cells are kept off the macros and near their unmoving pins, sized
 for setup on the global routes with every base cell untouched, and buffered where a new net
-breaks the slew or capacitance limit.
+breaks the slew or capacitance limit. Post-route repair rounds of the base's kind follow
+(`flow/eco_repair.tcl`): each extracts and times its input with the kit's rules at three
+corners, sizes and buffers only the ECO's cells (every base cell is dont_touch), routes its
+changes, and the next round times them, so that the ECO's last timing is on its final wires.
 
 On a stand-in for the fifth pass's final database (its clock tree database, routed without
 repair), the ECO added 391 cells, 22 of them antenna diodes, moved none, removed 227, and
