@@ -464,3 +464,53 @@ The proof of that trial's database against the patched synthesis was EQUIVALENT 
 trial moved and resized cells only. floor-5's own database was not proved, scanned or signed
 off, and the ECO revision has no full sign-off run and no views.
 
+
+floor-6: write multiplexers and repair rounds, a trial
+------------------------------------------------------
+
+The worst ``u_cfg`` path of floor-4 and floor-5 was the new write of ``exponent_snap_q``: a
+write of ``RUN_CONFIG`` or ``CLEAR_STATUS`` now loads its low bits, random patterns never
+reach that write, and the copied cone entered the write path four gates before the register
+behind ``cfg_in_valid``. The patch now reads ``eco/loads.txt``, which names each such register
+with a base register loaded in the same write (``run_config_shadow_q[0]``,
+``clear_shadow_q[0]``) and the value written. The register takes a ``mux2`` after its old
+input; its select is found among the nets of the base register's input logic and each
+candidate is proved equal to the patched synthesis by ABC before use. The first version put the
+old input on the wrong side of the multiplexer; the whole-patch proof then failed with the
+seven registers unlike on random patterns, as it must, and the patch was not written.
+
+After detailed routing the stage now runs post-route repair rounds of the base's kind on the
+ECO's own cells (``flow/eco_repair.tcl``): extraction with the kit's rules, timing at three
+corners, sizing and buffering of the ECO's cells with every base cell dont_touch, routing of
+the changes, and timing again in the next round.
+
+The base's final database was not yet rebuilt on this machine, so floor-6 ran on the base's
+routed and filled database before its post-route repair (``5_3_fillcell.odb``), as floor-2
+did. The patch proved whole (7.9 s) with all seven selects proved:
+
+.. code-block:: text
+
+    load hint u_cfg.exponent_snap_q[0]: ... the select of u_cfg.run_config_shadow_q[0], proved
+    load hint u_cfg.exponent_snap_q[6]: ... the select of u_cfg.clear_shadow_q[0], proved
+    logic cells added: 293
+    repeaters added: 23
+    cells added: 326
+    Networks are equivalent.  Time =     7.94 sec
+
+    6_0_eco_floor.log (floor-6)
+    eco: 37 new cells on wires over 150 um upsized, 23 buffered
+    eco: 12 new cells sized for setup
+    eco: 19 buffers for slew and capacitance
+    antenna diodes: 21 diodes for 21 violations
+    cells added: 389 (antenna diodes among them: 21)
+    cells moved: 0
+    routing violations: 0
+
+Timed on the kit's extraction at the slow corner, one endpoint is short, by 0.056 ns, on a
+path of the base (``weight_top[0][22]``, no ECO cell on it); no path through an ECO cell is
+short. That database's own misses (hold -0.096 ns slow, 121 slew and 14 capacitance misses,
+mostly on base nets before the base's repair) remain, since the rounds change only the ECO's
+cells. One repair round ran through on it: 3 buffers and one size-up on ECO nets, a hold repair
+that stopped on a base register (RSZ-3009, now caught and reported), 10 nets routed again,
+one antenna diode, 0 routing violations, in 26 minutes on 4 threads with the machine shared.
+These figures are of a trial base; the ECO on the signed-off base is recorded below.

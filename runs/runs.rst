@@ -506,4 +506,13 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - 406 cells added (14 diodes); a clean-up trial read -1.400 after two rounds, not kept
      - ``eco-floor.rst``
+   * - floor-6
+     - the stage with the write multiplexers and one ECO repair round, on the base's routed database before its post-route repair (a trial)
+     - -0.056 (a base path)
+     - -0.056
+     - -0.096 slow (base paths)
+     - n/j
+     - 0
+     - 389 cells added (21 diodes), then 3 and 1 diode in the round; no ECO path short at the slow corner
+     - ``eco-floor.rst``
 
