@@ -14,3 +14,5 @@ u_cfg.exponent_snap_q[3]     u_cfg.run_config_shadow_q[0]      port:cfg_in_data[
 u_cfg.exponent_snap_q[4]     u_cfg.run_config_shadow_q[0]      port:cfg_in_data[20]
 u_cfg.exponent_snap_q[5]     u_cfg.run_config_shadow_q[0]      port:cfg_in_data[21]
 u_cfg.exponent_snap_q[6]     u_cfg.clear_shadow_q[0]           port:cfg_in_data[18]
+# EXECUTE samples FLOORED into the clear shadow's bit 0, as it samples the status snapshot
+u_cfg.clear_shadow_q[0]      u_cfg.status_snap_q[0]            flop:u_cfg.floored_q

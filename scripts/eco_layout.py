@@ -144,6 +144,21 @@ def write(arguments, patch):
     # two sides, and its wires run round the macro (a 200 um hop across an
     # SRAM routed at 700 um).
     boxes = macro_boxes(patch.block, MACRO_CLEARANCE)
+    # The last gate before a register goes beside it: the register's input
+    # logic of the base stands there, and the late input of the new gate
+    # comes from it (floor-6 on the signed-off base: shift[0]'s new a22oi
+    # stood 170 um from the register and from the base gate that drives it,
+    # and the round trip cost 0.65 ns). Its other inputs follow it.
+    for name, cell in cells.items():
+        if cell.get("fixed"):
+            continue
+        out = output_pin(name)
+        sinks = loads.get(cell["pins"].get(out), []) if out else []
+        if len(sinks) == 1 and isinstance(sinks[0][0], tuple) and sinks[0][1] == "D" and \
+                netlists.kind_of(library, base.masters[sinks[0][0][1]]) == "flop":
+            position[name] = base.location[sinks[0][0][1]]
+            cell["fixed"] = True
+            log.append("cell %s: beside register %s" % (name, sinks[0][0][1]))
     for _ in range(ITERATIONS):
         for name, cell in cells.items():
             if cell.get("fixed"):

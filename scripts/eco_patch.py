@@ -851,6 +851,7 @@ class Patch:
         so each select is proved by ABC before it is used."""
         import eco_prove
         mended = set()
+        self.select_buffers = {}
         labels = {label: (base_label, net) for label, base_label, net in targets}
         for target, reference, value in self.load_hints:
             label = "flop:%s/D" % target
@@ -880,6 +881,11 @@ class Patch:
                                      for name in self.library[self.base.masters[driver[0]]].inputs)
                 frontier = following
             data = self.key_net(value, point)
+            # a new register as the value stands in the trial as itself, so
+            # that the proof reads it as the synthesis's register
+            new_flop = None
+            if value.startswith("flop:") and value[5:] in self.flop_q:
+                new_flop = self.synth_flops[value[5:]]
             chosen = None
             for select in found[1:]:
                 for hold in (1, 0):
@@ -887,12 +893,18 @@ class Patch:
                     pins.update({"S": select, "X": "load_mux_trial"})
                     self.base.add_cell("load_mux_trial", "sg13g2_mux2_1", pins,
                                        {"A0": "input", "A1": "input", "S": "input", "X": "output"})
+                    if new_flop:
+                        self.base.add_cell(new_flop, self.synth.masters[new_flop], {"Q": plain(data)},
+                                           {"Q": "output"})
                     if hasattr(self.base, "driver_net"):
                         del self.base.driver_net
                     unproved = eco_prove.miter(self.folder, "load_mux", self.base, self.synth, self.library,
                                                self.alias, [("load_mux_trial", synth_net)])
                     del self.base.cells["load_mux_trial"], self.base.masters["load_mux_trial"]
                     del self.base.driver["load_mux_trial"]
+                    if new_flop:
+                        del self.base.cells[new_flop], self.base.masters[new_flop]
+                        del self.base.driver[plain(data)]
                     for net in pins.values():
                         self.base.loads[net] = [load for load in self.base.loads[net] if load[0] != "load_mux_trial"]
                     del self.base.driver_net
@@ -906,14 +918,28 @@ class Patch:
                                 % (target, reference))
                 continue
             select, hold, pins = chosen
+            # The select takes a buffer of its own beside the first register
+            # that reads it, fed from the head of the select's buffer chain:
+            # seven more loads on the chain's last buffer cost 0.4 ns there.
+            head = select
+            while True:
+                driver = self.base.driver.get(head)
+                if driver is None or driver[0] == "port" or not is_buffer(self.base.masters[driver[0]]):
+                    break
+                head = self.base.cells[driver[0]]["A"]
+            if head not in self.select_buffers:
+                buffered = self.new_net()
+                self.new_cell("sg13g2_buf_4", {"A": self.base.raw_net[head], "X": buffered}, point)
+                self.added_loads[head] += 1
+                self.select_buffers[head] = buffered
+                self.log.append("load hint select %s: buffer %s from %s" % (select, buffered, head))
             output = self.new_net()
             pins = dict(pins)
-            pins["S"] = self.base.raw_net[select]
+            pins["S"] = self.select_buffers[head]
             pins["A1" if hold else "A0"] = self.base.raw_net[old]
             pins["A0" if hold else "A1"] = data
             pins["X"] = output
-            self.new_cell("sg13g2_mux2_1", pins, point)
-            self.added_loads[select] += 1
+            self.new_cell("sg13g2_mux2_2", pins, point)
             self.added_loads[old] += 1
             self.rewired.append(((cell, "D"), output, old))
             mended.add(label)
