@@ -514,3 +514,33 @@ cells. One repair round ran through on it: 3 buffers and one size-up on ECO nets
 that stopped on a base register (RSZ-3009, now caught and reported), 10 nets routed again,
 one antenna diode, 0 routing violations, in 26 minutes on 4 threads with the machine shared.
 These figures are of a trial base; the ECO on the signed-off base is recorded below.
+
+signoff-8 and floor-7: the ECO on a rebuilt signed-off base
+-----------------------------------------------------------
+
+A clean clone of ab83677 built the base to GDS with ``make gds`` on 8 threads, was moved to
+9c822d4 (which changes no input of a base stage, so make redid none) and ran ``make signoff``.
+The base's sign-off gave SIGNOFF PASS with 28 checks and the figures of signoff-6 (setup
++0.229 ns slow, hold +0.136 ns fast, 48.706 mW), and the own checks passed
+(``runs/excerpts/signoff8-base.txt``); lock was not applicable there, since the clone has no
+lock beside it. The same build's ECO (floor-7), with the write multiplexers and the repair
+rounds, read on the kit's extraction:
+
+.. code-block:: text
+
+    patch: logic cells added 293, cells added 326, EQUIVALENT
+    stage: 39 new cells upsized, 25 buffered, 7 sized for setup, 19 buffers for slew and capacitance
+    round 1 before: slow max -0.482 ns (TNS -0.947), hold +0.399 / +0.290 / +0.136, 12 slew, 1 capacitance
+    round 1 repaired: 2 buffers, 1 size-up, 9 cells sized, 42 nets routed again
+    round 2 before: slow max -0.418 ns (TNS -0.816), 1 slew, 1 capacitance
+
+Its worst paths on round 1's extraction: ``shift[0]`` -0.482 ns, where the new ``a22oi``
+stood 170 um from the register and from the base gate that drives its late input (the last
+stage of the leading-one search arrives at 8.95 ns beside the register, and the round trip
+through a slew buffer, the gate and its output buffer took 0.71 ns); ``clear_shadow_q[0]``
+-0.333 ns, whose copied cone took EXECUTE's new sample of ``FLOORED`` behind ``cfg_in_valid``
+through four single-drive gates; ``chain2[23]`` -0.044 ns; and the write multiplexers of
+``exponent_snap_q`` -0.041 to -0.022 ns, whose select hung on a buffer at fanout 14. Sizing
+alone took 0.064 ns in the round. The run was stopped in round 2 for the changes of ba1cf51
+(the last gate beside its register, a select buffer of its own, ``clear_shadow_q[0]`` as a
+write multiplexer); the remaining checks' figures are not from this run.

@@ -515,4 +515,22 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - 389 cells added (21 diodes), then 3 and 1 diode in the round; no ECO path short at the slow corner
      - ``eco-floor.rst``
+   * - signoff-8
+     - make signoff of the base from a clean clone (ab83677 built, 9c822d4 signed off)
+     - +0.229
+     - 0
+     - +0.136 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks (lock N/A in the clone), own checks pass; figures equal signoff-6's
+     - ``excerpts/signoff8-base.txt``
+   * - floor-7
+     - the ECO of 9c822d4 on signoff-8's base, one repair round, then stopped
+     - -0.418
+     - -0.816
+     - +0.136 fast
+     - n/j
+     - 0
+     - 384 cells added by the stage (14 diodes), round 1: 2 buffers, 9 cells sized
+     - ``eco-floor.rst``
 
