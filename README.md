@@ -209,8 +209,12 @@ not run.
   floor-4). On the signed-off base (floor-5) it reads -0.980 ns at the slow corner with 26 slew
   and 2 capacitance misses, after the stage's own antenna diodes replaced `repair_antennas`,
   which crashed there; a clean-up round that lined up the new cells' chains made it worse
-  (-1.400 ns) and was not kept. The ECO revision has no full sign-off and no views, and
-  release 1.0 has not been made.
+  (-1.400 ns) and was not kept. With the write multiplexers and the ECO's repair rounds, on
+  the base rebuilt and signed off again (signoff-8), it read -0.482 ns and -0.418 ns after one
+  round (floor-7: `shift[0]`, `clear_shadow_q[0]`, `chain2[23]`, the write multiplexers); the
+  changes of ba1cf51 address those paths and are recorded in `runs/eco-floor.rst` with the
+  run that measured them. The ECO revision has no full sign-off and no views, and release 1.0
+  has not been made.
 - The kit's extra DRC decks are left out, as at a release of over 10,000 cells; in signoff-1 two
   of them had not ended after 55 minutes (`runs/pass-3.rst`).
 - Weakness found by a probe: a stricter copy of the kit's antenna deck, in which a diode joined
