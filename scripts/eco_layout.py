@@ -93,6 +93,9 @@ def write(arguments, patch):
     for name, flop in patch.flops.items():
         cells[name] = {"master": flop["master"], "pins": dict(flop["pins"]), "home": flop["point"], "fixed": True}
     position = {name: cell["home"] for name, cell in cells.items()}
+    # cells that the patch placed itself stay there
+    for name in getattr(patch, "pinned", ()):
+        cells[name]["fixed"] = True
 
     def output_pin(name):
         master = cells[name]["master"]

@@ -852,6 +852,7 @@ class Patch:
         import eco_prove
         mended = set()
         self.select_buffers = {}
+        self.pinned = set()
         labels = {label: (base_label, net) for label, base_label, net in targets}
         for target, reference, value in self.load_hints:
             label = "flop:%s/D" % target
@@ -928,8 +929,13 @@ class Patch:
                     break
                 head = self.base.cells[driver[0]]["A"]
             if head not in self.select_buffers:
+                # beside the head's driver, which is a small gate on the base
+                # registers' own path: placed at the registers, the buffer's
+                # wire took that gate from 0.17 to 0.52 ns (floor-8)
                 buffered = self.new_net()
-                self.new_cell("sg13g2_buf_4", {"A": self.base.raw_net[head], "X": buffered}, point)
+                driver = self.base.driver.get(head)
+                place = point if driver is None or driver[0] == "port" else self.base.location[driver[0]]
+                self.pinned.add(self.new_cell("sg13g2_buf_4", {"A": self.base.raw_net[head], "X": buffered}, place))
                 self.added_loads[head] += 1
                 self.select_buffers[head] = buffered
                 self.log.append("load hint select %s: buffer %s from %s" % (select, buffered, head))
