@@ -544,3 +544,31 @@ through four single-drive gates; ``chain2[23]`` -0.044 ns; and the write multipl
 alone took 0.064 ns in the round. The run was stopped in round 2 for the changes of ba1cf51
 (the last gate beside its register, a select buffer of its own, ``clear_shadow_q[0]`` as a
 write multiplexer); the remaining checks' figures are not from this run.
+
+floor-8: the last gate beside its register
+------------------------------------------
+
+floor-8 ran ``make eco-signoff`` at ba1cf51 on a copy of signoff-8's base build (the same
+database, md5 0d761950dd9502efbff3bab5f67caf20), on 8 threads:
+
+.. code-block:: text
+
+    patch: logic cells added 285, cells added 318, EQUIVALENT (eight write multiplexers proved)
+    stage: 38 new cells upsized, 24 buffered, 14 sized for setup, 21 buffers for slew and capacitance
+    antenna diodes: 16 diodes for 15 violations
+    cells added: 380 (antenna diodes among them: 17), cells moved: 0, routing violations: 0
+    round 1 before: slow max -0.168 ns (TNS -1.028), hold +0.399 / +0.288 / +0.136, 33 slew, 3 capacitance
+    round 1 repaired: 4 buffers, 2 size-ups, 31 nets routed again
+    round 2 before: slow max -0.167 ns (TNS -1.056), 6 slew, 1 capacitance
+
+``shift[0]`` and ``clear_shadow_q[0]`` are no longer short, and the write multiplexers meet.
+The worst paths on round 1's extraction now end at the base's own ``run_config_shadow_q``
+registers (-0.168 to -0.112 ns): the select buffer that the patch added for the write
+multiplexers was placed beside the first target register, and its 390 um wire loaded the
+``nand2b_1`` that drives the base's write select (0.17 ns before, 0.52 ns after). The repair
+rounds cannot mend that, since the ``nand2b_1`` is a base cell and stays untouched. dae69ac
+places the buffer beside that driver; that change has not run on this base. The other short
+endpoint is ``chain2[23]`` (-0.135 ns), where a correction ``nand2b`` and ``and2`` follow the
+base's late net from the leading-one search. When this record was written, floor-8's later
+rounds, its final stage and the ECO's full sign-off had not ended; their figures are not given
+here.

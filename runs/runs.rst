@@ -533,4 +533,13 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - 384 cells added by the stage (14 diodes), round 1: 2 buffers, 9 cells sized
      - ``eco-floor.rst``
+   * - floor-8
+     - the ECO of ba1cf51 on signoff-8's base, two repair rounds timed
+     - -0.167
+     - -1.056
+     - +0.136 fast
+     - n/j
+     - 0
+     - 380 cells added by the stage (17 diodes), round 1: 4 cells added; worst on the base's ``run_config_shadow_q``
+     - ``eco-floor.rst``
 
