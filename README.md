@@ -24,8 +24,9 @@ and lvs included, both modes, three corners; `runs/signoff.csv`,
 pending, and the project's own checks pass on the same database. `make signoff` from a clean
 clone of commit 9d85d5a rebuilt every database byte for byte and passed again (signoff-7), and
 `signoff run signoff/xpic.toml --release` on that build passed 30 checks (release-base,
-`runs/excerpts/signoff7-release-base.txt`). The determinant floor ECO
-revision is not signed off, so release 1.0 of both revisions has not been made and no
+`runs/excerpts/signoff7-release-base.txt`). A second clean clone rebuilt it and signed it off
+again with the same figures (signoff-8, `runs/excerpts/signoff8-base.txt`). The determinant
+floor ECO revision is not signed off, so release 1.0 of both revisions has not been made and no
 release tag exists (see Open items). The figures below come from the runs named in each
 row; `runs/runs.rst` lists every run.
 
@@ -184,8 +185,10 @@ proved equal; there the lane's numerator registers read -4.75 ns at the slow cor
 before). With the timing repair (floor-4) the stage adds 392 cells by signoff's count and
 moves none, routes clean, proves equal and flushes its chains; at the slow corner the
 numerator registers read -0.07 ns, `shift` -0.55 ns and the `u_cfg` data inputs -0.96 ns,
-while typical setup and fast hold are met. The ECO's full sign-off at the same limits has
-not run.
+while typical setup and fast hold are met. On the signed-off base, rebuilt from a clean clone
+and signed off again (signoff-8), the stage with its write multiplexers and repair rounds read
+-0.482 ns (floor-7) and, with the last gate beside its register, -0.167 ns after two rounds
+(floor-8, `runs/eco-floor.rst`). The ECO's full sign-off at the same limits has not ended.
 
 ## Open items
 
@@ -211,10 +214,12 @@ not run.
   which crashed there; a clean-up round that lined up the new cells' chains made it worse
   (-1.400 ns) and was not kept. With the write multiplexers and the ECO's repair rounds, on
   the base rebuilt and signed off again (signoff-8), it read -0.482 ns and -0.418 ns after one
-  round (floor-7: `shift[0]`, `clear_shadow_q[0]`, `chain2[23]`, the write multiplexers); the
-  changes of ba1cf51 address those paths and are recorded in `runs/eco-floor.rst` with the
-  run that measured them. The ECO revision has no full sign-off and no views, and release 1.0
-  has not been made.
+  round (floor-7). With the last gate beside its register (ba1cf51, floor-8) it reads -0.167
+  ns after two rounds, TNS -1.056 ns, 6 slew and 1 capacitance misses: the worst paths are
+  the base's `run_config_shadow_q` registers, whose write-select driver the new select buffer
+  loaded, and `chain2[23]` (-0.135 ns). dae69ac places that buffer beside the driver and has
+  not run on the signed-off base. Typical setup and every hold figure are met. The ECO
+  revision has no full sign-off and no views, and release 1.0 and its tag have not been made.
 - The kit's extra DRC decks are left out, as at a release of over 10,000 cells; in signoff-1 two
   of them had not ended after 55 minutes (`runs/pass-3.rst`).
 - Weakness found by a probe: a stricter copy of the kit's antenna deck, in which a diode joined
