@@ -1154,8 +1154,22 @@ class Patch:
         # The gate after the old net: an and-or with the mask where the
         # change only sets bits, else a plain gate whose other input ABC maps
         # with the mask among its sources.
+        # A mask as deep as the old net (the last stage of the lane's
+        # barrel shift) would pass through the other input's gate and then
+        # the gate after the old net. There the old net's driver is taken
+        # apart instead: the new value is a mux2 selected by the mask, whose
+        # two inputs are the driver and change with the mask held at 0 and
+        # at 1, functions of the driver's other inputs and the sources. The
+        # late mask then passes one stage, and the old driver is swept when
+        # nothing else reads it (chain2[23] read -0.141 ns with two stages).
         functions = []
-        for net, synth_net, gate, support, table, mask in found:
+        muxed = {}
+        for index, (net, synth_net, gate, support, table, mask) in enumerate(found):
+            cofactors = self.cofactors(net, gate, support, table, mask)
+            if cofactors is not None:
+                muxed[index] = len(functions)
+                functions.extend(cofactors)
+                continue
             if mask is not None and mask[1] and gate == "or":
                 functions.append((tuple(support), table, False))
                 continue
@@ -1229,12 +1243,26 @@ class Patch:
 
         for master, pins in gates:
             self.new_cell(master, {pin: net_of(net) for pin, net in pins.items()}, point)
-        corrected = {}
-        for (net, synth_net, gate, support, table, mask), (inputs, rows, invert) in zip(found, functions):
+        def output_of(function):
+            inputs, rows, invert = function
             ones = tuple(sorted(row for row, bit in rows.items() if bit != invert))
-            other = net_of(outputs[(inputs, ones)])
+            return net_of(outputs[(inputs, ones)])
+
+        corrected = {}
+        entries = iter(functions)
+        for index, (net, synth_net, gate, support, table, mask) in enumerate(found):
             output = self.new_net()
             place = self.base.location[self.base.driver[net][0]]
+            if index in muxed:
+                low, high = output_of(next(entries)), output_of(next(entries))
+                self.added_loads[mask[0]] += 1
+                self.new_cell("sg13g2_mux2_1", {"A0": low, "A1": high, "S": self.base.raw_net[mask[0]],
+                                                "X": output}, place)
+                corrected[net] = output
+                self.log.append("correction: %s %s of %s by a mux2 on its late mask %s, from %s"
+                                % (output, gate, net, mask[0], " ".join(support)))
+                continue
+            other = output_of(next(entries))
             if mask is not None and mask[1] and gate == "or":
                 self.added_loads[mask[0]] += 1
                 self.new_cell("sg13g2_a21o_1", {"A1": self.base.raw_net[mask[0]], "A2": other,
@@ -1247,6 +1275,46 @@ class Patch:
                             " with mask %s" % mask[0] if mask else "", " ".join(support)))
         self.log.append("correction group %s: %d corrections, %d gates" % (path, len(found), len(gates)))
         return corrected
+
+    def cofactors(self, net, gate, support, table, mask):
+        """The new value of a corrected net whose mask is late, as two
+        functions (mask at 0, mask at 1) of the old driver's other inputs and
+        the change's sources, or None where the mask is early or the driver
+        can't be taken apart."""
+        if mask is None or self.level(mask[0]) < self.level(net) - 2:
+            return None
+        cell, pin = self.base.driver[net]
+        master = self.library[self.base.masters[cell]]
+        if master.kind != "comb" or pin not in master.eval:
+            return None
+        pins = self.base.cells[cell]
+        inputs = [pins.get(name) for name in master.inputs]
+        if any(source is None or source in self.base.clock_nets for source in inputs) or mask[0] not in inputs:
+            return None
+        others = [source for source in inputs if source != mask[0]]
+        if len(set(others)) != len(others) or len(others) > 3:
+            return None
+        result = []
+        for held in (False, True):
+            rows = {}
+            for values in itertools.product((False, True), repeat=len(others)):
+                given = dict(zip(others, values))
+                given[mask[0]] = held
+                old = bool(master.eval[pin](*[int(given[source]) for source in inputs]) & 1)
+                for row, bit in table.items():
+                    change = bit and held == mask[1]
+                    if gate == "or":
+                        new = old or change
+                    elif gate == "and":
+                        new = old and not change
+                    else:
+                        new = old != change
+                    rows[values + row] = new
+            if len(set(rows.values())) < 2:
+                return None
+            sources = tuple(("input", source) for source in others) + tuple(support)
+            result.append((sources, rows, False))
+        return result
 
     # rectification
 
