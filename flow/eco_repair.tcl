@@ -81,6 +81,36 @@ while {[gets $in line] >= 0} {
 close $in
 set sized 0
 set buffered 0
+# The base met every limit, so a base net over one here has it from the ECO:
+# from loads of the ECO on the net itself, or on a net into its driver, whose
+# slower edge the driver passes on (an and2 of the status read, 0.85 ns in
+# floor-8). Such a net into the driver is added to the list, and its ECO
+# loads get the buffer.
+set ::upstream {}
+dict for {name net} $nets {
+    set driver ""
+    set eco_loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[is_eco_cell [[$iterm getInst] getName]]} {
+            incr eco_loads
+        }
+    }
+    if {$driver eq "" || $eco_loads || [is_eco_cell [[$driver getInst] getName]]} continue
+    foreach iterm [[$driver getInst] getITerms] {
+        set input [$iterm getNet]
+        if {![$iterm isInputSignal] || $input eq "NULL" || [$input getSigType] ne "SIGNAL"} continue
+        foreach load [$input getITerms] {
+            if {[$load isInputSignal] && [is_eco_cell [[$load getInst] getName]]} {
+                puts "eco_repair: $name over a limit, its driver's input [$input getName] has loads of the ECO"
+                dict set nets [$input getName] $input
+                dict set ::upstream [$input getName] 1
+                break
+            }
+        }
+    }
+}
 dict for {name net} $nets {
     set driver ""
     set eco_loads {}
@@ -125,7 +155,8 @@ dict for {name net} $nets {
     insert_buffer -buffer_cell sg13g2_buf_8 $option $loads \
         -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
         -buffer_name eco_repair_buffer_$buffered -net_name eco_repair_net_$buffered
-    puts "eco_repair: $name over a limit, buffered beside [$inst getName] by eco_repair_buffer_$buffered"
+    set why [expr {[dict exists $::upstream $name] ? "into a driver over a limit" : "over a limit"}]
+    puts "eco_repair: $name $why, buffered beside [$inst getName] by eco_repair_buffer_$buffered"
     incr buffered
 }
 puts "eco_repair: $sized drivers sized up and $buffered buffers for slew and capacitance"
