@@ -557,6 +557,7 @@ class Patch:
         self.count = 0
         self.cost_memo = {}
         self.flop_q = {}
+        self.critical_pins = set()
         self.index()
 
     def index(self):
@@ -1256,8 +1257,9 @@ class Patch:
             if index in muxed:
                 low, high = output_of(next(entries)), output_of(next(entries))
                 self.added_loads[mask[0]] += 1
-                self.new_cell("sg13g2_mux2_1", {"A0": low, "A1": high, "S": self.base.raw_net[mask[0]],
-                                                "X": output}, place)
+                mux = self.new_cell("sg13g2_mux2_1", {"A0": low, "A1": high, "S": self.base.raw_net[mask[0]],
+                                                      "X": output}, place)
+                self.critical_pins.add((mux, "S"))
                 corrected[net] = output
                 self.log.append("correction: %s %s of %s by a mux2 on its late mask %s, from %s"
                                 % (output, gate, net, mask[0], " ".join(support)))
@@ -1518,6 +1520,146 @@ class Patch:
             raise SystemExit("eco_patch: clock gate %s is not in the database" % gate)
         return self.base.cells[gate]["GCLK"]
 
+    def root_of(self, net):
+        """The net at the head of a chain of buffers."""
+        seen = {net}
+        while True:
+            driver = self.base.driver.get(net)
+            if driver is None or driver[0] == "port" or not is_buffer(self.base.masters[driver[0]]):
+                return net
+            source = self.base.cells[driver[0]].get("A")
+            if source is None or source in self.base.clock_nets or source in seen:
+                return net
+            seen.add(source)
+            net = source
+
+    def split_fanout(self):
+        """Keeps every net of the patched netlist within Liberty's fanout limit
+        of 8 (signoff's electrical check counted 24 drivers over it in
+        floor-9: the correction logic read the lane's shift and phase
+        registers through single copies, and some of its own nets fed 14).
+        The new cells' loads on a base net over the limit move first to other
+        copies of the same value behind the base's buffers that have room;
+        the loads left over, on base and new nets alike, are split among new
+        buffers at their centres, with the loads nearest the driver kept on
+        it. Register inputs that the patch rewired and the muxes' late select
+        pins stay where they are."""
+        raw_of = {}
+        points = {}
+        loads = defaultdict(list)
+        rewired = {sink for sink, _, _ in self.rewired}
+        for net, items in self.base.loads.items():
+            for cell, pin in items:
+                if cell == "port":
+                    loads[net].append(("port", None, None))
+                elif cell not in self.dead_cells and (cell, pin) not in rewired \
+                        and not self.base.masters[cell].startswith("sg13g2_antenna"):
+                    loads[net].append(("base", cell, pin))
+        for sink, source, old in self.rewired:
+            raw_of.setdefault(plain(source), source)
+            if sink[0] == "port" or not self.base.masters[sink[0]].startswith("sg13g2_antenna"):
+                loads[plain(source)].append(("sink", sink[0], sink[1]))
+        drivers = {}
+        for name, (master, pins, point) in sorted(self.cells.items()):
+            points[name] = point
+            for pin, net in pins.items():
+                raw_of.setdefault(plain(net), net)
+                if pin in self.library[master].inputs:
+                    loads[plain(net)].append(("new", name, pin))
+                else:
+                    drivers[plain(net)] = point
+        for name, flop in sorted(self.flops.items()):
+            points[name] = flop["point"]
+            for pin, net in flop["pins"].items():
+                raw_of.setdefault(plain(net), net)
+                if pin != "Q":
+                    loads[plain(net)].append(("flop", name, pin))
+
+        def point_of(load):
+            kind, cell, pin = load
+            if kind in ("new", "flop"):
+                return points[cell]
+            if kind in ("base", "sink") and cell in self.base.location:
+                return self.base.location[cell]
+            return None
+
+        def driver_point(net):
+            if net in drivers:
+                return drivers[net]
+            driver = self.base.driver.get(net)
+            if driver is not None and driver[0] != "port":
+                return self.base.location[driver[0]]
+            return None
+
+        def raw(net):
+            return self.base.raw_net[net] if net in self.base.raw_net else raw_of[net]
+
+        def move(load, net):
+            kind, cell, pin = load
+            if kind == "new":
+                self.cells[cell][1][pin] = raw(net)
+            else:
+                self.flops[cell]["pins"][pin] = raw(net)
+            loads[net].append(load)
+
+        def movable(load):
+            return load[0] in ("new", "flop") and (load[1], load[2]) not in self.critical_pins
+
+        moved = buffers = 0
+        for net in sorted(loads):
+            if len(loads[net]) <= MAX_FANOUT or net in self.base.clock_nets:
+                continue
+            if net in self.base.raw_net and net in self.base.driver:
+                copies = [copy for copy in self.buffered(self.root_of(net))
+                          if copy != net and copy not in self.base.clock_nets and copy not in self.base.port_nets
+                          and not self.base.masters[self.base.driver[copy][0]].startswith("sg13g2_dlygate")]
+                for load in [load for load in loads[net] if movable(load)]:
+                    if len(loads[net]) <= MAX_FANOUT:
+                        break
+                    room = [copy for copy in copies if len(loads[copy]) < MAX_FANOUT]
+                    if not room:
+                        break
+                    here = point_of(load)
+                    found = min(room, key=lambda copy: (manhattan(driver_point(copy), here)
+                                                        if here and driver_point(copy) else 0, copy))
+                    loads[net].remove(load)
+                    move(load, found)
+                    moved += 1
+            if len(loads[net]) <= MAX_FANOUT:
+                continue
+            before = len(loads[net])
+            free = [load for load in loads[net] if movable(load)]
+            fixed = len(loads[net]) - len(free)
+            home = driver_point(net)
+            free.sort(key=lambda load: (manhattan(point_of(load), home) if home and point_of(load) else 0, load))
+            for groups in range(1, MAX_FANOUT - fixed + 1):
+                kept = MAX_FANOUT - fixed - groups
+                if kept >= 0 and len(free) - kept <= MAX_FANOUT * groups:
+                    break
+            else:
+                self.log.append("fanout: %s drives %d loads, %d of them fixed, and is left over the limit"
+                                % (net, len(loads[net]), fixed))
+                continue
+            far = sorted(free[kept:], key=lambda load: (point_of(load) or (0, 0), load))
+            size = -(-len(far) // groups)
+            for first in range(0, len(far), size):
+                chunk = far[first:first + size]
+                where = centroid([point_of(load) for load in chunk if point_of(load)]) \
+                    if any(point_of(load) for load in chunk) else home
+                output = self.new_net()
+                raw_of[output] = output
+                buffer = self.new_cell("sg13g2_buf_2", {"A": raw(net), "X": output}, where)
+                points[buffer] = where
+                drivers[output] = where
+                for load in chunk:
+                    loads[net].remove(load)
+                    move(load, output)
+                loads[net].append(("new", buffer, "A"))
+                buffers += 1
+            self.log.append("fanout: %s drove %d loads, %d moved behind %d buffers"
+                            % (net, before, len(far), groups))
+        self.log.append("fanout: %d loads moved to copies with room, %d buffers added" % (moved, buffers))
+
     def sweep(self):
         """Cells that drive nothing once the targets are rewired, with their diodes."""
         base = self.base
@@ -1634,6 +1776,7 @@ def main():
                 # The substitutions rest on random patterns: the patched netlist
                 # is proved whole, and without them if that fails.
                 patch.sweep()
+                patch.split_fanout()
                 whole = patched_netlist(patch, master_directions(database))
                 if eco_prove.prove(arguments, library, whole, synth, alias, "patch_proof") == 0:
                     break
