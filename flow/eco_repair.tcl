@@ -15,7 +15,28 @@ source $::env(XPIC_FLOW)/antenna_diodes.tcl
 load_round
 set block [ord::get_db_block]
 
+# Drivers over Liberty's fanout limit, counted on the database (the timer's
+# own count crashes on it). Antenna diodes are not counted, as in signoff's
+# count, which read 8 at most on the base.
+proc is_diode {inst} {
+    return [string match sg13g2_antenna* [[$inst getMaster] getName]]
+}
+proc fanout_misses {block limit} {
+    set over 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} { incr loads }
+        }
+        if {$loads > $limit} { incr over }
+    }
+    return $over
+}
 set misses [xpic_summary before]
+set fanouts [fanout_misses $block 8]
+puts "postroute before: $fanouts drivers over the fanout limit"
+incr misses $fanouts
 if {$misses == 0} {
     xpic_status clean
     exit 0
@@ -160,6 +181,59 @@ dict for {name net} $nets {
     incr buffered
 }
 puts "eco_repair: $sized drivers sized up and $buffered buffers for slew and capacitance"
+
+# Fanout over Liberty's limit of 8 on a driver of the ECO (signoff's
+# electrical check; the timer's own fanout count crashes on this database,
+# postroute_common.tcl, so loads are counted on the database). The loads
+# nearest the driver stay on it, and the others are split among buffers at
+# their centres, so that the driver and each buffer drive 8 at most. A net of
+# the ECO's correction logic read 14 and one behind a slew buffer 16 (floor-9).
+set fanout_limit 8
+set fanout_buffers 0
+foreach inst [$block getInsts] {
+    if {![is_eco_cell [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set count 0
+        set movable {}
+        lassign [$inst getLocation] dx dy
+        foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {![$load isInputSignal] || [is_diode $cell]} continue
+            incr count
+            lassign [$cell getLocation] lx ly
+            lappend movable [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $lx $ly \
+                [sta::find_pin "[$cell getName]/[[$load getMTerm] getName]"]]
+        }
+        if {$count <= $fanout_limit} continue
+        set groups [expr {int(ceil(($count - $fanout_limit) / double($fanout_limit - 1)))}]
+        set direct [expr {$fanout_limit - $groups}]
+        set far [lrange [lsort -real -index 0 $movable] $direct end]
+        set far [lsort -integer -index 1 $far]
+        set size [expr {int(ceil([llength $far] / double($groups)))}]
+        for {set first 0} {$first < [llength $far]} {incr first $size} {
+            set chunk [lrange $far $first [expr {$first + $size - 1}]]
+            set sx 0
+            set sy 0
+            set pins {}
+            foreach entry $chunk {
+                lassign $entry distance lx ly pin
+                set sx [expr {$sx + $lx}]
+                set sy [expr {$sy + $ly}]
+                lappend pins $pin
+            }
+            while {[$block findInst "eco_repair_fanout_$fanout_buffers"] ne "NULL"} { incr fanout_buffers }
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+                -location [list [expr {$sx / double([llength $chunk]) / $dbu}] [expr {$sy / double([llength $chunk]) / $dbu}]] \
+                -buffer_name eco_repair_fanout_$fanout_buffers -net_name eco_repair_fanout_net_$fanout_buffers
+            incr fanout_buffers
+        }
+        puts "eco_repair: [$net getName] drives $count loads, [llength $far] of them moved behind $groups buffers"
+    }
+}
+puts "eco_repair: $fanout_buffers buffers for fanout"
 
 # Setup by sizing the ECO's cells on the extraction, with the margin of the
 # base's rounds for the wires that a change reroutes; the resizer's own
