@@ -51,11 +51,15 @@ signoff: gds
 
 # The ECO revision: its layout on the base's final database, the full sign-off
 # run of the patched copy's configuration, and the own checks on its database.
+# The run records its figures in the copy's runs/signoff.csv, whose xpic-eco
+# rows then replace those of runs/signoff.csv, as the base's run records its own.
 eco-signoff:
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-floor
 	@failed=""; \
-	( cd $(ECO_SRC) && $(SIGNOFF) run signoff/xpic_eco.toml -j $(NUM_CORES) --out build/signoff/eco ) || failed="$$failed signoff"; \
+	( cd $(ECO_SRC) && $(SIGNOFF) run signoff/xpic_eco.toml --record -j $(NUM_CORES) --out build/signoff/eco ) || failed="$$failed signoff"; \
+	{ grep -v '^xpic-eco,' runs/signoff.csv; grep '^xpic-eco,' $(ECO_SRC)/runs/signoff.csv; } > build/signoff.csv.new && \
+		mv build/signoff.csv.new runs/signoff.csv || failed="$$failed record"; \
 	$(MAKE) --no-print-directory own-checks RESULTS=$(abspath $(ECO_RESULTS)) || failed="$$failed own-checks"; \
 	echo "make eco-signoff: failed:$${failed:- none}"; test -z "$$failed"
 
