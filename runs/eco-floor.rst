@@ -572,3 +572,99 @@ endpoint is ``chain2[23]`` (-0.135 ns), where a correction ``nand2b`` and ``and2
 base's late net from the leading-one search. When this record was written, floor-8's later
 rounds, its final stage and the ECO's full sign-off had not ended; their figures are not given
 here.
+
+signoff-9 and floor-9: the ECO's first full sign-off
+-----------------------------------------------------
+
+signoff-9 is ``make signoff`` at 46b3462 in the clone of signoff-8 (its base stages built at
+ab83677; no base stage had new inputs), with the locked limits beside the clone this time. The
+base ended SIGNOFF PASS with 29 checks, lock compared, and the figures of signoff-6 (setup +0.229
+ns slow, hold +0.136 ns fast, 48.706 mW); its own checks passed. ``signoff run
+signoff/xpic.toml --release`` on the same build then passed 30 checks, record included
+(release-base-2). Both are in ``runs/excerpts/signoff9-base.txt``.
+
+floor-9 is the ECO that the same ``make signoff`` built beside it, with dae69ac (the write
+select's buffer beside its driver), cd3646c (a correction whose mask is the late input of the
+old net's driver becomes a mux2 on that mask; 14 such corrections) and 46b3462 (a base net over
+the slew limit has the ECO's loads on its driver's inputs buffered):
+
+.. code-block:: text
+
+    patch: logic cells added 306, cells added 339, removed 83, EQUIVALENT
+    stage: 39 new cells upsized, 22 buffered, 11 sized for setup, 20 buffers for slew and capacitance
+    antenna diodes: 18 diodes for 17 violations, then 1
+    cells added: 400 (antenna diodes among them: 19), cells moved: 0, routing violations: 0
+    round 1 before: slow max +0.079 ns, hold +0.399 / +0.290 / +0.136, 14 slew, 1 capacitance
+    round 1 repaired: 1 size-up, 2 buffers (one for _078775_, the input of the status read's and2)
+    round 2 before: slow max +0.076 ns, 4 slew, 1 capacitance; 1 buffer
+    round 3 before: slow max +0.076 ns, 2 slew, 1 capacitance; nothing left that the round may change
+
+The two misses that round 3 left are by the flow SDC's own limits (0.75 ns, 0.27 pF) on a base
+register's output and on a clock net; sign-off's Liberty limits pass both. The ECO's sign-off
+(``runs/excerpts/floor9-eco.txt``) passed 28 checks: setup +0.076 ns at the slow corner, hold
++0.136 ns at the fast, typical setup +1.521 ns, ``frozen`` with 384 cells added and none moved
+(``eco_cells_added_moved`` 384 of 400), equiv, drc, lvs, the benches and mutants, 48.857 mW.
+The scan chains flushed (839 to 844 flops, 0.60%). It failed two checks:
+
+- electrical: 21 drivers over Liberty's fanout limit of 8, at every corner and in both modes.
+  Three are the ECO's own nets (the correction logic's ``and3``, 14 loads, and a slew buffer
+  that took all 16 loads of another), and the others are the lane's ``shift`` and ``phase``
+  registers and their base buffers, which the correction logic read through one copy each.
+  The ECO's flow counted slew and capacitance but not fanout (the timer's fanout count crashes
+  on this database). A count of loads on floor-8's final database gives 18 drivers over the
+  limit, so that revision had the miss too.
+- record: ``runs/signoff.csv`` had no row for ``xpic-eco``; the ECO's run did not record.
+
+eb6b33b keeps every net of the patch within the limit (41 loads moved to copies with room, 12
+buffers, cells added 351 by the patch), b0f2572 makes the repair rounds count and buffer fanout,
+and b0e9113 records the ECO's figures. The lane's slack before and after, on the kit's extraction
+(``make eco-floor-timing``; ns, worst of each group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - base slow setup
+     - floor-9 slow setup
+     - base fast hold
+     - floor-9 fast hold
+   * - ``det_m``
+     - 1.029
+     - 0.827
+     - 0.307
+     - 0.307
+   * - ``shift``
+     - 0.229
+     - 0.161
+     - 0.311
+     - 0.312
+   * - ``chain0``
+     - 0.393
+     - 0.291
+     - 0.227
+     - 0.231
+   * - ``chain1``
+     - 0.388
+     - 0.161
+     - 0.217
+     - 0.217
+   * - ``chain2``
+     - 0.354
+     - 0.076
+     - 0.245
+     - 0.247
+   * - ``cfg_d``
+     - 0.292
+     - 0.100
+     - 0.214
+     - 0.166
+   * - ``cfg_scan``
+     - 3.860
+     - 3.835
+     - 0.201
+     - 0.199
+
+The determinant register ``det_m`` keeps 0.827 ns of setup slack after the compare and the
+substitution, above the 0.7 ns reserved for them. The chain registers lose up to 0.278 ns,
+since the sign fill of the numerators' shift (``spread >>> shift`` in the patched lane) enters
+after the barrel shift's last stage.

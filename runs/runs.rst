@@ -543,3 +543,30 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 380 cells added by the stage (17 diodes), round 1: 4 cells added; worst on the base's ``run_config_shadow_q``
      - ``eco-floor.rst``
 
+   * - signoff-9
+     - make signoff of the base at 46b3462 in signoff-8's clone, lock beside it
+     - +0.229
+     - 0
+     - +0.136 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, lock compared; own checks pass
+     - ``excerpts/signoff9-base.txt``
+   * - release-base-2
+     - ``signoff run signoff/xpic.toml --release`` on signoff-9's build
+     - +0.229
+     - 0
+     - +0.136 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, record compared
+     - ``excerpts/signoff9-base.txt``
+   * - floor-9
+     - the ECO of 46b3462 on signoff-8's base, three repair rounds, full sign-off
+     - +0.076
+     - 0
+     - +0.136 fast
+     - n/j
+     - 0
+     - SIGNOFF FAIL: 28 passed; electrical (21 drivers over the fanout limit) and record failed; 384 cells added, 0 moved
+     - ``eco-floor.rst``, ``excerpts/floor9-eco.txt``
