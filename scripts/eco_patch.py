@@ -1606,6 +1606,47 @@ class Patch:
             return load[0] in ("new", "flop") and (load[1], load[2]) not in self.critical_pins
 
         moved = buffers = 0
+        # A register's copies carry the base's own paths from it (the lane's
+        # shift into the barrel shift), so where one of them is over the
+        # limit, the new cells' loads on all of its copies go behind buffers
+        # of their own from the register's output, or from the copy with the
+        # most room. Moving them to other copies with room slowed the base's
+        # path to chain2[23] by 0.12 ns (floor-10).
+        roots = set()
+        for net in sorted(loads):
+            if len(loads[net]) > MAX_FANOUT and net in self.base.driver and net not in self.base.clock_nets:
+                root = self.root_of(net)
+                driver = self.base.driver.get(root)
+                if driver is not None and driver[0] != "port" \
+                        and kind_of(self.library, self.base.masters[driver[0]]) == "flop":
+                    roots.add(root)
+        for root in sorted(roots):
+            copies = [copy for copy in self.buffered(root) if copy not in self.base.clock_nets]
+            free = [(copy, load) for copy in copies for load in loads[copy] if movable(load)]
+            if not free:
+                continue
+            for copy, load in free:
+                loads[copy].remove(load)
+            groups = -(-len(free) // MAX_FANOUT)
+            source = min(copies, key=lambda copy: (len(loads[copy]) + groups > MAX_FANOUT, copy != root,
+                                                   len(loads[copy]), copy))
+            far = sorted((load for copy, load in free), key=lambda load: (point_of(load) or (0, 0), load))
+            size = -(-len(far) // groups)
+            for first in range(0, len(far), size):
+                chunk = far[first:first + size]
+                where = centroid([point_of(load) for load in chunk if point_of(load)]) \
+                    if any(point_of(load) for load in chunk) else driver_point(source)
+                output = self.new_net()
+                raw_of[output] = output
+                buffer = self.new_cell("sg13g2_buf_2", {"A": raw(source), "X": output}, where)
+                points[buffer] = where
+                drivers[output] = where
+                for load in chunk:
+                    move(load, output)
+                loads[source].append(("new", buffer, "A"))
+                buffers += 1
+            self.log.append("fanout: register net %s, %d loads of the patch on its %d copies moved behind %d buffers on %s"
+                            % (root, len(free), len(copies), groups, source))
         for net in sorted(loads):
             if len(loads[net]) <= MAX_FANOUT or net in self.base.clock_nets:
                 continue
