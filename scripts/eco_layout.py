@@ -288,6 +288,46 @@ def write(arguments, patch):
         scan[name] = (before, after)
         log.append("register %s: scan after %s, before %s" % (flop["key"], before, after))
 
+    # Each new flop's scan enable: the net of the flop that it goes before, or,
+    # where that net is at the fanout limit of 8, the nearest net of the scan
+    # enable's tree that has room (floor-10 put two new loads on full ones).
+    def from_scan_en(net):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            driver = base.driver.get(net)
+            if driver is None:
+                return False
+            if driver[0] == "port":
+                return driver[1] == "scan_en"
+            if not base.masters[driver[0]].startswith(("sg13g2_buf_", "sg13g2_dlygate")):
+                return False
+            net = base.cells[driver[0]].get("A")
+        return False
+
+    enables = {}
+    for cell, master in base.masters.items():
+        net = base.cells[cell].get("SCE") if master.startswith("sg13g2_sdf") else None
+        if net is not None and net not in enables and from_scan_en(net):
+            enables[net] = sum(1 for load, pin in base.loads.get(net, [])
+                               if load == "port" or not base.masters[load].startswith("sg13g2_antenna"))
+    enable_of = {}
+    for name, flop in sorted(patch.flops.items()):
+        before, after = scan[name]
+        net = base.cells[after]["SCE"]
+        if not from_scan_en(net):
+            raise SystemExit("eco_layout: the scan enable of %s does not come from scan_en" % after)
+        if enables[net] >= 8:
+            here = position[name]
+            room = [other for other in enables if enables[other] < 8 and base.driver.get(other, ("port",))[0] != "port"]
+            if not room:
+                raise SystemExit("eco_layout: no net of the scan enable has room for %s" % name)
+            net = min(room, key=lambda other: (manhattan(base.location[base.driver[other][0]], here), other))
+            log.append("register %s: scan enable %s, since %s is at the fanout limit" %
+                       (flop["key"], net, base.cells[after]["SCE"]))
+        enables[net] += 1
+        enable_of[name] = net
+
     # Tcl
     raw_cell = base.raw_cell
     raw_net = base.raw_net
@@ -305,7 +345,7 @@ def write(arguments, patch):
         lines.append("eco_connect {%s} CLK {%s}" % (name, raw_net[flop["leaf"]]))
         before, after = scan[name]
         lines.append("eco_connect {%s} SCD {%s}" % (name, raw_net[base.cells[before]["Q"]]))
-        lines.append("eco_connect {%s} SCE {%s}" % (name, raw_net[base.cells[after]["SCE"]]))
+        lines.append("eco_connect {%s} SCE {%s}" % (name, raw_net[enable_of[name]]))
         lines.append("eco_connect {%s} SCD {%s}" % (raw_cell[after], flop["pins"]["Q"]))
     lines.append("")
     lines.append("# logic")
