@@ -668,3 +668,37 @@ The determinant register ``det_m`` keeps 0.827 ns of setup slack after the compa
 substitution, above the 0.7 ns reserved for them. The chain registers lose up to 0.278 ns,
 since the sign fill of the numerators' shift (``spread >>> shift`` in the patched lane) enters
 after the barrel shift's last stage.
+
+signoff-10 and floor-10: the fanout limit in the patch
+------------------------------------------------------
+
+``make signoff`` at b0e9113 in the same clone (signoff-10) gave the base SIGNOFF PASS again
+with 29 checks, lock compared, the same figures, and its own checks passed. The ECO beside it
+(floor-10) ran eb6b33b (the patch keeps its nets within the fanout limit), b0f2572 (the repair
+rounds count and buffer fanout) and b0e9113 (the ECO records its figures):
+
+.. code-block:: text
+
+    patch: logic cells added 318, cells added 351, removed 83, EQUIVALENT
+    patch fanout: 41 loads moved to copies with room, 12 buffers
+    stage: 41 new cells upsized, 22 buffered, 6 sized for setup, 23 buffers for slew and capacitance
+    cells added: 416 (antenna diodes among them: 20), cells moved: 0, routing violations: 0
+    round 1 before: slow max -0.028 ns (chain2[23]), 21 slew, 1 capacitance, 3 drivers over the fanout limit
+    round 1 repaired: 1 size-up, 3 buffers; 0 buffers for fanout
+    round 2 before: slow max -0.026 ns, 6 slew, 1 capacitance, 3 drivers over the fanout limit
+
+It was stopped in round 2, before its sign-off; its remaining figures are not given. Two causes
+were read from it:
+
+- The 41 loads that the patch moved to copies with room went to copies of the lane's ``shift``
+  register, which carry the base's barrel shift: ``place34276``, a copy of ``shift[3]``, went
+  from 3 loads to 8, and the base's path to ``chain2[23]`` arrived 0.12 ns later at the mux
+  than in floor-9 (the worst paths of round 1's extraction, read with a scratch script that is
+  not kept). 67ef6b4 leaves a register's copies their base loads and hangs the patch's loads
+  on buffers of their own from the register (19 buffers, cells added 358 by the patch).
+- The three drivers left over the fanout limit are nets of the scan enable, where the new FLOOR
+  flops took the SCE net of the flop that each follows in its chain (9 and 10 loads). The round
+  buffers only drivers of the ECO. 801aba5 takes another net of the ``scan_en`` tree with room.
+
+The stage's count was 396 cells without diodes before any round, against the goal of 400 added
+or moved; the patch's 358 leaves the same margin only if the stage adds no more than before.

@@ -570,3 +570,21 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF FAIL: 28 passed; electrical (21 drivers over the fanout limit) and record failed; 384 cells added, 0 moved
      - ``eco-floor.rst``, ``excerpts/floor9-eco.txt``
+   * - signoff-10
+     - make signoff of the base at b0e9113 in the same clone
+     - +0.229
+     - 0
+     - +0.136 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, lock compared; own checks pass
+     - ``eco-floor.rst``
+   * - floor-10
+     - the ECO of b0e9113 beside signoff-10, stopped in round 2
+     - -0.026
+     - -0.026
+     - n/j
+     - n/j
+     - 0
+     - 416 cells added by the stage (20 diodes); the patch's loads on the shift copies slowed chain2[23]; 3 scan-enable nets over the fanout limit
+     - ``eco-floor.rst``
