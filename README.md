@@ -25,9 +25,16 @@ pending, and the project's own checks pass on the same database. `make signoff` 
 clone of commit 9d85d5a rebuilt every database byte for byte and passed again (signoff-7), and
 `signoff run signoff/xpic.toml --release` on that build passed 30 checks (release-base,
 `runs/excerpts/signoff7-release-base.txt`). A second clean clone rebuilt it and signed it off
-again with the same figures (signoff-8, `runs/excerpts/signoff8-base.txt`). The determinant
-floor ECO revision is not signed off, so release 1.0 of both revisions has not been made and no
-release tag exists (see Open items). The figures below come from the runs named in each
+again with the same figures (signoff-8), and the same clone signed it off at 46b3462 and
+b0e9113 with the locked limits compared (signoff-9, signoff-10), where `--release` passed 30
+checks again (release-base-2, `runs/excerpts/signoff9-base.txt`).
+
+The determinant floor ECO revision is **not signed off**. Its last full sign-off (floor-9, at
+46b3462) met setup (+0.076 ns slow), hold (+0.136 ns fast), equivalence with the patched
+synthesis, drc, lvs, the frozen clock tree and the goal of at most 400 cells added or moved
+(384), and failed on 21 drivers over Liberty's fanout limit of 8 and on a missing record row
+(`runs/excerpts/floor9-eco.txt`). Release 1.0 of both revisions has therefore not been made,
+and no release tag exists (see Open items). The figures below come from the runs named in each
 row; `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
@@ -49,6 +56,18 @@ row; `runs/runs.rst` lists every run.
 | spare clock sinks near `cfg_regs` | 8, one ungated | 46 on ungated leaves near `u_cfg` (cts-8); 16 (cts-6) | `runs/pass-5.rst` |
 | clock skew at the registers | under 0.35 ns, slow corner | 0.769 ns after the tree (cts-8), 1.186 ns on the final database (fix-2), with the post-route stage's repeaters and useful-skew buffers; missed | `runs/pass-5.rst` |
 | estimate against extraction | 90% of the 200 worst endpoints within 0.1 ns | global route: setup 8%, hold 100%; after the tree: 18% and 78% (route-5; route-4: 50%, 100%, 19%, 82%); missed for setup | `runs/pass-5.rst`, `runs/excerpts/slack-correlation.txt` |
+
+The ECO revision's figures, from its last full sign-off (floor-9, `runs/eco-floor.rst`):
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, signed off | 0 ns setup and hold, every mode and corner | setup +0.076 ns slow, +1.521 ns typical; hold +0.136 ns fast | floor-9 |
+| determinant path | at least 0.7 ns of the base's slack kept for the compare and substitution | `det_m` +0.827 ns slow (base +1.029) | floor-9, `make eco-floor-timing` |
+| cells added or moved | at most 400 | 384 added, 0 moved | floor-9 |
+| electrical | Liberty's limits | 0 slew and 0 capacitance misses; 21 drivers over the fanout limit of 8; missed | `runs/excerpts/floor9-eco.txt` |
+| equivalence, DRC, LVS, frozen tree | pass | pass (equiv against the patched synthesis; the seven new flops the only clock tree changes) | floor-9 |
+| scan | 8 chains within 2% | 839 to 844 flops (0.60%), flushed | floor-9 own checks |
+| power | on the bench workload | 48.86 mW | floor-9 |
 
 ## Build and test
 
@@ -173,6 +192,15 @@ breaks the slew or capacitance limit. Post-route repair rounds of the base's kin
 (`flow/eco_repair.tcl`): each extracts and times its input with the kit's rules at three
 corners, sizes and buffers only the ECO's cells (every base cell is dont_touch), routes its
 changes, and the next round times them, so that the ECO's last timing is on its final wires.
+Where a correction's mask is the late input of the old net's driver (the last stage of the
+lane's barrel shift), the driver is taken apart into a mux2 on that mask, whose two inputs ABC
+maps from early signals. The patch keeps every net within Liberty's fanout limit of 8: the
+patch's loads on a register's copies hang on buffers of their own, other loads move to copies
+with room or behind buffers, and a new flop's scan enable comes from a net of the `scan_en`
+tree with room. The repair rounds count fanout on the database, buffer the far loads of an ECO
+driver over the limit, and buffer the ECO's loads on the inputs of a base driver whose output is
+over the slew limit. `make eco-signoff` records the ECO's figures as `xpic-eco` rows of
+`runs/signoff.csv`.
 
 On a stand-in for the fifth pass's final database (its clock tree database, routed without
 repair), the ECO added 391 cells, 22 of them antenna diodes, moved none, removed 227, and
@@ -188,7 +216,9 @@ numerator registers read -0.07 ns, `shift` -0.55 ns and the `u_cfg` data inputs 
 while typical setup and fast hold are met. On the signed-off base, rebuilt from a clean clone
 and signed off again (signoff-8), the stage with its write multiplexers and repair rounds read
 -0.482 ns (floor-7) and, with the last gate beside its register, -0.167 ns after two rounds
-(floor-8, `runs/eco-floor.rst`). The ECO's full sign-off at the same limits has not ended.
+(floor-8, `runs/eco-floor.rst`). Its first full sign-off (floor-9), with a correction whose
+mask is the late input of the old net's driver made as a mux2 on that mask, met setup at
++0.076 ns and failed on fanout and record (see Open items).
 
 ## Open items
 
@@ -205,21 +235,22 @@ and signed off again (signoff-8), the stage with its write multiplexers and repa
   final database, against a goal of 0.35 ns; the post-route stage's repeaters and useful-skew
   buffers add to it. Delay stages on early subtrees brought it to 0.34 ns after the tree in pass
   4 but cost 0.8 ns of setup there, and were left out (`runs/pass-4.rst`).
-- The determinant floor ECO (`make eco-floor`) proves equal to the patched synthesis, routes
-  clean and flushes its chains, but misses setup at the slow corner on `shift` (0.55 ns),
-  one numerator register (0.07 ns) and the new write path of `exponent_snap_q` behind
-  `cfg_in_valid` (0.96 ns), and leaves 25 slew misses on its nets (`runs/eco-floor.rst`,
-  floor-4). On the signed-off base (floor-5) it reads -0.980 ns at the slow corner with 26 slew
-  and 2 capacitance misses, after the stage's own antenna diodes replaced `repair_antennas`,
-  which crashed there; a clean-up round that lined up the new cells' chains made it worse
-  (-1.400 ns) and was not kept. With the write multiplexers and the ECO's repair rounds, on
-  the base rebuilt and signed off again (signoff-8), it read -0.482 ns and -0.418 ns after one
-  round (floor-7). With the last gate beside its register (ba1cf51, floor-8) it reads -0.167
-  ns after two rounds, TNS -1.056 ns, 6 slew and 1 capacitance misses: the worst paths are
-  the base's `run_config_shadow_q` registers, whose write-select driver the new select buffer
-  loaded, and `chain2[23]` (-0.135 ns). dae69ac places that buffer beside the driver and has
-  not run on the signed-off base. Typical setup and every hold figure are met. The ECO
-  revision has no full sign-off and no views, and release 1.0 and its tag have not been made.
+- The determinant floor ECO revision is not signed off. Its last full sign-off (floor-9,
+  46b3462) passed 28 checks, setup +0.076 ns and hold +0.136 ns among them, and failed
+  electrical on 21 drivers over the fanout limit of 8 (the correction logic read the lane's
+  `shift` and `phase` registers through one copy each, and some of its own nets fed 14 and 16
+  loads) and record (no `xpic-eco` row in `runs/signoff.csv`). The patch now keeps its nets
+  within the limit, the repair rounds count fanout, and the ECO's run records its figures
+  (eb6b33b, b0f2572, b0e9113). floor-10, on those, put the patch's loads on copies of the shift
+  register and slowed the base's path to `chain2[23]` to -0.026 ns, and left three scan-enable
+  nets over the limit; it was stopped in its second round (`runs/eco-floor.rst`). 67ef6b4 and
+  801aba5 address both and have not run to a sign-off. The patch adds
+  about four times the 80 gates that the plan expects (318 to 325 logic cells against 59 more
+  in the patched synthesis), because it copies changed cones and corrects nets gate by gate,
+  so the goal of 400 cells added or moved leaves a margin of a few cells (396 before the repair
+  rounds in floor-10). The ECO revision has views from floor-9's database only
+  (`make views BUILD_DIR=build/xpic-eco`, not recorded), and release 1.0 and its tag have not
+  been made.
 - The kit's extra DRC decks are left out, as at a release of over 10,000 cells; in signoff-1 two
   of them had not ended after 55 minutes (`runs/pass-3.rst`).
 - Weakness found by a probe: a stricter copy of the kit's antenna deck, in which a diode joined
