@@ -522,8 +522,17 @@ The ECO revision is built in ``build/xpic-eco`` by ``make eco-floor`` from the b
 database, and ``make views BUILD_DIR=build/xpic-eco`` writes its views. Its clock tree, pins and
 outline are the base's. Synthesis clocks the six ``FLOOR`` flops from the ``cfg_regs`` clock
 gate, so they take free sinks on that gate's leaves, and ``FLOORED`` takes one of the free
-ungated sinks. Its figures, its insertion delays and its port timing will come from its own
-sign-off and views, which do not exist yet. None of the figures in this manual apply to it.
+ungated sinks. The new FLOOR flops take their scan enable from nets of the ``scan_en`` tree
+with room, and each joins a chain before a flop of its own clock leaf where one is free, so the
+chains stay within 1%
+(839 to 844 flops, floor-9).
+
+The ECO revision's last full sign-off (floor-9) read setup +0.076 ns at the slow corner and
++1.521 ns at typical, hold +0.136 ns at the fast corner, 48.86 mW, and a ``core_clk`` arrival of
+2.653 ns at the slow corner in sign-off's clock figures, against 2.648 ns for the base on the
+same figures (release-base-2); its clock tree and pins are the base's. Its port timing has not been
+compared with the base's views. It is not signed off (Open items), so none of the other figures
+in this manual apply to it.
 
 Open items
 ----------
@@ -536,9 +545,12 @@ pending. The project's own checks passed on the same database. The README lists 
 - The registers' clock skew is 1.186 ns at the slow corner against a goal of 0.35 ns (fix-2).
   The block is signed off with it, and its port registers lie within 0.494 ns of the budgets'
   reference (Port budgets).
-- The ECO revision is not signed off and has no views. Its last layout (floor-3) was built on the
-  database before the clean-up stage, and it misses setup by up to 4.75 ns at the slow corner on
-  the lane's numerator registers, since no timing repair follows the patch.
+- The ECO revision is not signed off and has no recorded views. Its last full sign-off
+  (floor-9) failed Liberty's fanout limit of 8 on 21 drivers, 18 of them base registers and
+  buffers of the lane's shift and phase registers that the patch loaded; setup, hold, drc, lvs
+  and the equivalence with the patched synthesis passed. ``make views BUILD_DIR=build/xpic-eco``
+  built every view of floor-9's database, but those views are of a revision that was changed
+  since.
 - DRC ran the kit's main decks (590 rules, 0 markers). The kit's extra decks were left out, as
   sign-off does for a design of over 10,000 cells. Density was not checked, and the SRAMs were
   treated as black boxes.
