@@ -1610,8 +1610,8 @@ class Patch:
         # shift into the barrel shift), so where one of them is over the
         # limit, the new cells' loads on all of its copies go behind buffers
         # of their own from the register's output, or from the copy with the
-        # most room. Moving them to other copies with room slowed the base's
-        # path to chain2[23] by 0.12 ns (floor-10).
+        # most room, placed beside it. Moving them to other copies with room
+        # slowed the base's path to chain2[23] by 0.12 ns (floor-10).
         roots = set()
         for net in sorted(loads):
             if len(loads[net]) > MAX_FANOUT and net in self.base.driver and net not in self.base.clock_nets:
@@ -1634,11 +1634,14 @@ class Patch:
             size = -(-len(far) // groups)
             for first in range(0, len(far), size):
                 chunk = far[first:first + size]
-                where = centroid([point_of(load) for load in chunk if point_of(load)]) \
-                    if any(point_of(load) for load in chunk) else driver_point(source)
+                # beside the register or copy: at the loads' centre the wire to
+                # the buffer loaded the register's own output, and shift[3]'s
+                # clock-to-output rose by 0.24 ns (floor-11)
+                where = driver_point(source) or centroid([point_of(load) for load in chunk if point_of(load)])
                 output = self.new_net()
                 raw_of[output] = output
                 buffer = self.new_cell("sg13g2_buf_2", {"A": raw(source), "X": output}, where)
+                self.pinned.add(buffer)
                 points[buffer] = where
                 drivers[output] = where
                 for load in chunk:
