@@ -702,3 +702,28 @@ were read from it:
 
 The stage's count was 396 cells without diodes before any round, against the goal of 400 added
 or moved; the patch's 358 leaves the same margin only if the stage adds no more than before.
+
+signoff-11 and floor-11: the register's own buffers
+---------------------------------------------------
+
+``make signoff`` at 801aba5 in the same clone (signoff-11) gave the base SIGNOFF PASS with 29
+checks, lock compared, and its own checks passed. The ECO beside it (floor-11) ran 67ef6b4
+(the patch's loads on a register's copies hang on buffers of their own) and 801aba5 (the new
+flops' scan enable from a net with room):
+
+.. code-block:: text
+
+    patch: logic cells added 325, cells added 358, removed 83, EQUIVALENT
+    patch fanout: 10 registers' loads behind 12 buffers of their own, 7 loads moved, 19 buffers in all
+    stage: 31 new cells upsized, 17 buffered, 3 sized for setup, 23 buffers for slew and capacitance
+    cells added: 417 (antenna diodes among them: 19), cells moved: 0, routing violations: 0
+    round 1 before: slow max -0.353 ns (TNS -5.174), 14 slew, 2 capacitance, 0 drivers over the fanout limit
+
+No driver was over the fanout limit, but setup at the slow corner was short on 40 or more of
+the lane's chain registers, from ``chain2[23]`` at -0.353 ns down. The worst paths (round 1's
+extraction, read with a scratch script that is not kept) start at ``shift[3]``, whose
+clock-to-output rose from 3.260 ns to 3.499 ns: the patch placed the register's new buffers at
+the centre of their loads, so that the register itself drove the wires to them. The run was
+stopped in round 1; its stage count (398 cells without diodes before any round) also left
+almost none of the 400 allowed. The patch now pins those buffers beside the register
+(64917e6); that change has not been laid out.

@@ -588,3 +588,21 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - 416 cells added by the stage (20 diodes); the patch's loads on the shift copies slowed chain2[23]; 3 scan-enable nets over the fanout limit
      - ``eco-floor.rst``
+   * - signoff-11
+     - make signoff of the base at 801aba5 in the same clone
+     - +0.229
+     - 0
+     - +0.136 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, lock compared; own checks pass
+     - ``eco-floor.rst``
+   * - floor-11
+     - the ECO of 801aba5 beside signoff-11, stopped in round 1
+     - -0.353
+     - -5.174
+     - n/j
+     - n/j
+     - 0
+     - 417 cells added by the stage (19 diodes); no fanout miss; the register buffers loaded shift[3]'s output
+     - ``eco-floor.rst``
