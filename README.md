@@ -25,9 +25,9 @@ pending, and the project's own checks pass on the same database. `make signoff` 
 clone of commit 9d85d5a rebuilt every database byte for byte and passed again (signoff-7), and
 `signoff run signoff/xpic.toml --release` on that build passed 30 checks (release-base,
 `runs/excerpts/signoff7-release-base.txt`). A second clean clone rebuilt it and signed it off
-again with the same figures (signoff-8), and the same clone signed it off at 46b3462 and
-b0e9113 with the locked limits compared (signoff-9, signoff-10), where `--release` passed 30
-checks again (release-base-2, `runs/excerpts/signoff9-base.txt`).
+again with the same figures (signoff-8), and the same clone signed it off at 46b3462, b0e9113
+and 801aba5 with the locked limits compared (signoff-9 to signoff-11), where `--release` passed
+30 checks again (release-base-2, `runs/excerpts/signoff9-base.txt`).
 
 The determinant floor ECO revision is **not signed off**. Its last full sign-off (floor-9, at
 46b3462) met setup (+0.076 ns slow), hold (+0.136 ns fast), equivalence with the patched
@@ -243,12 +243,16 @@ mask is the late input of the old net's driver made as a mux2 on that mask, met 
   within the limit, the repair rounds count fanout, and the ECO's run records its figures
   (eb6b33b, b0f2572, b0e9113). floor-10, on those, put the patch's loads on copies of the shift
   register and slowed the base's path to `chain2[23]` to -0.026 ns, and left three scan-enable
-  nets over the limit; it was stopped in its second round (`runs/eco-floor.rst`). 67ef6b4 and
-  801aba5 address both and have not run to a sign-off. The patch adds
+  nets over the limit; it was stopped in its second round. floor-11 (67ef6b4, 801aba5) hung
+  the patch's loads on a register's copies on buffers of its own and met the fanout limit,
+  but read -0.353 ns (TNS -5.174 ns) at round 1, since those buffers stood at their loads and
+  the register drove the wires to them (`shift[3]`'s clock-to-output rose by 0.24 ns); it was
+  stopped there (`runs/eco-floor.rst`). 64917e6 pins them beside the register and has not been
+  laid out. The patch adds
   about four times the 80 gates that the plan expects (318 to 325 logic cells against 59 more
   in the patched synthesis), because it copies changed cones and corrects nets gate by gate,
-  so the goal of 400 cells added or moved leaves a margin of a few cells (396 before the repair
-  rounds in floor-10). The ECO revision has views from floor-9's database only
+  so the goal of 400 cells added or moved leaves a margin of a few cells (396 and 398 before the
+  repair rounds in floor-10 and floor-11). The ECO revision has views from floor-9's database only
   (`make views BUILD_DIR=build/xpic-eco`, not recorded), and release 1.0 and its tag have not
   been made.
 - The kit's extra DRC decks are left out, as at a release of over 10,000 cells; in signoff-1 two
