@@ -147,7 +147,7 @@ $(ECO_RESULTS)/6_0_floor.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(EC
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/base.sdc
 	$(eco_python) patch --db $(RESULTS)/6_final.odb --synth $(ECO_RESULTS)/1_synth.v --liberty $(ECO_LIBERTY) \
 		--loads eco/loads.txt --out $(ECO_BUILD)/eco
-	$(call eco_orfs,$(ECO_BUILD)) XPIC_ECO_IN=base.odb XPIC_ECO_SDC=base.sdc XPIC_ECO_LONG_WIRE=150 XPIC_ECO_SETUP_MARGIN=0.2 \
+	$(call eco_orfs,$(ECO_BUILD)) XPIC_ECO_IN=base.odb XPIC_ECO_SDC=base.sdc XPIC_ECO_LONG_WIRE=150 XPIC_ECO_BUFFER_WIRE=300 XPIC_ECO_BUFFER_SLACK=1.5 XPIC_ECO_SETUP_MARGIN=0.2 \
 		XPIC_ECO_EDITS=$(abspath $(ECO_BUILD)/eco/edits.tcl) run RUN_SCRIPT=$(CURDIR)/flow/eco_floor.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_floor
 	test -s $@

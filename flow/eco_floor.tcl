@@ -94,9 +94,17 @@ detailed_placement
 
 # A new cell that drives a long wire gets the kit's next drive strength,
 # or a buffer at its output where the kit has no stronger one (a22oi,
-# o21ai), and the new cells are legalized again.
+# o21ai), and the new cells are legalized again. Such a buffer counts
+# against the ECO's cell goal: it is added only where the wire is longer
+# than XPIC_ECO_BUFFER_WIRE or the slack at the cell's output, on the
+# placement's estimate, is under XPIC_ECO_BUFFER_SLACK. In floor-11, 9 of
+# the 17 buffers of this step stood on wires under 300 um with more than
+# 1.5 ns of setup slack after routing; the slew repair below still buffers a
+# wire that breaks a limit.
 set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
 set upsized 0
+set unbuffered 0
 set single {}
 foreach inst [$block getInsts] {
     if {[dict exists $::eco_before [$inst getName]]} continue
@@ -127,7 +135,19 @@ foreach inst [$block getInsts] {
             break
         }
     }
-    if {!$sized} { lappend single $inst $output }
+    if {$sized} continue
+    set slack ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        }
+    }
+    if {$length < $::env(XPIC_ECO_BUFFER_WIRE) && $slack ne "" && $slack ne "INF" \
+            && $slack > $::env(XPIC_ECO_BUFFER_SLACK)} {
+        incr unbuffered
+        continue
+    }
+    lappend single $inst $output
 }
 set buffered 0
 foreach {inst output} $single {
@@ -137,7 +157,8 @@ foreach {inst output} $single {
         -buffer_name eco_floor_buffer_$buffered -net_name eco_floor_buffer_net_$buffered
     incr buffered
 }
-puts "eco: $upsized new cells on wires over $::env(XPIC_ECO_LONG_WIRE) um upsized, $buffered buffered"
+puts "eco: $upsized new cells on wires over $::env(XPIC_ECO_LONG_WIRE) um upsized, $buffered buffered,\
+    $unbuffered left unbuffered (wire under $::env(XPIC_ECO_BUFFER_WIRE) um, slack over $::env(XPIC_ECO_BUFFER_SLACK) ns)"
 detailed_placement
 
 # every net whose pins changed is routed again
@@ -221,7 +242,10 @@ foreach round {1 2} {
         set inst [$driver getInst]
         if {![dict exists $::eco_before [$inst getName]]} {
             set master [[$inst getMaster] getName]
-            if {$round == 1 && [regexp {^(sg13g2_.*)_(\d+)$} $master -> stem strength]} {
+            # in round 2 too: a buffer of round 1 that is still over a limit
+            # takes a stronger size, where a second buffer beside it gained
+            # nothing (eco_floor_net_522 in floor-11)
+            if {[regexp {^(sg13g2_.*)_(\d+)$} $master -> stem strength]} {
                 set strongest ""
                 foreach size {2 4 8 16} {
                     if {$size > $strength && [[ord::get_db] findMaster ${stem}_$size] ne "NULL"} { set strongest ${stem}_$size }
