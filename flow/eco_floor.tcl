@@ -93,18 +93,15 @@ set_placement_padding -global \
 detailed_placement
 
 # A new cell that drives a long wire gets the kit's next drive strength,
-# or a buffer at its output where the kit has no stronger one (a22oi,
-# o21ai), and the new cells are legalized again. Such a buffer counts
-# against the ECO's cell goal: it is added only where the wire is longer
-# than XPIC_ECO_BUFFER_WIRE or the slack at the cell's output, on the
-# placement's estimate, is under XPIC_ECO_BUFFER_SLACK. In floor-11, 9 of
-# the 17 buffers of this step stood on wires under 300 um with more than
-# 1.5 ns of setup slack after routing; the slew repair below still buffers a
-# wire that breaks a limit.
+# and the new cells are legalized again. Where the kit has no stronger one
+# (a22oi, o21ai), a buffer at its output counts against the ECO's cell goal:
+# it is added below, on the global routes, only where the wire is longer than
+# XPIC_ECO_BUFFER_WIRE or the slack at the cell's output is under
+# XPIC_ECO_BUFFER_SLACK. In floor-11, 9 of the 17 buffers of this step stood
+# on wires under 300 um with more than 1.5 ns of setup slack after routing;
+# the slew repair further down still buffers a wire that breaks a limit.
 set dbu [$block getDbUnitsPerMicron]
-estimate_parasitics -placement
 set upsized 0
-set unbuffered 0
 set single {}
 foreach inst [$block getInsts] {
     if {[dict exists $::eco_before [$inst getName]]} continue
@@ -135,30 +132,9 @@ foreach inst [$block getInsts] {
             break
         }
     }
-    if {$sized} continue
-    set slack ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-        }
-    }
-    if {$length < $::env(XPIC_ECO_BUFFER_WIRE) && $slack ne "" && $slack ne "INF" \
-            && $slack > $::env(XPIC_ECO_BUFFER_SLACK)} {
-        incr unbuffered
-        continue
-    }
-    lappend single $inst $output
+    if {!$sized} { lappend single $inst $output $length }
 }
-set buffered 0
-foreach {inst output} $single {
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$output getName]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_floor_buffer_$buffered -net_name eco_floor_buffer_net_$buffered
-    incr buffered
-}
-puts "eco: $upsized new cells on wires over $::env(XPIC_ECO_LONG_WIRE) um upsized, $buffered buffered,\
-    $unbuffered left unbuffered (wire under $::env(XPIC_ECO_BUFFER_WIRE) um, slack over $::env(XPIC_ECO_BUFFER_SLACK) ns)"
+puts "eco: $upsized new cells on wires over $::env(XPIC_ECO_LONG_WIRE) um upsized"
 detailed_placement
 
 # every net whose pins changed is routed again
@@ -178,6 +154,30 @@ global_route -end_incremental
 # estimates missed the detours round the SRAMs (a 150 um hop routed at 700
 # um). Base cells are marked dont_touch for it. Buffering is left out, since
 # it found no tree in the global routes of the routed base (RSZ-0074).
+estimate_parasitics -global_routing
+global_route -start_incremental
+set buffered 0
+set unbuffered 0
+foreach {inst output length} $single {
+    set slack ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        }
+    }
+    if {$length < $::env(XPIC_ECO_BUFFER_WIRE) && [string is double -strict $slack] \
+            && $slack > $::env(XPIC_ECO_BUFFER_SLACK)} {
+        incr unbuffered
+        continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [sta::find_net [$output getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_floor_buffer_$buffered -net_name eco_floor_buffer_net_$buffered
+    incr buffered
+}
+puts "eco: $buffered buffers on long wires of cells with no stronger size, $unbuffered left out\
+    (wire under $::env(XPIC_ECO_BUFFER_WIRE) um, slack over $::env(XPIC_ECO_BUFFER_SLACK) ns)"
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -189,8 +189,6 @@ set sizes_before {}
 foreach inst [$block getInsts] {
     dict set sizes_before [$inst getName] [[$inst getMaster] getName]
 }
-estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing -setup -sequence "sizeup" -setup_margin $::env(XPIC_ECO_SETUP_MARGIN) -max_passes 20
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
