@@ -16,3 +16,21 @@ xpic,setup_slack_ns,0.229446
 xpic,synth_cells,97631
 xpic,timed_endpoints,29787
 xpic,wire_length_um,5.8003e+06
+xpic-eco,bench_block_cycles,2938
+xpic-eco,bench_lanes,1
+xpic-eco,bench_latency_cycles,11273
+xpic-eco,cell_area_um2,1.1928e+06
+xpic-eco,core_area_um2,3.57684e+06
+xpic-eco,die_area_um2,3.82848e+06
+xpic-eco,eco_cells_added_moved,398
+xpic-eco,excepted_endpoints,264
+xpic-eco,exceptions,13
+xpic-eco,hold_slack_ns,0.136095
+xpic-eco,latency_less_solve_cycles,7177
+xpic-eco,max_delays_ns,47.1428
+xpic-eco,period_ns,7.1428
+xpic-eco,power_mw,48.867
+xpic-eco,setup_slack_ns,0.084282
+xpic-eco,synth_cells,97644
+xpic-eco,timed_endpoints,29822
+xpic-eco,wire_length_um,5.87011e+06
