@@ -727,3 +727,63 @@ the centre of their loads, so that the register itself drove the wires to them. 
 stopped in round 1; its stage count (398 cells without diodes before any round) also left
 almost none of the 400 allowed. The patch now pins those buffers beside the register
 (64917e6); that change has not been laid out.
+
+signoff-12 and floor-12: both revisions signed off
+--------------------------------------------------
+
+``make signoff NUM_CORES=8`` at 337c7ed, in the same clone with the lock beside it and no base
+stage with new inputs, signed off both revisions. The ECO ran 64917e6 (a register's own buffers
+for the patch's loads stand beside it), b015e82 and 337c7ed (the stage buffers a long wire of a
+cell with no stronger size only where the wire exceeds 300 um or, on the global routes, the
+slack at the cell's output is under 1.5 ns; a round-2 buffer that is still over a limit is sized
+up rather than doubled). The base (signoff-12): SIGNOFF PASS, 29 checks, lock compared, the
+figures of signoff-6, own checks passed. The ECO (floor-12), from its logs under
+``build/xpic-eco/logs`` and ``runs/excerpts/floor12-eco.txt``:
+
+.. code-block:: text
+
+    patch: logic cells added 325, twins 3, repeaters 23, registers 7: cells added 358, removed 83, EQUIVALENT
+    stage: 45 new cells upsized; 6 long-wire buffers, 17 left out (wire under 300 um, slack over 1.5 ns);
+           10 sized for setup; 26 buffers for slew and capacitance
+    stage: cells added 404 (antenna diodes among them: 14), moved 0, routing violations 0
+    round 1: slow max +0.082 ns, fast min +0.136 ns, 14 slew, 4 capacitance; 3 cells added
+    round 2: slow max +0.070 ns, fast min +0.136 ns, 8 slew, 2 capacitance; 3 cells added
+    round 3: slow max +0.070 ns, fast min +0.136 ns, 6 slew, 1 capacitance; 2 cells added
+    round 4: slow max +0.070 ns, 6 slew, 1 capacitance (the flow SDC's limits); missed, last round
+    prove: EQUIVALENT on 16,839 outputs against the patched synthesis
+    signoff: SIGNOFF PASS xpic-eco, 29 checks; setup +0.084 ns slow, hold +0.136 ns fast;
+             cells added 398, moved 0, resized 0, removed 82 (goal: at most 400); 48.867 mW
+    own checks: scan chains 839 to 844 flops (0.60%), flushed; failed: none
+
+The goal is met with two cells to spare. Six of the 398 are the repair rounds' buffers on the
+same two base nets: the base net ``_078778_`` reads 0.823 ns of slew against the flow SDC's
+0.75 ns (sign-off's limit is Liberty's 2.5 ns), and each round puts the ECO's loads on the
+two nets into its driver (``_078775_``, ``net31084``) behind one more buffer, without curing it.
+That repetition is a weakness of ``flow/eco_repair.tcl``, listed in the README; it has not been
+changed, since the signed-off revision was built with it.
+
+The lane's timing before and after, from ``make eco-floor-timing`` on the same databases (the
+kit's extraction, one session for each revision; worst slack in ns):
+
+.. code-block:: text
+
+    group    corner   base setup  ECO setup   base hold  ECO hold
+    det_m    slow        1.029      0.804       0.836     0.834
+    shift    slow        0.229      0.180       0.855     0.994
+    chain0   slow        0.393      0.283       0.642     0.646
+    chain1   slow        0.388      0.164       0.616     0.616
+    chain2   slow        0.354      0.088       0.669     0.675
+    cfg_d    slow        0.292      0.070       0.625     0.625
+    cfg_d    fast        2.364      2.311       0.214     0.169
+    slew and capacitance misses (flow SDC): base 0, ECO 7, on nets of the ECO's cells 0
+
+``det_m`` keeps 0.804 ns of its 1.029 ns, above the 0.7 ns reserved for the compare and
+substitution. The chain registers lose up to 0.266 ns (``chain2``), through the corrections'
+mux2 stages, and ``cfg_d`` 0.222 ns, through the FLOOR field's read-back.
+
+``make views BUILD_DIR=build/xpic-eco NUM_CORES=4`` then built every hand-off view of floor-12's
+database, and its own check passed: an abstract of 2902.08 x 1319.22 um with 531 signal pins and
+the supplies VDD and VSS, and 780 arc sets in each of the slow, typical and fast models, each
+written in a session of its own with that corner's libraries alone. The models' sessions found
+588 drivers without parasitics: the 584 dummy clock loads (``clkload*``, as many as in the
+base's final netlist) and the reserved inputs ``cfg_in_data[27:24]``, none partly annotated.

@@ -606,3 +606,39 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - 417 cells added by the stage (19 diodes); no fanout miss; the register buffers loaded shift[3]'s output
      - ``eco-floor.rst``
+   * - signoff-12
+     - make signoff of the base at 337c7ed in the same clone
+     - +0.229
+     - 0
+     - +0.136 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, lock compared; own checks pass
+     - ``excerpts/signoff12-base.txt``
+   * - floor-12
+     - the ECO of 337c7ed beside signoff-12: stage, four repair rounds, full sign-off
+     - +0.084
+     - 0
+     - +0.136 fast
+     - n/j
+     - 0
+     - SIGNOFF PASS, 29 checks; 398 cells added, 0 moved (goal 400); 1,192,801 um2 cells; 48.867 mW; own checks pass
+     - ``eco-floor.rst``, ``excerpts/floor12-eco.txt``
+   * - views-eco-1
+     - make views of floor-12's database (``BUILD_DIR=build/xpic-eco``)
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 780 arc sets in each timing model; own check passes
+     - ``eco-floor.rst``
+   * - release-base-3
+     - ``signoff run signoff/xpic.toml --release`` on signoff-12's build
+     - +0.229
+     - 0
+     - +0.136 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, record compared
+     - ``excerpts/signoff12-base.txt``
