@@ -525,14 +525,20 @@ gate, so they take free sinks on that gate's leaves, and ``FLOORED`` takes one o
 ungated sinks. The new FLOOR flops take their scan enable from nets of the ``scan_en`` tree
 with room, and each joins a chain before a flop of its own clock leaf where one is free, so the
 chains stay within 1%
-(839 to 844 flops, floor-9).
+(839 to 844 flops, floor-12).
 
-The ECO revision's last full sign-off (floor-9) read setup +0.076 ns at the slow corner and
-+1.521 ns at typical, hold +0.136 ns at the fast corner, 48.86 mW, and a ``core_clk`` arrival of
-2.653 ns at the slow corner in sign-off's clock figures, against 2.648 ns for the base on the
-same figures (release-base-2); its clock tree and pins are the base's. Its port timing has not been
-compared with the base's views. It is not signed off (Open items), so none of the other figures
-in this manual apply to it.
+The ECO revision is signed off (floor-12): setup +0.084 ns at the slow corner and +1.505 ns at
+typical, hold +0.136 ns at the fast corner, 48.87 mW, 398 cells added and none moved, and a
+``core_clk`` arrival of 2.652 ns at the slow corner in sign-off's clock figures, against
+2.648 ns for the base on the same figures (release-base-3); its port registers lie within
+0.493 ns of the budgets' reference (base 0.494 ns). The lane's determinant registers keep
++0.804 ns of setup at the slow corner (base +1.029 ns), its numerator registers +0.088 ns
+(base +0.354 ns), and the configuration registers' data inputs +0.070 ns (base +0.292 ns), from
+``make eco-floor-timing``. Its views (views-eco-1) are those listed above, built by ``make views
+BUILD_DIR=build/xpic-eco`` from floor-12's database: the abstract has the base's outline and 531
+signal pins, each timing model 780 arc sets, and the same 588 drivers are left without
+parasitics. The ECO's timing models have not been compared with flat timing of its netlist, as
+views-3 did for the base, and its port timing has not been compared with the base's models.
 
 Open items
 ----------
@@ -545,12 +551,8 @@ pending. The project's own checks passed on the same database. The README lists 
 - The registers' clock skew is 1.186 ns at the slow corner against a goal of 0.35 ns (fix-2).
   The block is signed off with it, and its port registers lie within 0.494 ns of the budgets'
   reference (Port budgets).
-- The ECO revision is not signed off and has no recorded views. Its last full sign-off
-  (floor-9) failed Liberty's fanout limit of 8 on 21 drivers, 18 of them base registers and
-  buffers of the lane's shift and phase registers that the patch loaded; setup, hold, drc, lvs
-  and the equivalence with the patched synthesis passed. ``make views BUILD_DIR=build/xpic-eco``
-  built every view of floor-9's database, but those views are of a revision that was changed
-  since.
+- The ECO revision is signed off (floor-12) with 398 of the 400 cells that its goal allows.
+  Its models have not been checked against flat timing of its netlist.
 - DRC ran the kit's main decks (590 rules, 0 markers). The kit's extra decks were left out, as
   sign-off does for a design of over 10,000 cells. Density was not checked, and the SRAMs were
   treated as black boxes.

@@ -787,3 +787,13 @@ the supplies VDD and VSS, and 780 arc sets in each of the slow, typical and fast
 written in a session of its own with that corner's libraries alone. The models' sessions found
 588 drivers without parasitics: the 584 dummy clock loads (``clkload*``, as many as in the
 base's final netlist) and the reserved inputs ``cfg_in_data[27:24]``, none partly annotated.
+
+Release 1.0
+-----------
+
+In the same clone, ``signoff run signoff/xpic.toml --release -j 6`` at 337c7ed passed 30 checks
+on the base (release-base-3). After the ECO's rows of ``runs/signoff.csv`` were committed
+(d3bf3d4) and the patched copy made again, ``signoff run signoff/xpic_eco.toml --release -j 8``
+from the copy, with the lock laid beside it, passed 31 checks on floor-12's build, the lock and
+the record among them (release-eco-1, ``runs/excerpts/floor12-eco.txt``). The tag v1.0 marks
+the commit that records both; from 337c7ed to it only records and documents change.

@@ -642,3 +642,12 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF PASS, 30 checks, record compared
      - ``excerpts/signoff12-base.txt``
+   * - release-eco-1
+     - ``signoff run signoff/xpic_eco.toml --release`` on floor-12's build, from the patched copy at d3bf3d4
+     - +0.084
+     - 0
+     - +0.136 fast
+     - n/j
+     - 0
+     - SIGNOFF PASS, 31 checks, lock and record compared
+     - ``excerpts/floor12-eco.txt``

@@ -27,15 +27,27 @@ clone of commit 9d85d5a rebuilt every database byte for byte and passed again (s
 `runs/excerpts/signoff7-release-base.txt`). A second clean clone rebuilt it and signed it off
 again with the same figures (signoff-8), and the same clone signed it off at 46b3462, b0e9113
 and 801aba5 with the locked limits compared (signoff-9 to signoff-11), where `--release` passed
-30 checks again (release-base-2, `runs/excerpts/signoff9-base.txt`).
+30 checks again (release-base-2, `runs/excerpts/signoff9-base.txt`), and at 337c7ed (signoff-12, with
+`--release` passing 30 checks again: release-base-3, `runs/excerpts/signoff12-base.txt`).
 
-The determinant floor ECO revision is **not signed off**. Its last full sign-off (floor-9, at
-46b3462) met setup (+0.076 ns slow), hold (+0.136 ns fast), equivalence with the patched
-synthesis, drc, lvs, the frozen clock tree and the goal of at most 400 cells added or moved
-(384), and failed on 21 drivers over Liberty's fanout limit of 8 and on a missing record row
-(`runs/excerpts/floor9-eco.txt`). Release 1.0 of both revisions has therefore not been made,
-and no release tag exists (see Open items). The figures below come from the runs named in each
-row; `runs/runs.rst` lists every run.
+The determinant floor ECO revision is **signed off**: floor-12, `make signoff` at 337c7ed in
+that clone beside signoff-12, laid the ECO out on the signed-off base database and ran
+`signoff run signoff/xpic_eco.toml` on it, which ended SIGNOFF PASS with 29 checks passed, equiv
+proving the ECO netlist equal to the patched RTL's synthesis, 398 cells added and none moved
+against the goal of 400, and the project's own checks passing on the ECO database
+(`runs/eco-floor.rst`, `runs/excerpts/floor12-eco.txt`). `make views BUILD_DIR=build/xpic-eco`
+built every hand-off view of it (views-eco-1).
+
+The ECO's run in `make signoff` starts from the patched copy in `build/eco/src`, beside which no
+copy of the locked limits stood, so its lock check read N/A there; the ECO revision's `--release`
+run below compared it, with the lock laid beside the copy on the build machine.
+
+Release 1.0: in that clone, `signoff run --release` passed on the base at 337c7ed
+(release-base-3, 30 checks, lock and record compared) and on the ECO revision at d3bf3d4, which
+adds the ECO's rows of `runs/signoff.csv` to 337c7ed (release-eco-1, 31 checks, lock and record
+compared). The tag v1.0 is on
+the commit that records them; every commit after 337c7ed up to it changes records and documents
+only. The figures below come from the runs named in each row; `runs/runs.rst` lists every run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,17 +69,18 @@ row; `runs/runs.rst` lists every run.
 | clock skew at the registers | under 0.35 ns, slow corner | 0.769 ns after the tree (cts-8), 1.186 ns on the final database (fix-2), with the post-route stage's repeaters and useful-skew buffers; missed | `runs/pass-5.rst` |
 | estimate against extraction | 90% of the 200 worst endpoints within 0.1 ns | global route: setup 8%, hold 100%; after the tree: 18% and 78% (route-5; route-4: 50%, 100%, 19%, 82%); missed for setup | `runs/pass-5.rst`, `runs/excerpts/slack-correlation.txt` |
 
-The ECO revision's figures, from its last full sign-off (floor-9, `runs/eco-floor.rst`):
+The ECO revision's figures, from its sign-off (floor-12, `runs/eco-floor.rst`):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, signed off | 0 ns setup and hold, every mode and corner | setup +0.076 ns slow, +1.521 ns typical; hold +0.136 ns fast | floor-9 |
-| determinant path | at least 0.7 ns of the base's slack kept for the compare and substitution | `det_m` +0.827 ns slow (base +1.029) | floor-9, `make eco-floor-timing` |
-| cells added or moved | at most 400 | 384 added, 0 moved | floor-9 |
-| electrical | Liberty's limits | 0 slew and 0 capacitance misses; 21 drivers over the fanout limit of 8; missed | `runs/excerpts/floor9-eco.txt` |
-| equivalence, DRC, LVS, frozen tree | pass | pass (equiv against the patched synthesis; the seven new flops the only clock tree changes) | floor-9 |
-| scan | 8 chains within 2% | 839 to 844 flops (0.60%), flushed | floor-9 own checks |
-| power | on the bench workload | 48.86 mW | floor-9 |
+| core clock, signed off | 0 ns setup and hold, every mode and corner | setup +0.084 ns slow, +1.505 ns typical; hold +0.136 ns fast | floor-12 |
+| determinant path | at least 0.7 ns of the base's slack kept for the compare and substitution | `det_m` +0.804 ns slow (base +1.029) | floor-12, `make eco-floor-timing` |
+| cells added or moved | at most 400 | 398 added, 0 moved, 0 resized (82 removed) | floor-12 |
+| electrical | Liberty's limits | 0 slew, 0 capacitance and 0 fanout misses | floor-12 |
+| equivalence, DRC, LVS, frozen tree | pass | pass (equiv against the patched synthesis; the seven new flops the only clock tree changes) | floor-12 |
+| scan | 8 chains within 2% | 839 to 844 flops (0.60%), flushed | floor-12 own checks |
+| power | on the bench workload | 48.87 mW | floor-12 |
+| release | `signoff run --release` | SIGNOFF PASS, 31 checks, lock and record compared | release-eco-1 |
 
 ## Build and test
 
@@ -218,7 +231,11 @@ and signed off again (signoff-8), the stage with its write multiplexers and repa
 -0.482 ns (floor-7) and, with the last gate beside its register, -0.167 ns after two rounds
 (floor-8, `runs/eco-floor.rst`). Its first full sign-off (floor-9), with a correction whose
 mask is the late input of the old net's driver made as a mux2 on that mask, met setup at
-+0.076 ns and failed on fanout and record (see Open items).
++0.076 ns and failed on fanout and record. With the patch's nets kept within the fanout limit,
+a register's own buffers for the patch's loads beside it, and the stage's long-wire buffers
+kept to wires over 300 um or with less than 1.5 ns of slack on the global routes, floor-12
+signed off: setup +0.084 ns at the slow corner, hold +0.136 ns at the fast, 398 cells added
+and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
 
 ## Open items
 
@@ -235,26 +252,21 @@ mask is the late input of the old net's driver made as a mux2 on that mask, met 
   final database, against a goal of 0.35 ns; the post-route stage's repeaters and useful-skew
   buffers add to it. Delay stages on early subtrees brought it to 0.34 ns after the tree in pass
   4 but cost 0.8 ns of setup there, and were left out (`runs/pass-4.rst`).
-- The determinant floor ECO revision is not signed off. Its last full sign-off (floor-9,
-  46b3462) passed 28 checks, setup +0.076 ns and hold +0.136 ns among them, and failed
-  electrical on 21 drivers over the fanout limit of 8 (the correction logic read the lane's
-  `shift` and `phase` registers through one copy each, and some of its own nets fed 14 and 16
-  loads) and record (no `xpic-eco` row in `runs/signoff.csv`). The patch now keeps its nets
-  within the limit, the repair rounds count fanout, and the ECO's run records its figures
-  (eb6b33b, b0f2572, b0e9113). floor-10, on those, put the patch's loads on copies of the shift
-  register and slowed the base's path to `chain2[23]` to -0.026 ns, and left three scan-enable
-  nets over the limit; it was stopped in its second round. floor-11 (67ef6b4, 801aba5) hung
-  the patch's loads on a register's copies on buffers of its own and met the fanout limit,
-  but read -0.353 ns (TNS -5.174 ns) at round 1, since those buffers stood at their loads and
-  the register drove the wires to them (`shift[3]`'s clock-to-output rose by 0.24 ns); it was
-  stopped there (`runs/eco-floor.rst`). 64917e6 pins them beside the register and has not been
-  laid out. The patch adds
-  about four times the 80 gates that the plan expects (318 to 325 logic cells against 59 more
-  in the patched synthesis), because it copies changed cones and corrects nets gate by gate,
-  so the goal of 400 cells added or moved leaves a margin of a few cells (396 and 398 before the
-  repair rounds in floor-10 and floor-11). The ECO revision has views from floor-9's database only
-  (`make views BUILD_DIR=build/xpic-eco`, not recorded), and release 1.0 and its tag have not
-  been made.
+- The ECO revision meets its cell goal with two cells to spare (398 of 400, floor-12). The patch
+  adds about four times the 80 gates that the plan expects (325 logic cells against 59 more in
+  the patched synthesis), because it copies changed cones and corrects nets gate by gate, and
+  the six FLOOR and FLOORED wires between `cfg_regs` and the lane, about 2.6 mm long, take 23
+  repeaters.
+- Weakness of the ECO's repair rounds (`flow/eco_repair.tcl`): where a base net over the flow
+  SDC's slew limit of 0.75 ns has a driver whose input nets carry the ECO's loads, every round
+  puts those loads behind one more buffer, even when an earlier round's buffer already holds
+  them. In floor-12 this took 6 of the 398 cells on two nets (`_078775_`, `net31084`), and the
+  base net `_078778_` stayed at 0.823 ns (Liberty's limit, which sign-off judges, is 2.5 ns).
+  The script is unchanged, since the signed-off revision was built with it.
+- The ECO's rules in the Makefile follow file dates, not content, unlike the base's stages.
+- In `make signoff`, the ECO's `signoff run` reads the lock as N/A, since it starts from the
+  patched copy in `build/eco/src`; the lock was compared on the ECO revision only by its
+  `--release` run (release-eco-1).
 - The kit's extra DRC decks are left out, as at a release of over 10,000 cells; in signoff-1 two
   of them had not ended after 55 minutes (`runs/pass-3.rst`).
 - Weakness found by a probe: a stricter copy of the kit's antenna deck, in which a diode joined
