@@ -115,7 +115,10 @@ own-checks`: the scan flush through every chain of the final netlist (`scripts/s
 the four-state reset simulation (`scripts/xprop_reset.sh`), the instance count against the
 planned size and the soft-bus stages (`scripts/check_netlist.py`), and utilization, keep-outs,
 pin sides, macro orientation, routing layers and chains (`scripts/check_floorplan.py`). These
-stand for what `signoff` does not measure. `build/` holds every product; a stage is redone when
+stand for what `signoff` does not measure. Beside the base, `make signoff` builds and signs off
+the ECO revision (`make eco-signoff`: the patched copy, its synthesis, the layout ECO, `signoff
+run signoff/xpic_eco.toml` and the own checks on the ECO database, with its figures as
+`xpic-eco` rows of `runs/signoff.csv`); it fails if either revision fails. `build/` holds every product; a stage is redone when
 the content of its inputs changes.
 
 ## Layout of the repository
