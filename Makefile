@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 
 include flow.mk
 
-.PHONY: check function lane-bench bench vectors early floorplan-check signoff own-checks views picture clean
+.PHONY: check function lane-bench bench vectors early floorplan-check signoff own-checks views picture picture-eco clean
 .PHONY: eco-src eco-bench eco-lane-bench eco-synth eco-function
 
 # ci test command
@@ -77,6 +77,13 @@ picture:
 	test -s $(RESULTS)/6_final.odb
 	openroad -python -no_splash -exit scripts/layout_units.py $(RESULTS)/6_final.odb runs/layout.png
 	test -s runs/layout.png
+
+# the ECO revision's final database, its new cells marked
+picture-eco:
+	test -s build/xpic-eco/results/6_final.odb
+	openroad -python -no_splash -exit scripts/layout_units.py build/xpic-eco/results/6_final.odb runs/layout-eco.png \
+		'eco_*' 'u_cfg.floor_cfg*' 'u_cfg.floored_q*'
+	test -s runs/layout-eco.png
 
 # Determinant floor ECO. The base sources stay as they are; eco/floor.patch is
 # applied to a copy of the tracked files, whose build folder is build/eco/build

@@ -2,7 +2,12 @@ import collections, fnmatch, sys
 import odb
 from klayout import db as kdb, lay
 
+# usage: layout_units.py DATABASE PNG [PATTERN ...]: cells whose names match a
+# pattern (an ECO's new cells) are drawn in black on top, grown to 12 um so
+# that they show at the picture's scale.
 database, png = sys.argv[1:3]
+marked = sys.argv[3:]
+MARK_SIZE = 12.0
 units = [
     ("u_capture", 0x1f77b4), ("u_fft", 0xff7f0e), ("u_acc", 0x2ca02c), ("u_solver", 0xd62728),
     ("u_seq", 0x9467bd), ("u_cfg", 0x8c564b), ("u_convert", 0xe377c2), ("u_soft_pipe", 0x17becf),
@@ -61,8 +66,14 @@ layout = kdb.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("xpic")
 layers = {name: layout.layer(number, 0) for number, (name, _) in enumerate(units)}
+marks = layout.layer(104, 0)
 for inst in cells:
     top.shapes(layers[unit.get(inst.getId(), "clock tree and other")]).insert(box(inst.getBBox()))
+marked_cells = [inst for inst in cells if any(fnmatch.fnmatch(inst.getName(), p) for p in marked)]
+for inst in marked_cells:
+    centre = box(inst.getBBox()).center()
+    top.shapes(marks).insert(kdb.DBox(centre.x - MARK_SIZE / 2, centre.y - MARK_SIZE / 2,
+                                      centre.x + MARK_SIZE / 2, centre.y + MARK_SIZE / 2))
 
 outline = layout.layer(100, 0)
 regions = layout.layer(101, 0)
@@ -110,6 +121,8 @@ for text, patterns in windows:
 x = die.right + 330
 legend = [(layers[name], name) for name, _ in units] + \
     [(outline, "macro (wrapper name)"), (regions, "soft-bus stage 1, 2"), (pins, "pin window")]
+if marked:
+    legend.append((marks, "ECO cell (%d new)" % len(marked_cells)))
 for row, (layer, text) in enumerate(legend):
     y = die.top - 30 - row * 88
     top.shapes(layer).insert(kdb.DBox(x, y - 28, x + 56, y + 28))
@@ -136,6 +149,7 @@ view.clear_layers()
 for name, color in units:
     style(layers[name], color)
 style(pins, 0xf0a000)
+style(marks, 0x000000)
 style(regions, 0x000000, 3, True)
 style(outline, 0x000000, 1, True)
 style(labels, 0x000000)
@@ -145,3 +159,7 @@ width = 1600
 view.save_image_with_options(png, width, round(width * area.height() / area.width()), 0, 0, 0, area, False)
 counts = collections.Counter(unit.get(inst.getId(), "clock tree and other") for inst in cells)
 print("layout_units: %d cells, %d macros:" % (len(cells), len(macros)), dict(counts))
+if marked:
+    print("layout_units: %d cells marked by %s" % (len(marked_cells), " ".join(marked)))
+    if not marked_cells:
+        sys.exit("layout_units: no cell matches %s" % " ".join(marked))
