@@ -4,6 +4,8 @@
 #   XPIC_SPEF  its nominal extraction (flow/postroute_extract.tcl)
 #   XPIC_RC    Tcl file to write (set_layer_rc and set_wire_rc for each corner)
 #   XPIC_RUN   name of the run that made the database, written into the file
+import collections
+import heapq
 import os
 import re
 import sys
@@ -66,10 +68,12 @@ for net in block.getNets():
     if net.getSigType() == "CLOCK":
         clock_nets.add(net.getName())
 
-# total capacitance and resistance of each net in the extraction
+# total capacitance and resistance of each net in the extraction, and its
+# resistor network for the path resistance from the driver to each sink
 names = {}
 totals = {}
 units = {}
+networks = {}
 section = None
 net = None
 with open(os.environ["XPIC_SPEF"]) as spef:
@@ -90,13 +94,21 @@ with open(os.environ["XPIC_SPEF"]) as spef:
             fields = line.split()
             net = names.get(fields[1], fields[1].replace("\\", ""))
             totals[net] = [float(fields[2]), 0.0]
+            networks[net] = ([], [])
             section = None
             continue
         if line.startswith("*RES"):
             section = "res"
             continue
-        if line.startswith("*CAP") or line.startswith("*CONN"):
+        if line.startswith("*CONN"):
+            section = "conn"
+            continue
+        if line.startswith("*CAP"):
             section = None
+            continue
+        if section == "conn" and net is not None and line.startswith("*I"):
+            fields = line.split()
+            networks[net][0].append((fields[1], fields[2]))
             continue
         if line.startswith("*END"):
             section = None
@@ -106,6 +118,7 @@ with open(os.environ["XPIC_SPEF"]) as spef:
             fields = line.split()
             if len(fields) == 4:
                 totals[net][1] += float(fields[3])
+                networks[net][1].append((fields[1], fields[2], float(fields[3])))
 if units.get("*C_UNIT") != (1.0, "PF") or units.get("*R_UNIT") != (1.0, "OHM"):
     fail(f"expected *C_UNIT 1 PF and *R_UNIT 1 OHM, found {units}")
 if not totals:
@@ -167,21 +180,81 @@ for index, layer in enumerate(ROUTING):
 c_spread = spread(length @ c_layer, capacitance)
 r_spread = spread(length @ r_layer + cuts @ r_cut, resistance)
 
-# wire RC for placement: the layers' mean, weighted by use, with the cuts' resistance per um
+# Placement estimates put a net's resistance along its Steiner tree. The
+# cuts' resistance per um of wire overstates it for long nets, since the via
+# stacks at the pins are not in series along the trunk: with it, route-5's
+# clock latencies were estimated 0.38 ns late after the tree. The wire
+# resistance is the slope of each sink's resistance from its driver over
+# their distance, for sinks 20 um and farther.
+def pin_location(node):
+    instance, pin = node.rsplit(":", 1)
+    inst = block.findInst(names.get(instance, instance).replace("\\", ""))
+    iterm = inst.findITerm(pin) if inst is not None else None
+    if iterm is None:
+        return None
+    found, x, y = iterm.getAvgXY()
+    if not found:
+        box = inst.getBBox()
+        x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+    return x / dbu, y / dbu
+
+
+paths = {"signal": [], "clock": []}
+for name, (pins, resistors) in networks.items():
+    drivers = [node for node, direction in pins if direction == "O"]
+    if name not in wires or len(drivers) != 1:
+        continue
+    graph = collections.defaultdict(list)
+    for a, b, r in resistors:
+        graph[a].append((b, r))
+        graph[b].append((a, r))
+    reach = {drivers[0]: 0.0}
+    heap = [(0.0, drivers[0])]
+    while heap:
+        r, node = heapq.heappop(heap)
+        if r > reach[node]:
+            continue
+        for other, step in graph[node]:
+            if r + step < reach.get(other, float("inf")):
+                reach[other] = r + step
+                heapq.heappush(heap, (r + step, other))
+    origin = pin_location(drivers[0])
+    if origin is None:
+        continue
+    for node, direction in pins:
+        if direction != "I" or node not in reach:
+            continue
+        place = pin_location(node)
+        if place is None:
+            continue
+        distance = abs(place[0] - origin[0]) + abs(place[1] - origin[1])
+        if distance >= 20.0:
+            paths["clock" if name in clock_nets else "signal"].append((distance, reach[node]))
+slopes = {}
+for kind, samples in paths.items():
+    if len(samples) < 100:
+        fail(f"only {len(samples)} {kind} sinks 20 um or more from their driver")
+    table = numpy.array(samples)
+    design = numpy.vstack([table[:, 0], numpy.ones(len(table))]).T
+    (slope, offset), *_ = numpy.linalg.lstsq(design, table[:, 1], rcond=None)
+    slopes[kind] = (slope, offset, len(table))
+
+# wire RC for placement: the layers' capacitance mean, weighted by use
 weights = {}
 for kind, members in (("signal", [n for n in rows if n not in clock_nets]), ("clock", [n for n in rows if n in clock_nets])):
     if not members:
         fail(f"no routed {kind} nets")
     used_length = numpy.array([[wires[name][layer] for layer in ROUTING] for name in members]).sum(axis=0)
-    used_cuts = numpy.array([[wires[name][cut] for cut in CUTS] for name in members]).sum(axis=0)
     total = used_length.sum()
-    weights[kind] = ((used_length @ r_layer + used_cuts @ r_cut) / total, (used_length @ c_layer) / total)
+    weights[kind] = (slopes[kind][0], (used_length @ c_layer) / total)
 
 with open(os.environ["XPIC_RC"], "w") as out:
     out.write(f"# generated by scripts/derive_rc.py from the sign-off extraction of {os.environ['XPIC_RUN']}\n")
     out.write(f"# {len(rows)} nets; predicted over extracted, 10th/50th/90th percentile:"
               f" capacitance {c_spread[0]:.2f} {c_spread[1]:.2f} {c_spread[2]:.2f},"
               f" resistance {r_spread[0]:.2f} {r_spread[1]:.2f} {r_spread[2]:.2f}\n")
+    for kind, (slope, offset, count) in slopes.items():
+        out.write(f"# {kind} wire resistance: {count} sinks, {slope:.3f} ohm/um of distance from the driver plus {offset:.0f} ohm\n")
     out.write("# resistance in kohm per um or per cut, capacitance in pF per um\n")
     for corner, factor in CORNERS.items():
         out.write(f"\n# {corner}: extracted capacitance times {factor}\n")
