@@ -21,7 +21,8 @@ synth_inputs = $(XPIC_RTL_FILES) $(FLOW_CONFIG) $(FLOW_ROOT)/flow/synth_keep.tcl
 floorplan_inputs = $(wildcard $(FLOW_ROOT)/constraints/*.sdc) $(addprefix $(FLOW_ROOT)/flow/,die_size.tcl \
 	floorplan.tcl scan_replace.tcl tapcell.tcl pdn.tcl tracks.tcl fastroute.tcl)
 place_inputs = $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl pins.tcl post_global_place.tcl rc_signoff.tcl)
-cts_inputs = $(addprefix $(FLOW_ROOT)/flow/,cts.mk pre_detail_place.tcl pre_cts.tcl post_cts.tcl clock_split.tcl rebuffer_chains.tcl) \
+cts_inputs = $(addprefix $(FLOW_ROOT)/flow/,cts.mk pre_detail_place.tcl pre_cts.tcl post_cts.tcl clock_split.tcl clock_balance.tcl \
+	rebuffer_chains.tcl) \
 	$(FLOW_ROOT)/scripts/endpoint_slacks.tcl
 route_inputs = $(addprefix $(FLOW_ROOT)/flow/,route.mk pre_global_route.tcl route_diodes.tcl route_antennas.tcl)
 postroute_inputs = $(addprefix $(FLOW_ROOT)/flow/,postroute_extract.tcl postroute.tcl postroute_common.tcl \

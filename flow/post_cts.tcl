@@ -68,6 +68,12 @@ source $::env(XPIC_FLOW)/clock_split.tcl
 split_clock_fanout cts_clock_twin
 estimate_parasitics -placement
 
+# balance
+source $::env(XPIC_FLOW)/clock_balance.tcl
+foreach port {core_clk smp_clk} {
+    balance_clock_tree $port 0.06 400 8
+}
+
 # SRAM taps
 # Each SRAM gets its own buffer beside its clock pins, fed from the tree net
 # whose latency puts the pins sram_lead ahead of the registers' mean at the
