@@ -75,6 +75,19 @@ foreach clock [lsort [dict keys $registers]] {
     }
 }
 
+# each register's latency, for scripts/latency_correlation.py
+if {[info exists ::env(XPIC_LATENCY_CSV)]} {
+    set out [open $::env(XPIC_LATENCY_CSV) w]
+    puts $out "pin,clock,slow,fast"
+    dict for {clock pins} $registers {
+        dict for {pin corners} $pins {
+            puts $out [format "%s,%s,%.4f,%.4f" [get_full_name $pin] $clock \
+                [ns [dict get $corners slow]] [ns [dict get $corners fast]]]
+        }
+    }
+    close $out
+}
+
 # groups
 # Each register's clock is traced up through the tree's buffers to its clock
 # gate, or to the port when it is free; the spread inside a group is the tree's,
