@@ -153,7 +153,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum $(STAMPS)/fix.done
 	$(call clock_report,$(RESULTS)/6_final.odb,$(BUILD_DIR)/reports/clock_final.txt)
 	touch $@
 
-clock_report = XPIC_DB=$(1) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+clock_report = XPIC_DB=$(1) XPIC_LATENCY_CSV=$(basename $(2)).csv openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	$(FLOW_ROOT)/scripts/clock_report.tcl > $(2) && cat $(2)
 
 synth: $(STAMPS)/synth.done

@@ -68,12 +68,6 @@ source $::env(XPIC_FLOW)/clock_split.tcl
 split_clock_fanout cts_clock_twin
 estimate_parasitics -placement
 
-# balance
-source $::env(XPIC_FLOW)/clock_balance.tcl
-foreach port {core_clk smp_clk} {
-    balance_clock_tree $port 0.06 400 8
-}
-
 # SRAM taps
 # Each SRAM gets its own buffer beside its clock pins, fed from the tree net
 # whose latency puts the pins sram_lead ahead of the registers' mean at the
@@ -176,6 +170,15 @@ for {set round 0} {$round < 4} {incr round} {
     if {$round == 3 || $off == 0} { puts [join $lines \n] }
     puts "sram taps: round $round, $off taps off target by over 50 ps"
     if {$off == 0} break
+}
+
+# balance
+# After the SRAM taps, which load tree nets: with the balance ahead of them,
+# u_acc_p2's read registers ended 0.19 ns late (cts-10). Before the spare
+# sinks, which the balance would otherwise fill.
+source $::env(XPIC_FLOW)/clock_balance.tcl
+foreach port {core_clk smp_clk} {
+    balance_clock_tree $port 0.06 400 8
 }
 
 # spare sinks near the configuration registers
