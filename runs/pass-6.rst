@@ -1,0 +1,125 @@
+Sixth pass: the clock wire estimate and a balanced tree
+=======================================================
+
+The signed-off base (release 1.0) missed the register skew goal of 0.35 ns at the slow corner:
+0.769 ns after the tree (cts-8) and 1.186 ns on the final database. This pass finds two causes
+on cts-8's and route-5's databases, mends both in the flow, and rebuilds the base from
+placement on. The RTL, the constraints and the floorplan are unchanged. Slack is setup at the
+slow corner in mode ``func`` unless a row says otherwise.
+
+Clock wire resistance
+---------------------
+
+Placement estimates put a net's resistance along its Steiner tree at one value per micron.
+``scripts/derive_rc.py`` took that value as the cuts' and layers' resistance over the total
+wire length, 1.96 ohm/um for the clock, although the via stacks at the pins are not in series
+along a long net. The tree builder sized its tree on that figure, and the flow judged the tree
+on it. Against route-5's extraction, every register's clock was estimated late after the tree,
+by 0.17 to 0.69 ns, and the error differed by up to 0.5 ns between registers of one gate.
+
+The script now fits the clock's wire resistance as the slope of each sink's extracted
+resistance from its driver over their distance, for sinks 20 um and farther: 0.710 ohm/um and
+an intercept of 93 ohm over 1,381 sinks of route-5. ``flow/rc_signoff.tcl`` is refitted to
+route-5; the per-layer and per-cut values, the capacitance and the signal wire's 1.93 ohm/um
+change by under 1%. Register clock latency on cts-8's database, estimated, against route-5's
+extraction (``scripts/latency_correlation.py`` on files that ``scripts/clock_report.tcl``
+writes with ``XPIC_LATENCY_CSV`` set):
+
+::
+
+    clock     corner registers  skew est  skew ext    mean      p5     p95     min     max  (extracted minus estimated, ns)
+    before    slow        6193     0.769     0.715  -0.384  -0.491  -0.249  -0.685  -0.171
+    after     slow        6193     0.821     0.715  -0.017  -0.078  +0.061  -0.101  +0.217
+
+(The fast corner is left out: the routed report reads the nominal extraction there, the
+estimate 0.88 of it.)
+
+The slope fit served the signal wire too in a first version (0.79 ohm/um). Rebuilt from
+placement on it, cts-10 read -0.406 ns after the tree against -0.134 ns in trial cts-9 below,
+which kept the base's global placement: on the lane's ``weight_top[0][22]`` path the clock
+arrivals were equal and the data took 0.31 ns more. Signal nets are mostly short, their pin
+stacks are in series with every sink, and on the per-length total the 200 worst endpoints'
+setup after the tree had averaged route-5's (``excerpts/slack-correlation.txt``), so the
+signal keeps it.
+
+Balance after the tree
+----------------------
+
+With the estimate mended, the tree builder's own tree still spread the registers over 0.54 ns.
+Its balancing of the clock gates' subtrees is coarse: the weight RAMs' read registers came
+0.3 ns after the median, some leaves of ``u_fft`` 0.25 ns before it, and level-5 buffers of
+``u_fft`` drive registers next to deeper branches. ``flow/clock_balance.tcl`` runs in
+``post_cts.tcl`` after the fanout splits and the SRAM taps and before the spare sinks near
+``cfg_regs``, which it would otherwise fill. In timed rounds it moves a clock gate, a tree
+buffer or a single register whose registers all lie within 0.12 ns of each other and over
+0.06 ns from the median onto another net of its own tree, the one whose arrival brings them
+nearest the median. A net takes a new sink only from a ``buf_16`` with fewer than 8
+sinks, a buffer or register moves at most 400 um and a gate 800 um, and nothing crosses a clock
+gate, so every register stays behind the gate that it had. A unit above or below one that moved
+waits for the next round.
+
+Trial cts-9 ran the tree stage on the base's global placement (the one that route-5 came
+from), with the first version's signal wire and the balance ahead of the SRAM taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, after the tree
+     - cts-8
+     - cts-9
+   * - core_clk skew at the registers, slow / fast (ns)
+     - 0.769 / 0.443
+     - 0.295 / 0.214
+   * - free registers' skew, slow (ns)
+     - 0.341
+     - 0.221
+   * - SRAM lead, slow (ns)
+     - 0.379
+     - 0.358
+   * - setup (ns)
+     - -0.168, 2 endpoints
+     - -0.134, 2 endpoints
+   * - hold slow / fast (ns)
+     - +0.032 / +0.064
+     - +0.184 / +0.073
+   * - hold buffers
+     - 1,040
+     - 674
+   * - free sinks on ungated leaves near ``u_cfg``
+     - 46
+     - 44
+
+The balance took eight rounds and 426 moves. cts-9's global route had no overflow and read
+-0.718 ns on 20 endpoints after repair (route-5: -0.640 ns on 21), the same two lane endpoints
+(``weight_top[0][22]`` and ``[20]``) worst in both.
+
+In cts-10 the balance also ran ahead of the SRAM taps and ended at 2.331 to 2.652 ns. The taps
+then loaded tree nets, ``u_acc_p2``'s read registers reached 2.744 ns, and the skew after the
+tree was 0.413 ns, so the balance now follows the taps. cts-10 was stopped in global routing.
+
+Global-route correlation
+------------------------
+
+Global routing read setup 0.30 ns worse than route-5's extraction on the 200 worst endpoints
+(8% within 0.1 ns). Timing route-5's global routes again on its own database reproduces the
+flow's figure (-0.648 ns against -0.621), and on ``u_fft.vi_q[15]`` the clock arrivals agree
+within 0.03 ns while every cell of the data path is slower, by 0.38 ns in all. The cause is the
+capacitance of short nets. Total wire capacitance per net, from the global routes against the
+extraction, both at the slow corner:
+
+::
+
+    extracted       nets  global route over extraction, median (p10, p90)
+      0-5 fF      43,205  1.89 (1.10, 4.11)
+     5-10 fF       7,917  1.19 (0.92, 1.57)
+    10-20 fF       7,137  1.13 (0.91, 1.40)
+    20-50 fF       8,074  1.06 (0.90, 1.31)
+    50-100 fF      3,896  1.03 (0.86, 1.31)
+     >100 fF       2,401  0.94 (0.80, 1.17)
+
+Global routing counts at least a gcell's length of wire and its via stacks on a net that the
+detailed router keeps within a few microns, and six nets in ten are of that kind. The per-layer
+values cannot mend it without making long nets optimistic, which carry the paths that the
+repair must see, and the global router's commands set no smaller gcell, so global-route slack
+is read with this offset: a miss of up to 0.3 ns there on long logic paths is expected to pass once routed, as
+route-5's -0.640 ns became -0.054 ns.
