@@ -57,6 +57,13 @@ compared). The tag v1.0 is on
 the commit that records them; every commit after 337c7ed up to it changes records and documents
 only. The figures below come from the runs named in each row; `runs/runs.rst` lists every run.
 
+After release 1.0 the flow changed for the register skew (`runs/pass-6.rst`): the clock's wire
+resistance in the estimates before routing (`scripts/derive_rc.py`) and a balance step after the
+tree (`flow/clock_balance.tcl`). From commit fd22757 on, `make` builds a base that differs from
+the signed-off one from placement on, and that base has not been signed off yet; release 1.0 (tag
+v1.0) stays the signed-off revision, and the tables below give its figures unless a row names a
+sixth-pass run.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, placed | worst setup slack -0.36 ns at most (5%), slow corner, 5% OCV | -0.29 ns (place-5); -0.46 ns, 7 endpoints, on the frozen RTL (place-7) | `runs/place-timing.rst`, `runs/pass-2.rst` |
@@ -74,7 +81,7 @@ only. The figures below come from the runs named in each row; `runs/runs.rst` li
 | scan | 8 chains within 2% | 8 chains of 839 flops (0.00%), flushed on the final netlist (`make own-checks` after signoff-6) | `scripts/check_floorplan.py`, `scripts/scan_shift.sh` |
 | SRAM clock lead | about 0.35 ns | 0.379 ns slow (mean, cts-8); 0.346 ns slow, 0.198 ns fast (cts-6) | `runs/pass-5.rst`, `runs/excerpts/cts6-clock-report.txt` |
 | spare clock sinks near `cfg_regs` | 8, one ungated | 46 on ungated leaves near `u_cfg` (cts-8); 16 (cts-6) | `runs/pass-5.rst` |
-| clock skew at the registers | under 0.35 ns, slow corner | 0.769 ns after the tree (cts-8), 1.186 ns on the final database (fix-2), with the post-route stage's repeaters and useful-skew buffers; missed | `runs/pass-5.rst` |
+| clock skew at the registers | under 0.35 ns, slow corner | 0.769 ns after the tree (cts-8), 1.186 ns on the final database (fix-2), with the post-route stage's repeaters and useful-skew buffers; missed. Sixth pass: 0.295 ns slow, 0.214 ns fast after the tree (trial cts-9); routed figures not yet made | `runs/pass-5.rst`, `runs/pass-6.rst` |
 | estimate against extraction | 90% of the 200 worst endpoints within 0.1 ns | global route: setup 8%, hold 100%; after the tree: 18% and 78% (route-5; route-4: 50%, 100%, 19%, 82%); missed for setup | `runs/pass-5.rst`, `runs/excerpts/slack-correlation.txt` |
 
 The ECO revision's figures, from its sign-off (floor-12, `runs/eco-floor.rst`):
@@ -259,10 +266,16 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
 - The estimates fitted to route-3's extraction read setup 0.3 ns pessimistic at global route on
   pass 5 (8% of the 200 worst endpoints within 0.1 ns; pass 4: 50%). The RC has not been fitted
   again to route-5.
-- The registers' skew is 0.769 ns at the slow corner after the tree (cts-8) and 1.186 ns on the
-  final database, against a goal of 0.35 ns; the post-route stage's repeaters and useful-skew
-  buffers add to it. Delay stages on early subtrees brought it to 0.34 ns after the tree in pass
-  4 but cost 0.8 ns of setup there, and were left out (`runs/pass-4.rst`).
+- The signed-off base's register skew is 0.769 ns at the slow corner after the tree (cts-8) and
+  1.186 ns on the final database, against a goal of 0.35 ns; the post-route stage's repeaters and
+  useful-skew buffers add to it. Delay stages on early subtrees brought it to 0.34 ns after the
+  tree in pass 4 but cost 0.8 ns of setup there, and were left out (`runs/pass-4.rst`). The
+  sixth pass estimates the clock wires on their own resistance and balances the tree within its
+  gates (0.295 ns after the tree in trial cts-9); its base is being rebuilt and is not signed
+  off, and the post-route stage's effect on its skew is not yet known (`runs/pass-6.rst`).
+- Global routing reads setup about 0.3 ns worse than the extraction, because it counts short
+  nets at 1.9 times their extracted capacitance; the per-layer values cannot correct that
+  without making long nets optimistic (`runs/pass-6.rst`).
 - The ECO revision meets its cell goal with two cells to spare (398 of 400, floor-12). The patch
   adds about four times the 80 gates that the plan expects (325 logic cells against 59 more in
   the patched synthesis), because it copies changed cones and corrects nets gate by gate, and
