@@ -75,6 +75,39 @@ foreach clock [lsort [dict keys $registers]] {
     }
 }
 
+# The post-route stage delays some capture registers on purpose behind
+# postroute_skew_buf_* (useful skew); the tree's own skew leaves them out.
+proc behind_skew_buffer {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return 0 }
+        if {[string match postroute_skew_buf_* [$driver getName]]} { return 1 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+dict for {clock pins} $registers {
+    set times {}
+    set delayed 0
+    dict for {pin corners} $pins {
+        if {[behind_skew_buffer [sta::sta_to_db_pin $pin]]} {
+            incr delayed
+            continue
+        }
+        dict lappend times slow [ns [dict get $corners slow]]
+        dict lappend times fast [ns [dict get $corners fast]]
+    }
+    if {!$delayed} continue
+    puts "  $clock without the $delayed registers behind useful-skew buffers (scheduled offsets):"
+    foreach corner {slow fast} {
+        puts [format "  %-8s %-5s %s" $clock $corner [stats [dict get $times $corner]]]
+    }
+}
+
 # each register's latency, for scripts/latency_correlation.py
 if {[info exists ::env(XPIC_LATENCY_CSV)]} {
     set out [open $::env(XPIC_LATENCY_CSV) w]
