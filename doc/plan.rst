@@ -363,6 +363,11 @@ hold at the fast corner. ``smp_clk`` has its own small tree in the north-west. T
 ``cfg_regs`` keep room for at least eight more sinks within the fanout limit of 8, one of them on
 an ungated leaf.
 
+The registers' skew is to stay under 0.35 ns at the slow corner, the SRAM lead and any useful
+skew that the post-route stage adds on purpose aside. The tree builder balances the gates'
+subtrees coarsely, so after the tree each gate, tree buffer or register whose registers all sit
+on one side of the median is moved onto another net of its own tree, never across a gate.
+
 Test
 ----
 

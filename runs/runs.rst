@@ -651,3 +651,21 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF PASS, 31 checks, lock and record compared
      - ``excerpts/floor12-eco.txt``
+   * - cts-9
+     - trial: the tree stage of the sixth pass's flow (first version) on route-5's global placement, then global routing
+     - -0.134
+     - -0.202
+     - +0.184 slow, +0.073 fast
+     - 0 (global route; -0.718 ns there)
+     - n/j
+     - skew 0.295 ns slow, 0.214 fast; 674 hold buffers
+     - ``pass-6.rst``
+   * - cts-10
+     - the sixth pass from placement on, first version; stopped in global routing
+     - -0.406
+     - -1.601
+     - +0.111 slow, +0.097 fast
+     - n/j
+     - n/j
+     - skew 0.413 ns slow; 726 hold buffers
+     - ``pass-6.rst``
