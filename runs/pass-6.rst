@@ -97,6 +97,20 @@ In cts-10 the balance also ran ahead of the SRAM taps and ended at 2.331 to 2.65
 then loaded tree nets, ``u_acc_p2``'s read registers reached 2.744 ns, and the skew after the
 tree was 0.413 ns, so the balance now follows the taps. cts-10 was stopped in global routing.
 
+Long leaves, tried and not kept
+------------------------------
+
+The tree builder gave some leaves registers far apart: one leaf of ``u_solver``'s gate at
+x = 1,382 um clocks seven ``lambda_q`` registers between x = 204 and 904 um, at a clock slew of
+0.68 ns (estimated, 0.48 ns in cts-8), and 79 register clock pins of cts-9 are over the flow
+SDC's 0.15 ns. The post-route stage mends such pins with a repeater for the farther half of the
+leaf, which adds a buffer to those registers' clock. A trial on cts-9's database before its
+balance split every leaf over a limit by a twin on its parent net, then balanced: at 0.15 ns it
+split 38 leaves and left 6 pins over the limit, at 0.25 ns 12 leaves and 49 pins, and the skew
+came out at 0.349 and 0.348 ns against 0.263 ns without the splits, because the far twin of
+the ``lambda_q`` leaf hangs on a 1.1 mm wire from its parent and no net of ``u_solver``'s tree
+lies near it. The splits were not kept.
+
 Global-route correlation
 ------------------------
 
