@@ -198,14 +198,18 @@ proc balance_clock_tree {clock_port tolerance reach rounds} {
                 set net [[balance_input $driver] getNet]
             }
             if {$above} continue
-            if {![dict exists $arrival [$parent getName]]} continue
+            # The unit's own delay counts from its input pin, since the wire to
+            # it can be long: a leaf of cts-11 reached registers 700 um away at
+            # 0.4 ns after the median.
+            set start [balance_pin_arrival [$inst getName]/[[$input getMTerm] getName]]
+            if {$start eq ""} continue
 
             # candidates in the same tree, within reach
             set tree [dict get $domain [$parent getName]]
             lassign [balance_center $inst] x y
-            # a gate drives its own subtree, so a longer wire to its clock
-            # input costs little
-            set limit [expr {[balance_is_gate $inst] ? 2 * $reach : $reach}]
+            # a gate drives its own subtree and a register only itself, so a
+            # longer wire to either costs little
+            set limit [expr {$register || [balance_is_gate $inst] ? 2 * $reach : $reach}]
             set best ""
             set best_cost [expr {abs($mean - $target) - 0.03}]
             foreach net [balance_tree $tree] {
@@ -219,7 +223,7 @@ proc balance_clock_tree {clock_port tolerance reach rounds} {
                 lassign [balance_center $driver] dx dy
                 set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
                 if {$distance > $limit} continue
-                set predicted [expr {$mean + [dict get $arrival $net_name] - [dict get $arrival [$parent getName]] + 0.0001 * $distance}]
+                set predicted [expr {$mean - $start + [dict get $arrival $net_name] + 0.0001 * $distance}]
                 set cost [expr {abs($predicted - $target) + 0.0002 * $distance}]
                 if {$cost < $best_cost} {
                     set best_cost $cost
