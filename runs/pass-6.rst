@@ -97,6 +97,18 @@ In cts-10 the balance also ran ahead of the SRAM taps and ended at 2.331 to 2.65
 then loaded tree nets, ``u_acc_p2``'s read registers reached 2.744 ns, and the skew after the
 tree was 0.413 ns, so the balance now follows the taps. cts-10 was stopped in global routing.
 
+cts-11 rebuilt the base from placement on with the signal wire as before and the balance after
+the taps. Setup after the tree read -0.044 ns on one endpoint, the best of any pass (cts-8:
+-0.168), hold +0.128 ns slow and +0.100 ns fast, with 619 hold buffers. The skew was 0.525 ns
+at the slow corner (0.339 fast), although 99% of the registers lay within 0.22 ns
+(``reports/clock_cts.csv`` of that build): six ``lambda_q`` registers of ``u_solver`` stood
+0.4 ns after the median on a leaf whose wire reaches 700 um. The balance had predicted each
+move from the arrival at the unit's parent driver, which kept that wire's delay in the unit as
+if it moved along; it now counts a unit's own delay from its input pin, and a register may
+move up to 800 um as a gate may. On cts-11's database three rounds of the mended balance took
+the latest register from 2.947 to 2.855 ns. cts-11 was stopped in global routing and the tree
+stage run again (cts-12).
+
 Long leaves, tried and not kept
 ------------------------------
 

@@ -669,3 +669,12 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - skew 0.413 ns slow; 726 hold buffers
      - ``pass-6.rst``
+   * - cts-11
+     - the sixth pass at fd22757 from placement on (signal wire as before, balance after the SRAM taps); stopped in global routing
+     - -0.044
+     - -0.044
+     - +0.128 slow, +0.100 fast
+     - n/j
+     - n/j
+     - skew 0.525 ns slow, 0.339 fast (99% of registers within 0.22 ns); 619 hold buffers
+     - ``pass-6.rst``
