@@ -109,6 +109,52 @@ move up to 800 um as a gate may. On cts-11's database three rounds of the mended
 the latest register from 2.947 to 2.855 ns. cts-11 was stopped in global routing and the tree
 stage run again (cts-12).
 
+cts-12, the tree stage again at bb019ec on cts-11's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, after the tree
+     - cts-8 (route-5)
+     - cts-11
+     - cts-12
+   * - setup (ns)
+     - -0.168, 2 endpoints
+     - -0.044, 1 endpoint
+     - +0.003
+   * - hold slow / fast (ns)
+     - +0.032 / +0.064
+     - +0.128 / +0.100
+     - +0.104 / +0.100
+   * - core_clk skew at the registers, slow / fast (ns)
+     - 0.769 / 0.443
+     - 0.525 / 0.339
+     - 0.558 / 0.376
+   * - the same without the six ``lambda_q`` registers, slow (ns)
+     - n/j
+     - n/j
+     - 0.404
+   * - SRAM lead, slow (ns)
+     - 0.379
+     - n/j
+     - 0.439
+   * - hold buffers
+     - 1,040
+     - 619
+     - 610
+   * - free sinks on ungated leaves near ``u_cfg``
+     - 46
+     - 33
+     - 40
+
+The six ``lambda_q`` registers did not move: no net of ``u_solver``'s tree with room lies
+within 800 um of them, and they stay at 2.94 to 3.00 ns against a median of 2.55 ns. Five
+``acc_p2_wdata`` registers follow at 2.84 ns. A trial on cts-12's database gave registers left
+that late a new ``buf_8`` leaf beside them, fed from the tree net whose arrival suited: the
+feeding wires ran 500 to 1,240 um and the latest register came out at 3.067 ns, so it was not
+kept. The SRAM taps ran against the registers before the balance, and four of them stayed over
+50 ps off their target, which leaves the lead at 0.439 ns rather than about 0.35.
+
 Long leaves, tried and not kept
 ------------------------------
 

@@ -678,3 +678,12 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - skew 0.525 ns slow, 0.339 fast (99% of registers within 0.22 ns); 619 hold buffers
      - ``pass-6.rst``
+   * - cts-12
+     - the sixth pass's tree at bb019ec, on cts-11's placement; then global and detailed routing (route-6)
+     - +0.003
+     - 0
+     - +0.104 slow, +0.100 fast
+     - see route-6
+     - n/j
+     - skew 0.558 ns slow, 0.376 fast; 0.404 ns without six ``lambda_q`` registers; SRAM lead 0.439 ns; 610 hold buffers
+     - ``pass-6.rst``
