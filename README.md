@@ -67,7 +67,7 @@ sixth-pass run.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, placed | worst setup slack -0.36 ns at most (5%), slow corner, 5% OCV | -0.29 ns (place-5); -0.46 ns, 7 endpoints, on the frozen RTL (place-7) | `runs/place-timing.rst`, `runs/pass-2.rst` |
-| core clock, after the tree | 0 ns | -0.168 ns setup on 2 lane endpoints, +0.032 ns hold slow, +0.064 ns fast (cts-8, estimates on the RC fitted to the sign-off extraction); pass 4: +0.097 ns (cts-6) | `runs/pass-5.rst` |
+| core clock, after the tree | 0 ns | -0.168 ns setup on 2 lane endpoints, +0.032 ns hold slow, +0.064 ns fast (cts-8, estimates on the RC fitted to the sign-off extraction); pass 4: +0.097 ns (cts-6). Sixth pass: +0.003 ns setup, +0.104 ns hold slow, +0.100 ns fast (cts-12) | `runs/pass-5.rst`, `runs/pass-6.rst` |
 | core clock, signed off | 0 ns setup and hold, every mode and corner | setup +0.229 ns at the slow corner, hold +0.136 ns at the fast (signoff-6); signoff-5, before the clean-up stage: -0.028 ns setup, -0.063 ns hold fast | `runs/excerpts/signoff6-report.txt`, `runs/pass-5.rst` |
 | electrical, clock slew | Liberty's limits; 150 ps at typical | 0 slew, 0 capacitance, 0 fanout misses; slowest register clock pin 121.96 ps at typical (signoff-6); signoff-5: 1 SRAM output at 64.43 fF, 1 clock pin at 152.4 ps | `runs/excerpts/signoff6-report.txt` |
 | power | on the bench workload | 48.71 mW (signoff-6); 48.9 mW (signoff-5) | `runs/excerpts/signoff6-report.txt` |
@@ -75,13 +75,13 @@ sixth-pass run.
 | latency less solve time | at most 13,452 cycles | 7,177 (11,273 at one lane) | bench `workload` |
 | solver lanes | 1 to 3, nearest 32,000 instances | 1 (45,813 logic cells at the trial synthesis; 46,996 in the final netlist of the fifth pass) | `runs/synth-lanes.rst`, `scripts/check_netlist.py` |
 | outline | 2.2:1, 50% utilization | die 2902.08 x 1319.22 um (2.200:1), core 2841.60 x 1258.74 um, 49.9% as sized, 51.6% placed with macros | flow `floorplan`, place-8 |
-| global route | no overflow | 0 (route-5, route-4, route-3); 45 before the capacity change (route-1) | `runs/pass-5.rst`, `runs/pass-2.rst` |
+| global route | no overflow | 0 (route-5, route-4, route-3); 45 before the capacity change (route-1). Sixth pass: 0, setup -0.455 ns on 25 endpoints after repair (route-5: -0.640 ns on 21), hold +0.100 ns (route-6) | `runs/pass-5.rst`, `runs/pass-2.rst`, `runs/pass-6.rst` |
 | DRC, LVS, routing | clean | DRC 0 markers on the kit's main decks (extra decks left out as at a release), LVS and routing pass (signoff-6) | `runs/excerpts/signoff6-report.txt` |
 | IR drop | 3% per rail | 0.26% (3.1 mV) on VSS, 0.18% on VDD, static (signoff-6) | `runs/pass-5.rst` |
 | scan | 8 chains within 2% | 8 chains of 839 flops (0.00%), flushed on the final netlist (`make own-checks` after signoff-6) | `scripts/check_floorplan.py`, `scripts/scan_shift.sh` |
 | SRAM clock lead | about 0.35 ns | 0.379 ns slow (mean, cts-8); 0.346 ns slow, 0.198 ns fast (cts-6) | `runs/pass-5.rst`, `runs/excerpts/cts6-clock-report.txt` |
 | spare clock sinks near `cfg_regs` | 8, one ungated | 46 on ungated leaves near `u_cfg` (cts-8); 16 (cts-6) | `runs/pass-5.rst` |
-| clock skew at the registers | under 0.35 ns, slow corner | 0.769 ns after the tree (cts-8), 1.186 ns on the final database (fix-2), with the post-route stage's repeaters and useful-skew buffers; missed. Sixth pass: 0.295 ns slow, 0.214 ns fast after the tree (trial cts-9); routed figures not yet made | `runs/pass-5.rst`, `runs/pass-6.rst` |
+| clock skew at the registers | under 0.35 ns, slow corner | 0.769 ns after the tree (cts-8), 1.186 ns on the final database (fix-2), with the post-route stage's repeaters and useful-skew buffers; missed. Sixth pass: 0.558 ns slow, 0.376 ns fast after the tree (cts-12), 0.404 ns without six `lambda_q` registers that no net of their tree reaches; 0.295 ns in trial cts-9 on the base's placement; routed figures not yet made | `runs/pass-5.rst`, `runs/pass-6.rst` |
 | estimate against extraction | 90% of the 200 worst endpoints within 0.1 ns | global route: setup 8%, hold 100%; after the tree: 18% and 78% (route-5; route-4: 50%, 100%, 19%, 82%); missed for setup | `runs/pass-5.rst`, `runs/excerpts/slack-correlation.txt` |
 
 The ECO revision's figures, from its sign-off (floor-12, `runs/eco-floor.rst`):
@@ -271,8 +271,10 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   useful-skew buffers add to it. Delay stages on early subtrees brought it to 0.34 ns after the
   tree in pass 4 but cost 0.8 ns of setup there, and were left out (`runs/pass-4.rst`). The
   sixth pass estimates the clock wires on their own resistance and balances the tree within its
-  gates (0.295 ns after the tree in trial cts-9); its base is being rebuilt and is not signed
-  off, and the post-route stage's effect on its skew is not yet known (`runs/pass-6.rst`).
+  gates: 0.558 ns after the tree in cts-12, where six `lambda_q` registers of `u_solver` stay
+  0.4 ns late on a leaf wire of 700 um with no net of their tree within 800 um, and 0.404 ns
+  without them. Its base is being rebuilt and is not signed off, and the post-route stage's
+  effect on its skew is not yet known (`runs/pass-6.rst`).
 - Global routing reads setup about 0.3 ns worse than the extraction, because it counts short
   nets at 1.9 times their extracted capacitance; the per-layer values cannot correct that
   without making long nets optimistic (`runs/pass-6.rst`).
