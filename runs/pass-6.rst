@@ -155,6 +155,11 @@ feeding wires ran 500 to 1,240 um and the latest register came out at 3.067 ns, 
 kept. The SRAM taps ran against the registers before the balance, and four of them stayed over
 50 ps off their target, which leaves the lead at 0.439 ns rather than about 0.35.
 
+route-6, global routing of cts-12: no overflow (34.2% of the resources, route-5 33.6%), setup
+-0.455 ns on 25 endpoints after repair (route-5: -0.640 ns on 21), the lane's ``result`` and
+``weight_top`` registers worst, and hold +0.100 ns after 151 buffers, where route-5 had left
+-0.166 ns at ``u_acc_p2``'s ``A_DIN[30]``.
+
 Long leaves, tried and not kept
 ------------------------------
 
