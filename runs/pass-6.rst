@@ -160,6 +160,60 @@ route-6, global routing of cts-12: no overflow (34.2% of the resources, route-5 
 ``weight_top`` registers worst, and hold +0.100 ns after 151 buffers, where route-5 had left
 -0.166 ns at ``u_acc_p2``'s ``A_DIN[30]``.
 
+Detailed routing of route-6 took 35 minutes and ended with 0 violations. The first post-route
+round's timing of the router's own wires, on the kit's extraction, before any repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, routed, before post-route repair
+     - route-5
+     - route-6
+   * - setup, slow (ns)
+     - -0.054
+     - -0.002
+   * - hold slow / typical / fast (ns)
+     - -0.097 / n/j / n/j
+     - +0.137 / +0.044 / -0.038
+   * - slew / capacitance misses (flow limits)
+     - 23 / 120 (route-4)
+     - 89 / 24
+   * - core_clk skew at the registers, slow / fast (ns)
+     - 0.715 / 0.315
+     - 0.421 / 0.275
+   * - SRAM lead, slow (ns)
+     - n/j
+     - 0.441
+
+On the extraction the ``lambda_q`` registers are no longer the latest; the spread runs from
+``u_acc``'s ``acc_p2_wdata[0]`` at 2.308 ns to ``u_cap_h1``'s read registers at 2.729 ns.
+Register clock latency, estimated after the tree against the extraction (cts-12 against
+route-6):
+
+::
+
+    clock     corner registers  skew est  skew ext    mean      p5     p95     min     max  (extracted minus estimated, ns)
+    core_clk  slow        6193     0.558     0.421  -0.071  -0.135  +0.086  -0.329  +0.181
+
+Endpoint slack against the extraction (``scripts/slack_correlation.py``,
+``excerpts/slack-correlation.txt``):
+
+::
+
+    check  stage    endpoints  within    mean     p10     p50     p90  (stage minus routed, ns)
+    setup  cts            200     30%  -0.093  -0.360  -0.110  +0.133
+    setup  grt            200      8%  -0.334  -0.457  -0.346  -0.149
+           routed   worst -0.002 ns, 200th +0.725 ns
+    hold   cts            200     89%  +0.042  +0.000  +0.026  +0.103
+    hold   grt            200    100%  +0.014  -0.000  +0.011  +0.032
+           routed   worst -0.038 ns, 200th +0.115 ns
+
+After the tree, setup is now within 0.1 ns for 30% of the 200 worst endpoints (route-5: 18%)
+and hold for 89% (78%). Global routing stays 0.33 ns pessimistic for setup, as found above.
+The post-route loop then started its first repair, with its margins of pass 5 (hold 0.2 ns):
+it found 4,323 endpoints under that margin. This stop ended during the loop, so the loop, the
+clean-up, the final stage and the sign-off of this base have not run.
+
 Long leaves, tried and not kept
 ------------------------------
 

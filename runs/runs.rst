@@ -687,3 +687,12 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - skew 0.558 ns slow, 0.376 fast; 0.404 ns without six ``lambda_q`` registers; SRAM lead 0.439 ns; 610 hold buffers
      - ``pass-6.rst``
+   * - route-6
+     - global and detailed routing of cts-12, timed on the first post-route round's extraction; the loop then stopped with the session
+     - -0.002
+     - -0.002
+     - +0.137 slow, +0.044 typ, -0.038 fast
+     - 0
+     - 0 (detailed routing)
+     - skew 0.421 ns slow, 0.275 fast on the extraction; 89 slew and 24 capacitance misses to the flow's limits
+     - ``pass-6.rst``
