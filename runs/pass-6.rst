@@ -176,7 +176,7 @@ round's timing of the router's own wires, on the kit's extraction, before any re
      - -0.097 / n/j / n/j
      - +0.137 / +0.044 / -0.038
    * - slew / capacitance misses (flow limits)
-     - 23 / 120 (route-4)
+     - n/j
      - 89 / 24
    * - core_clk skew at the registers, slow / fast (ns)
      - 0.715 / 0.315
@@ -211,8 +211,8 @@ Endpoint slack against the extraction (``scripts/slack_correlation.py``,
 After the tree, setup is now within 0.1 ns for 30% of the 200 worst endpoints (route-5: 18%)
 and hold for 89% (78%). Global routing stays 0.33 ns pessimistic for setup, as found above.
 The post-route loop then started its first repair, with its margins of pass 5 (hold 0.2 ns):
-it found 4,323 endpoints under that margin. This stop ended during the loop, so the loop, the
-clean-up, the final stage and the sign-off of this base have not run.
+it found 4,323 endpoints under that margin. The run was ended during that round, so the loop,
+the clean-up, the final stage and the sign-off of this base have not run.
 
 Long leaves, tried and not kept
 ------------------------------

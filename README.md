@@ -81,8 +81,8 @@ sixth-pass run.
 | scan | 8 chains within 2% | 8 chains of 839 flops (0.00%), flushed on the final netlist (`make own-checks` after signoff-6) | `scripts/check_floorplan.py`, `scripts/scan_shift.sh` |
 | SRAM clock lead | about 0.35 ns | 0.379 ns slow (mean, cts-8); 0.346 ns slow, 0.198 ns fast (cts-6) | `runs/pass-5.rst`, `runs/excerpts/cts6-clock-report.txt` |
 | spare clock sinks near `cfg_regs` | 8, one ungated | 46 on ungated leaves near `u_cfg` (cts-8); 16 (cts-6) | `runs/pass-5.rst` |
-| clock skew at the registers | under 0.35 ns, slow corner | 0.769 ns after the tree (cts-8), 1.186 ns on the final database (fix-2), with the post-route stage's repeaters and useful-skew buffers; missed. Sixth pass: 0.558 ns slow, 0.376 ns fast after the tree (cts-12), 0.404 ns without six `lambda_q` registers that no net of their tree reaches; 0.295 ns in trial cts-9 on the base's placement; routed figures not yet made | `runs/pass-5.rst`, `runs/pass-6.rst` |
-| estimate against extraction | 90% of the 200 worst endpoints within 0.1 ns | global route: setup 8%, hold 100%; after the tree: 18% and 78% (route-5; route-4: 50%, 100%, 19%, 82%); missed for setup | `runs/pass-5.rst`, `runs/excerpts/slack-correlation.txt` |
+| clock skew at the registers | under 0.35 ns, slow corner | 0.769 ns after the tree (cts-8), 1.186 ns on the final database (fix-2), with the post-route stage's repeaters and useful-skew buffers; missed. Sixth pass: 0.558 ns slow, 0.376 ns fast after the tree (cts-12), 0.404 ns without six `lambda_q` registers that no net of their tree reaches; 0.295 ns in trial cts-9 on the base's placement; 0.421 ns slow, 0.275 ns fast on route-6's extraction before post-route repair (route-5: 0.715 ns); final figure not yet made | `runs/pass-5.rst`, `runs/pass-6.rst` |
+| estimate against extraction | 90% of the 200 worst endpoints within 0.1 ns | global route: setup 8%, hold 100%; after the tree: 18% and 78% (route-5; route-4: 50%, 100%, 19%, 82%); missed for setup. Sixth pass (route-6): global route 8% and 100%, after the tree 30% and 89%; clock latency after the tree within -0.135 to +0.086 ns of the extraction for 90% of the registers | `runs/pass-5.rst`, `runs/pass-6.rst`, `runs/excerpts/slack-correlation.txt` |
 
 The ECO revision's figures, from its sign-off (floor-12, `runs/eco-floor.rst`):
 
@@ -273,8 +273,10 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   sixth pass estimates the clock wires on their own resistance and balances the tree within its
   gates: 0.558 ns after the tree in cts-12, where six `lambda_q` registers of `u_solver` stay
   0.4 ns late on a leaf wire of 700 um with no net of their tree within 800 um, and 0.404 ns
-  without them. Its base is being rebuilt and is not signed off, and the post-route stage's
-  effect on its skew is not yet known (`runs/pass-6.rst`).
+  without them, and 0.421 ns on route-6's extraction before post-route repair, where setup read
+  -0.002 ns and hold -0.038 ns at the fast corner. Its base is not signed off: the post-route
+  loop, the clean-up, the final stage and sign-off have not run on it, and their effect on its
+  skew is not known (`runs/pass-6.rst`).
 - Global routing reads setup about 0.3 ns worse than the extraction, because it counts short
   nets at 1.9 times their extracted capacitance; the per-layer values cannot correct that
   without making long nets optimistic (`runs/pass-6.rst`).
