@@ -59,7 +59,7 @@ only. The figures below come from the runs named in each row; `runs/runs.rst` li
 
 After release 1.0 the flow changed for the register skew (`runs/pass-6.rst`): the clock's wire
 resistance in the estimates before routing (`scripts/derive_rc.py`) and a balance step after the
-tree (`flow/clock_balance.tcl`). From commit fd22757 on, `make` builds a base that differs from
+tree (`flow/clock_balance.tcl`). From commit 6f9b978 on, `make` builds a base that differs from
 the signed-off one from placement on, and that base has not been signed off yet; release 1.0 (tag
 v1.0) stays the signed-off revision, and the tables below give its figures unless a row names a
 sixth-pass run.
