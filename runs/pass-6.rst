@@ -215,7 +215,7 @@ it found 4,323 endpoints under that margin. The run was ended during that round,
 the clean-up, the final stage and the sign-off of this base have not run.
 
 Long leaves, tried and not kept
-------------------------------
+-------------------------------
 
 The tree builder gave some leaves registers far apart: one leaf of ``u_solver``'s gate at
 x = 1,382 um clocks seven ``lambda_q`` registers between x = 204 and 904 um, at a clock slew of
