@@ -53,9 +53,9 @@ Its balancing of the clock gates' subtrees is coarse: the weight RAMs' read regi
 ``cfg_regs``, which it would otherwise fill. In timed rounds it moves a clock gate, a tree
 buffer or a single register whose registers all lie within 0.12 ns of each other and over
 0.06 ns from the median onto another net of its own tree, the one whose arrival brings them
-nearest the median. A net takes a new sink only from a ``buf_16`` with fewer than 8
-sinks, a buffer or register moves at most 400 um and a gate 800 um, and nothing crosses a clock
-gate, so every register stays behind the gate that it had. A unit above or below one that moved
+nearest the median. Only a net that a ``buf_16`` drives with fewer than 8 sinks takes a new
+sink, a buffer moves at most 400 um and a gate or a register 800 um, and nothing crosses a
+clock gate, so every register stays behind the gate that it had. A unit above or below one that moved
 waits for the next round.
 
 Trial cts-9 ran the tree stage on the base's global placement (the one that route-5 came
