@@ -100,7 +100,7 @@ tree was 0.413 ns, so the balance now follows the taps. cts-10 was stopped in gl
 cts-11 rebuilt the base from placement on with the signal wire as before and the balance after
 the taps. Setup after the tree read -0.044 ns on one endpoint, the best of any pass (cts-8:
 -0.168), hold +0.128 ns slow and +0.100 ns fast, with 619 hold buffers. The skew was 0.525 ns
-at the slow corner (0.339 fast), although 99% of the registers lay within 0.22 ns
+at the slow corner (0.339 fast), although 98.5% of the registers lay within 0.22 ns
 (``reports/clock_cts.csv`` of that build): six ``lambda_q`` registers of ``u_solver`` stood
 0.4 ns after the median on a leaf whose wire reaches 700 um. The balance had predicted each
 move from the arrival at the unit's parent driver, which kept that wire's delay in the unit as

@@ -676,7 +676,7 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - +0.128 slow, +0.100 fast
      - n/j
      - n/j
-     - skew 0.525 ns slow, 0.339 fast (99% of registers within 0.22 ns); 619 hold buffers
+     - skew 0.525 ns slow, 0.339 fast (98.5% of registers within 0.22 ns); 619 hold buffers
      - ``pass-6.rst``
    * - cts-12
      - the sixth pass's tree at bb019ec, on cts-11's placement; then global and detailed routing (route-6)
