@@ -254,3 +254,22 @@ values cannot mend it without making long nets optimistic, which carry the paths
 repair must see, and the global router's commands set no smaller gcell, so global-route slack
 is read with this offset: a miss of up to 0.3 ns there on long logic paths is expected to pass once routed, as
 route-5's -0.640 ns became -0.054 ns.
+
+The same netlist timed on placement estimates instead: route-6's global-route database
+(``5_1_grt.odb``, whose netlist detailed routing keeps) was timed in a session of its own on the
+project's RC with Steiner-tree estimates (``scripts/stage_slacks.tcl``, ``XPIC_PARASITICS=placement``)
+and compared with route-6's extraction (``excerpts/slack-correlation.txt``):
+
+::
+
+    check  stage          endpoints  within    mean     p10     p50     p90  (stage minus routed, ns)
+    setup  grt                  200      8%  -0.334  -0.457  -0.346  -0.149
+    setup  grt-placement        200     58%  +0.069  -0.104  +0.066  +0.203
+    hold   grt                  200    100%  +0.014  -0.000  +0.011  +0.032
+    hold   grt-placement        200     86%  +0.044  +0.001  +0.028  +0.113
+
+The Steiner estimate leaves out the short nets' gcell overhead and reads setup 0.07 ns
+optimistic on average, within 0.1 ns for 58% of the 200 worst endpoints against 8%, while hold
+loses 14 points. The flow's repair at global route still times the global routes; repairing
+there on placement estimates, with a setup margin of about 0.1 ns for the optimistic tail, has
+not been built or run.
