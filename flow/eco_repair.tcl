@@ -63,6 +63,13 @@ close $in
 proc is_eco_cell {name} {
     return [expr {[dict exists $::eco_cells $name] || [string match eco_repair_* $name]}]
 }
+# A buffer that an earlier round put in for slew or capacitance already holds
+# the ECO's loads that it took. Putting it behind one more buffer changes
+# nothing on the net over the limit, and in floor-12 that added 6 cells on two
+# nets in three rounds: such a buffer is not counted as a load to move.
+proc is_repair_buffer {name} {
+    return [string match eco_repair_buffer_* $name]
+}
 if {![dict size $::eco_cells]} { error "eco_repair: no cell listed in $::env(XPIC_ECO_CELLS)" }
 
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -123,7 +130,8 @@ dict for {name net} $nets {
         set input [$iterm getNet]
         if {![$iterm isInputSignal] || $input eq "NULL" || [$input getSigType] ne "SIGNAL"} continue
         foreach load [$input getITerms] {
-            if {[$load isInputSignal] && [is_eco_cell [[$load getInst] getName]]} {
+            set load_name [[$load getInst] getName]
+            if {[$load isInputSignal] && [is_eco_cell $load_name] && ![is_repair_buffer $load_name]} {
                 puts "eco_repair: $name over a limit, its driver's input [$input getName] has loads of the ECO"
                 dict set nets [$input getName] $input
                 dict set ::upstream [$input getName] 1
@@ -138,7 +146,7 @@ dict for {name net} $nets {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
-        } elseif {[is_eco_cell [[$iterm getInst] getName]]} {
+        } elseif {[is_eco_cell [[$iterm getInst] getName]] && ![is_repair_buffer [[$iterm getInst] getName]]} {
             lappend eco_loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         }
     }
