@@ -797,3 +797,25 @@ on the base (release-base-3). After the ECO's rows of ``runs/signoff.csv`` were 
 from the copy, with the lock laid beside it, passed 31 checks on floor-12's build, the lock and
 the record among them (release-eco-1, ``runs/excerpts/floor12-eco.txt``). The tag v1.0 marks
 the commit that records both; from 337c7ed to it only records and documents change.
+
+ecotest-1: a round that does not buffer its own buffers
+-------------------------------------------------------
+
+From d1db1f9, ``flow/eco_repair.tcl`` does not count a buffer that an earlier round put in for
+slew or capacitance (``eco_repair_buffer_*``) as a load of the ECO to move behind another
+buffer. One round with it, on floor-12's round-1 database (the input of floor-12's round 2),
+in a scratch work folder with 4 threads:
+
+.. code-block:: text
+
+    before: slow max +0.070 ns, fast min +0.136 ns, 8 slew, 2 capacitance, 0 drivers over the fanout limit
+    eco_repair: _078778_ over a limit, driven by base cell _166413_ without loads of the ECO, left
+    eco_repair: eco_floor_net_284 over a limit, buffered beside eco_floor_285 by eco_repair_buffer_0
+    eco_repair: eco_floor_repeater_net_19 over a limit, eco_floor_repeater_19 sized up to sg13g2_buf_16
+    eco_repair: 1 drivers sized up and 1 buffers for slew and capacitance
+    repaired: slow max +0.070 ns, fast min +0.136 ns, 8 slew, 2 capacitance
+
+floor-12's round 2 added three buffers on the same database, two of them for ``_078775_`` and
+``net31084``. The base net ``_078778_`` stays at its slew against the flow SDC's 0.75 ns, as it
+did in floor-12 (Liberty's limit, which sign-off judges, is 2.5 ns). Release 1.0's ECO revision
+was built before this change.

@@ -255,7 +255,7 @@ repair must see, and the global router's commands set no smaller gcell, so globa
 is read with this offset: a miss of up to 0.3 ns there on long logic paths is expected to pass once routed, as
 route-5's -0.640 ns became -0.054 ns.
 
-The same netlist timed on placement estimates instead: route-6's global-route database
+The same netlist timed on placement estimates instead (grt-place-1): route-6's global-route database
 (``5_1_grt.odb``, whose netlist detailed routing keeps) was timed in a session of its own on the
 project's RC with Steiner-tree estimates (``scripts/stage_slacks.tcl``, ``XPIC_PARASITICS=placement``)
 and compared with route-6's extraction (``excerpts/slack-correlation.txt``):

@@ -696,3 +696,21 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0 (detailed routing)
      - skew 0.421 ns slow, 0.275 fast on the extraction; 89 slew and 24 capacitance misses to the flow's limits
      - ``pass-6.rst``
+   * - grt-place-1
+     - route-6's global-route database timed on placement estimates (``scripts/stage_slacks.tcl``)
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - setup within 0.1 ns of route-6's extraction for 58% of the 200 worst endpoints (global routes: 8%), hold 86% (100%)
+     - ``pass-6.rst``
+   * - ecotest-1
+     - one ECO repair round (d1db1f9) on floor-12's round-1 database
+     - +0.070
+     - 0
+     - +0.136 fast
+     - n/j
+     - n/j
+     - 1 buffer and 1 sizing (floor-12's round 2: 3 buffers); 8 slew and 2 capacitance misses to the flow SDC left
+     - ``eco-floor.rst``

@@ -290,7 +290,9 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   puts those loads behind one more buffer, even when an earlier round's buffer already holds
   them. In floor-12 this took 6 of the 398 cells on two nets (`_078775_`, `net31084`), and the
   base net `_078778_` stayed at 0.823 ns (Liberty's limit, which sign-off judges, is 2.5 ns).
-  The script is unchanged, since the signed-off revision was built with it.
+  From commit d1db1f9 a round no longer counts an earlier round's slew buffer as a load to move:
+  one round run with it on floor-12's round-1 database (ecotest-1, `runs/eco-floor.rst`) left both nets and added one
+  buffer, where floor-12's round 2 added three. Release 1.0's ECO revision was built before it.
 - The ECO's rules in the Makefile follow file dates, not content, unlike the base's stages.
 - In `make signoff`, the ECO's `signoff run` reads the lock as N/A, since it starts from the
   patched copy in `build/eco/src`; the lock was compared on the ECO revision only by its
