@@ -22,6 +22,13 @@ BIASED_BITS = 4096
 WIDTH = UNIFORM_BITS + BIASED_BITS
 MASK = (1 << WIDTH) - 1
 MAX_FANOUT = 8
+# A base net that lies deeper than this behind the first cell that computes
+# its function (a buffer is one stage, a hold delay cell three) is not reused
+# where one new gate computes it: on the sixth pass the lane's ~shift[3] had
+# room only on the fourth buf_1 of a chain behind a hold delay cell, 2.8 ns
+# after the register, and the FLOORED path missed setup by 0.132 ns (floor-13).
+MAX_COPY_DEPTH = 2
+DELAY_CELL_DEPTH = 3
 # substitutions inside the old cones: levels searched back from each target,
 # and resimulations tried
 RECTIFY_DEPTH = 12
@@ -103,6 +110,10 @@ def kind_of(library, master):
 
 def is_buffer(master):
     return master.startswith("sg13g2_buf_") or master.startswith("sg13g2_dlygate")
+
+
+def is_delay_cell(master):
+    return master.startswith("sg13g2_dlygate")
 
 
 # netlists
@@ -586,6 +597,37 @@ class Patch:
         x, y = self.base.location[driver[0]]
         return abs(x - point[0]) + abs(y - point[1])
 
+    def depth(self, net):
+        """Stages of buffers and delay cells between a base net and the first
+        cell before it that is neither (a delay cell counts DELAY_CELL_DEPTH)."""
+        stages = 0
+        seen = {net}
+        while True:
+            driver = self.base.driver.get(net)
+            if driver is None or driver[0] == "port" or not is_buffer(self.base.masters[driver[0]]):
+                return stages
+            stages += DELAY_CELL_DEPTH if is_delay_cell(self.base.masters[driver[0]]) else 1
+            source = self.base.cells[driver[0]].get("A")
+            if source is None or source in seen:
+                return stages
+            seen.add(source)
+            net = source
+
+    def behind_delay_cell(self, net):
+        """Whether a chain of buffers up to the net holds a delay cell."""
+        seen = {net}
+        while True:
+            driver = self.base.driver.get(net)
+            if driver is None or driver[0] == "port" or not is_buffer(self.base.masters[driver[0]]):
+                return False
+            if is_delay_cell(self.base.masters[driver[0]]):
+                return True
+            source = self.base.cells[driver[0]].get("A")
+            if source is None or source in seen:
+                return False
+            seen.add(source)
+            net = source
+
     def candidate(self, bits, point, tie=False, any_fanout=False, synth_net=None):
         found = []
         for net in self.by_function.get(bits, []):
@@ -598,6 +640,16 @@ class Patch:
             found.append(net)
         if not found:
             return None
+        # where one new gate computes the net, a copy deep in a buffer chain is
+        # not taken: the gate is built from its inputs instead
+        if synth_net is not None and not isinstance(synth_net, tuple) and self.copy_cost(synth_net) <= 1:
+            shallow = [net for net in found if self.depth(net) <= MAX_COPY_DEPTH]
+            if not shallow:
+                deepest = min(found, key=lambda net: (self.depth(net), net))
+                self.log.append("%s: every base copy with room lies %d or more stages deep (%s), built anew"
+                                % (synth_net, self.depth(deepest), deepest))
+                return None
+            found = shallow
         return min(found, key=lambda net: (self.distance(net, point), net))
 
     def new_net(self):
@@ -673,7 +725,9 @@ class Patch:
             # copies, chosen again for each load: the seven new flops took one
             # copy of the reset together and broke its slew limit.
             source = self.base.port_net[pin] if kind == "port" else self.source_net(cell, pin)
-            copies = [copy for copy in self.buffered(source) if self.load_count(copy) < MAX_FANOUT]
+            # a copy behind a hold delay cell is 0.8 ns late at the slow corner
+            copies = [copy for copy in self.buffered(source) if self.load_count(copy) < MAX_FANOUT
+                      and not self.behind_delay_cell(copy)]
             if kind == "port":
                 # a port's own net runs from its pin, and its input buffer's net stands inside
                 copies = [copy for copy in copies if copy != source] or copies
@@ -1606,6 +1660,8 @@ class Patch:
             return load[0] in ("new", "flop") and (load[1], load[2]) not in self.critical_pins
 
         moved = buffers = 0
+        # buffers that this pass adds, by the root of the base's buffer tree they hang on
+        tree_buffers = defaultdict(list)
         # A register's copies carry the base's own paths from it (the lane's
         # shift into the barrel shift), so where one of them is over the
         # limit, the new cells' loads on all of its copies go behind buffers
@@ -1681,8 +1737,31 @@ class Patch:
                 if kept >= 0 and len(free) - kept <= MAX_FANOUT * groups:
                     break
             else:
-                self.log.append("fanout: %s drives %d loads, %d of them fixed, and is left over the limit"
-                                % (net, len(loads[net]), fixed))
+                # Every copy of the value is full with its fixed loads (on
+                # the sixth pass a mask net of the lane's corrections held 8
+                # select pins of the base and one load of the patch, whose
+                # buffer would have made 9): the free loads go to a buffer that
+                # this pass added on another net of the same buffer tree, if
+                # it has room.
+                spare = [copy for copy in tree_buffers.get(self.root_of(net), [])
+                         if len(loads[copy]) < MAX_FANOUT]
+                for load in free:
+                    if len(loads[net]) <= MAX_FANOUT:
+                        break
+                    room = [copy for copy in spare if len(loads[copy]) < MAX_FANOUT]
+                    if not room:
+                        break
+                    here = point_of(load)
+                    found = min(room, key=lambda copy: (manhattan(driver_point(copy), here)
+                                                        if here and driver_point(copy) else 0, copy))
+                    loads[net].remove(load)
+                    move(load, found)
+                    moved += 1
+                    self.log.append("fanout: %s, a load of the patch moved to %s, a buffer of the same tree"
+                                    % (net, found))
+                if len(loads[net]) > MAX_FANOUT:
+                    self.log.append("fanout: %s drives %d loads, %d of them fixed, and is left over the limit"
+                                    % (net, len(loads[net]), fixed))
                 continue
             far = sorted(free[kept:], key=lambda load: (point_of(load) or (0, 0), load))
             size = -(-len(far) // groups)
@@ -1699,6 +1778,8 @@ class Patch:
                     loads[net].remove(load)
                     move(load, output)
                 loads[net].append(("new", buffer, "A"))
+                if net in self.base.driver:
+                    tree_buffers[self.root_of(net)].append(output)
                 buffers += 1
             self.log.append("fanout: %s drove %d loads, %d moved behind %d buffers"
                             % (net, before, len(far), groups))
