@@ -819,3 +819,40 @@ floor-12's round 2 added three buffers on the same database, two of them for ``_
 ``net31084``. The base net ``_078778_`` stays at its slew against the flow SDC's 0.75 ns, as it
 did in floor-12 (Liberty's limit, which sign-off judges, is 2.5 ns). Release 1.0's ECO revision
 was built before this change.
+
+floor-13: the ECO on the sixth-pass base, stopped before sign-off
+-----------------------------------------------------------------
+
+``make signoff NUM_CORES=8`` at 44bde4b laid the ECO out on the sixth-pass base's final
+database beside signoff-13 (``build/xpic-eco/logs``):
+
+.. code-block:: text
+
+    patch: logic cells added 298, twins 3, repeaters 24, registers 7: cells added 332, removed 74
+    stage: 51 new cells upsized; 19 long-wire buffers, 5 left out; 15 sized for setup; 22 buffers for slew and capacitance
+    stage: cells added 389 (antenna diodes among them: 16), moved 0, routing violations 0
+    round 1: slow max -0.451 ns (TNS -0.619), fast min +0.028 ns, 0 slew, 1 capacitance, 1 driver over the fanout limit
+    round 1 repair: 5 cells sized up, 3 pin swaps: slow max -0.121 ns
+    round 2: slow max -0.132 ns (1 endpoint), 1 driver over the fanout limit; the repair changed no cell: missed
+
+The run was stopped in the ECO's final stage, before its ``signoff run``, since both misses
+were known. On round 2's extraction (read with a scratch script that is not kept) the one
+setup miss is the FLOORED event, from the lane's ``shift[3]`` to ``u_cfg.floored_q``: after the
+register come the base's hold delay cell ``hold45037`` (0.814 ns, one of the post-route loop's
+3,960), a buffer and an inverter, and then four ``buf_1`` in a row (``place32570`` to
+``place32567``, 1.95 ns), each with 8 loads, before the patch's first gate; the patch's own
+part, to the other edge of the die, takes 2.67 ns. The patch chose the fourth buffer because
+it was the only copy of ``~shift[3]`` with room for a load, nearest first, with no regard to
+its depth. The driver over the fanout limit is ``place31816`` (net ``net31815``): 8 select pins
+of the lane's base multiplexers and one load of the patch, which the patch's fanout pass
+left over the limit, since a buffer for that one load would have made the ninth load itself.
+
+4c533fc changes ``scripts/eco_patch.py`` for both: a base copy more than two buffer stages
+behind the cell that computes it (a hold delay cell counts three) is not reused where one new
+gate computes the value, a register's output is not taken behind a hold delay cell, and a
+patch load that is left over the limit moves to a buffer that the fanout pass added on
+another net of the same buffer tree. Run on the same base database in a scratch folder, the
+patch takes ``~shift[3]`` from ``net32565``, two stages behind the inverter, for the FLOORED
+path's first gate, builds one value anew (``_073986_``, whose copies with room were three
+stages deep), moves the patch's load on ``net31815`` to the buffer it added on ``_071702_``,
+adds 333 cells and proves EQUIVALENT on 16,839 outputs.

@@ -211,8 +211,9 @@ Endpoint slack against the extraction (``scripts/slack_correlation.py``,
 After the tree, setup is now within 0.1 ns for 30% of the 200 worst endpoints (route-5: 18%)
 and hold for 89% (78%). Global routing stays 0.33 ns pessimistic for setup, as found above.
 The post-route loop then started its first repair, with its margins of pass 5 (hold 0.2 ns):
-it found 4,323 endpoints under that margin. The run was ended during that round, so the loop,
-the clean-up, the final stage and the sign-off of this base have not run.
+it found 4,323 endpoints under that margin. The run that made route-6 was ended during that
+round; the loop, the clean-up and the final stage ran again from route-6's database in the
+next run (postroute-6, below).
 
 Long leaves, tried and not kept
 -------------------------------
@@ -273,3 +274,62 @@ optimistic on average, within 0.1 ns for 58% of the 200 worst endpoints against 
 loses 14 points. The flow's repair at global route still times the global routes; repairing
 there on placement estimates, with a setup margin of about 0.1 ns for the optimistic tail, has
 not been built or run.
+
+Post-route loop and clean-up (postroute-6, fix-6)
+-------------------------------------------------
+
+``make gds NUM_CORES=8`` at 3088cdb ran the post-route loop from route-6's routed database, then
+the clean-up and the final stage. Each round times its input on the kit's extraction at three
+corners (``build/xpic/logs/5_4_round*.log``, ``5_5_fix*.log``; slack in ns, misses against the
+flow SDC's limits):
+
+::
+
+    round      setup slow  hold typ  hold fast  slew/cap  hold endpoints  hold buffers  useful-skew buffers
+    round 1      -0.002     +0.044    -0.038      89/24       4,323          3,960            8
+    round 2      -0.129     +0.123    +0.034       89/9         125            131           15
+    round 3      +0.034     +0.123    +0.009        0/5          57             58            6
+    round 4      +0.155     +0.183    +0.039        2/2          13             13            3
+    round 5      +0.189     +0.209    +0.074        0/3     (last round: timed, not repaired; missed)
+    fix 1        +0.189     +0.209    +0.074        0/3     17 changes: 10 stale diodes, 3 clock drivers moved, 4 SRAM output buffers
+    fix 2        +0.167     +0.166    +0.028        0/1     nothing to mend
+
+The loop took 1 h 50 min, most of it in round 1, whose 3,960 hold buffers raised every endpoint
+to the loop's hold margin of 0.2 ns at the fast corner. The final database holds 4,923 hold
+buffers (``clock_final.txt``), 32 useful-skew buffers and 62 clock repeaters of the loop's clock
+slew repair (``postroute_clock_twin_*``).
+
+signoff-13: the sixth-pass base signed off
+------------------------------------------
+
+``make signoff NUM_CORES=8`` at 44bde4b, whose stage inputs are those of 3088cdb, found every
+base stage up to date and ran the full sign-off on this database, with the lock beside the
+checkout (``excerpts/signoff13-base.txt``):
+
+.. code-block:: text
+
+    SIGNOFF PASS xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    setup  +0.124 ns slow (soft_in_valid to u_soft_pipe.u_stage1_gate), +1.356 typ, +2.047 fast
+    hold   +0.188 ns slow, +0.166 typ, +0.028 fast (u_convert.tap_data[47] to u_cap_v0.a_rdata[9]/SCD)
+    electrical 0 misses; clock pins at most 119.02 ps at typical; IR 0.22% (VDD); 49.56 mW
+    cells 77,752 placed, 1.1833 mm2; wire 6.017 m; own checks: failed: none
+
+Against signoff-6 (the base of release 1.0): setup +0.124 against +0.229 ns, hold at the fast
+corner +0.028 against +0.136 ns, 49.56 against 48.71 mW, wire 6.017 against 5.800 m. The
+post-route stage's last round read setup +0.167 ns and hold +0.028 ns at the fast corner on
+the same wires.
+
+Register skew on the final database
+-----------------------------------
+
+``clock_final.txt`` (make's final stage, the kit's extraction): core_clk skew 0.936 ns at the
+slow corner and 0.599 ns at the fast, the same without the 25 registers behind useful-skew
+buffers; signoff reports 0.995 ns. The 0.5th to 99th percentile of the 6,193 registers spans
+2.356 to 2.893 ns. Against route-6's extraction before post-route repair (0.421 ns), the mean
+latency moved by -0.008 ns, but 96 registers came out more than 0.2 ns later and 20 more than
+0.4 ns (53 of ``u_capture``, 30 of ``u_solver``). The latest, ``u_capture``'s
+``cap_h_wdata[7]`` at 3.275 ns (+0.696 ns), hangs below three ``postroute_clock_twin`` buffers
+in a row under its leaf: each round's clock slew repair puts a repeater below a net that is
+over the slew limit, and repeaters stack in later rounds. The skew goal of 0.35 ns is missed on
+the final database; the tree after balancing (0.558 ns) and the routed tree before post-route
+repair (0.421 ns) stand closer to it than the post-route stage leaves it.

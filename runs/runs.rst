@@ -696,6 +696,42 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0 (detailed routing)
      - skew 0.421 ns slow, 0.275 fast on the extraction; 89 slew and 24 capacitance misses to the flow's limits
      - ``pass-6.rst``
+   * - postroute-6
+     - the post-route loop of 3088cdb from route-6's database, five rounds
+     - +0.189
+     - 0
+     - +0.074 fast
+     - n/j
+     - 0
+     - 4,162 hold buffers in four repairing rounds (3,960 in round 1); last round missed on 3 capacitance misses to the flow SDC
+     - ``pass-6.rst``
+   * - fix-6
+     - the clean-up after postroute-6, two rounds, and the final stage
+     - +0.167
+     - 0
+     - +0.028 fast
+     - n/j
+     - 0
+     - 17 changes; skew 0.936 ns slow, 0.599 fast on the final database; 62 loop clock repeaters
+     - ``pass-6.rst``
+   * - signoff-13
+     - make signoff of the sixth-pass base at 44bde4b (stage inputs of 3088cdb)
+     - +0.124
+     - 0
+     - +0.028 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, lock compared; 77,752 cells, 1.1833 mm2; 49.56 mW; own checks pass
+     - ``pass-6.rst``, ``excerpts/signoff13-base.txt``
+   * - floor-13
+     - the ECO on signoff-13's database beside it, stopped before its sign-off
+     - -0.132
+     - -0.132
+     - +0.028 fast
+     - n/j
+     - 0
+     - 389 cells added (16 diodes), 0 moved; 1 driver over the fanout limit; missed
+     - ``eco-floor.rst``
    * - grt-place-1
      - route-6's global-route database timed on placement estimates (``scripts/stage_slacks.tcl``)
      - n/j
