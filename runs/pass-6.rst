@@ -332,4 +332,6 @@ latency moved by -0.008 ns, but 96 registers came out more than 0.2 ns later and
 in a row under its leaf: each round's clock slew repair puts a repeater below a net that is
 over the slew limit, and repeaters stack in later rounds. The skew goal of 0.35 ns is missed on
 the final database; the tree after balancing (0.558 ns) and the routed tree before post-route
-repair (0.421 ns) stand closer to it than the post-route stage leaves it.
+repair (0.421 ns) stand closer to it than the post-route stage leaves it. The SRAMs' clock pins
+lead the registers' mean by 0.438 ns at the slow corner and 0.195 ns at the fast (16 pins,
+spread 0.218 ns), and 40 free sinks stand on ungated leaves near ``u_cfg``.
