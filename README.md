@@ -271,9 +271,9 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   four repeaters and diodes on stale branches. The clean-up stage (`make fix`) mends those
   classes after the loop; the splits in `flow/clock_split.tcl` still count antenna diodes as
   sinks, which is where the stale diodes come from (`runs/pass-5.rst`).
-- The estimates fitted to route-3's extraction read setup 0.3 ns pessimistic at global route on
-  pass 5 (8% of the 200 worst endpoints within 0.1 ns; pass 4: 50%). The RC has not been fitted
-  again to route-5.
+- The estimates read setup 0.3 ns pessimistic at global route: 8% of the 200 worst endpoints
+  within 0.1 ns of the extraction on pass 5 and on the sixth pass (route-6; pass 4: 50%), against
+  the goal of 90%. The sixth pass refitted the RC to route-5 (`flow/rc_signoff.tcl`).
 - The signed-off base's register skew is 0.769 ns at the slow corner after the tree (cts-8) and
   1.186 ns on the final database, against a goal of 0.35 ns; the post-route stage's repeaters and
   useful-skew buffers add to it. Delay stages on early subtrees brought it to 0.34 ns after the
@@ -282,12 +282,19 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   gates: 0.558 ns after the tree in cts-12, where six `lambda_q` registers of `u_solver` stay
   0.4 ns late on a leaf wire of 700 um with no net of their tree within 800 um, and 0.404 ns
   without them, and 0.421 ns on route-6's extraction before post-route repair, where setup read
-  -0.002 ns and hold -0.038 ns at the fast corner. Its base is not signed off: the post-route
-  loop, the clean-up, the final stage and sign-off have not run on it, and their effect on its
-  skew is not known (`runs/pass-6.rst`).
+  -0.002 ns and hold -0.038 ns at the fast corner. On its final database (fix-6, signed off as
+  signoff-13) the skew is 0.936 ns: the post-route loop's clock slew repair stacks repeaters
+  below leaves from round to round (62 in all, up to three in a row), which put 96 registers
+  more than 0.2 ns later than on route-6, `u_capture`'s up to 0.70 ns (`runs/pass-6.rst`). Three
+  attempts have missed the goal (pass 4's delay stages, the sixth pass's wire estimate and
+  balance, and its long-leaf and new-leaf trials); what limits it now is the post-route stage's
+  clock repair.
 - Global routing reads setup about 0.3 ns worse than the extraction, because it counts short
   nets at 1.9 times their extracted capacitance; the per-layer values cannot correct that
-  without making long nets optimistic (`runs/pass-6.rst`).
+  without making long nets optimistic (`runs/pass-6.rst`). Timed on placement estimates
+  instead, route-6's global-route netlist reads setup within 0.1 ns for 58% of the 200 worst
+  endpoints and hold for 86% (grt-place-1); the flow's repair at global route still times the
+  global routes.
 - The ECO revision meets its cell goal with two cells to spare (398 of 400, floor-12). The patch
   adds about four times the 80 gates that the plan expects (325 logic cells against 59 more in
   the patched synthesis), because it copies changed cones and corrects nets gate by gate, and
