@@ -319,6 +319,10 @@ corner +0.028 against +0.136 ns, 49.56 against 48.71 mW, wire 6.017 against 5.80
 post-route stage's last round read setup +0.167 ns and hold +0.028 ns at the fast corner on
 the same wires.
 
+``signoff run signoff/xpic.toml --release -j 6`` at 3cc3727, which records these figures in
+``runs/signoff.csv``, passed 30 checks on the same build, the lock and the record among them
+(release-base-4).
+
 Register skew on the final database
 -----------------------------------
 

@@ -723,6 +723,15 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF PASS, 29 checks, lock compared; 77,752 cells, 1.1833 mm2; 49.56 mW; own checks pass
      - ``pass-6.rst``, ``excerpts/signoff13-base.txt``
+   * - release-base-4
+     - ``signoff run signoff/xpic.toml --release`` on signoff-13's build at 3cc3727
+     - +0.124
+     - 0
+     - +0.028 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, lock and record compared
+     - ``excerpts/signoff13-base.txt``
    * - floor-13
      - the ECO on signoff-13's database beside it, stopped before its sign-off
      - -0.132
