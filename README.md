@@ -237,10 +237,13 @@ Where a correction's mask is the late input of the old net's driver (the last st
 lane's barrel shift), the driver is taken apart into a mux2 on that mask, whose two inputs ABC
 maps from early signals. The patch keeps every net within Liberty's fanout limit of 8: the
 patch's loads on a register's copies hang on buffers of their own, other loads move to copies
-with room or behind buffers, and a new flop's scan enable comes from a net of the `scan_en`
-tree with room. The repair rounds count fanout on the database, buffer the far loads of an ECO
+with room or behind buffers (or, where every copy is full with the base's own loads, to a buffer
+that the patch added on the same buffer tree), and a new flop's scan enable comes from a net of
+the `scan_en` tree with room. A base copy that lies more than two buffer stages behind the cell
+that computes it (a hold delay cell counts three) is not reused where one new gate computes the
+value, and no register output is taken behind a hold delay cell. The repair rounds count fanout on the database, buffer the far loads of an ECO
 driver over the limit, and buffer the ECO's loads on the inputs of a base driver whose output is
-over the slew limit. `make eco-signoff` records the ECO's figures as `xpic-eco` rows of
+over the slew limit; a buffer that an earlier round put in is not buffered again. `make eco-signoff` records the ECO's figures as `xpic-eco` rows of
 `runs/signoff.csv`.
 
 On a stand-in for the fifth pass's final database (its clock tree database, routed without
