@@ -856,3 +856,33 @@ patch takes ``~shift[3]`` from ``net32565``, two stages behind the inverter, for
 path's first gate, builds one value anew (``_073986_``, whose copies with room were three
 stages deep), moves the patch's load on ``net31815`` to the buffer it added on ``_071702_``,
 adds 333 cells and proves EQUIVALENT on 16,839 outputs.
+
+floor-14: the changed patch on the sixth-pass base
+--------------------------------------------------
+
+``make eco-signoff NUM_CORES=8`` at 4c533fc, on signoff-13's database, with the lock beside
+the patched copy (``build/xpic-eco/logs``, ``runs/excerpts/floor14-eco.txt``):
+
+.. code-block:: text
+
+    patch: logic cells added 299, twins 3, repeaters 24, registers 7: cells added 333, removed 74, EQUIVALENT
+    stage: 53 new cells upsized; 20 long-wire buffers, 4 left out; 13 sized for setup; 20 buffers for slew and capacitance
+    stage: cells added 388 (antenna diodes among them: 15), moved 0, routing violations 0
+    round 1: slow max +0.146 ns, typ min +0.163 ns, fast min +0.026 ns; 18 slew, 5 capacitance, 0 fanout; 7 buffers
+    round 2: slow max +0.147 ns; 0 slew, 4 capacitance; 1 cell sized up
+    round 3: slow max +0.147 ns; 0 slew, 4 capacitance; 1 buffer
+    round 4: slow max +0.147 ns, fast min +0.026 ns; 0 slew, 4 capacitance (the flow SDC's limits); missed, last round
+    signoff: electrical FAIL, capacitance u_acc_p2.u_macro/A_DOUT[45] 67.25 fF at the slow corner (at most 64);
+             slack, equiv, frozen, gatesim and the other checks that had ended passed
+
+The FLOORED path's setup miss of floor-13 is gone (+0.147 ns at the slow corner against
+-0.132 ns) and no driver is over the fanout limit. The new miss is a base net that the patch
+does not touch: ``u_acc_p2.dout[45]``, from the SRAM's output pin to its read register, whose
+connections are the same in both databases. Its wire capacitance at the slow corner rose from
+48.8 fF on the base's last extraction (fix-6) to 56.7 fF on the ECO's round 4; the ECO's cells
+of the lane's determinant and numerator logic stand south of ``u_acc_p2``, and whether the
+change is coupling to the ECO's new wires or a new route of the net itself was not read. The
+repair rounds leave a base net without loads of the ECO as it is, so no round mended it; the
+base's clean-up stage buffers such an SRAM output at its pin (``flow/postroute_fix.tcl``), and
+the ECO's rounds do not yet. The ECO revision is not signed off on the sixth-pass base; its
+rows in ``runs/signoff.csv`` stay floor-12's, from release 1.0's base.

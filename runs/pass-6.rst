@@ -339,3 +339,37 @@ the final database; the tree after balancing (0.558 ns) and the routed tree befo
 repair (0.421 ns) stand closer to it than the post-route stage leaves it. The SRAMs' clock pins
 lead the registers' mean by 0.438 ns at the slow corner and 0.195 ns at the fast (16 pins,
 spread 0.218 ns), and 40 free sinks stand on ungated leaves near ``u_cfg``.
+
+Trial cts-13 and route-7: the post-route hold margin met before routing
+-----------------------------------------------------------------------
+
+postroute-6's first round put in 3,960 hold buffers to raise 4,323 endpoints to the loop's hold
+margin of 0.2 ns at the fast corner, so post-route repair was no small clean-up. The hold
+correlation above reads the tree's estimate +0.042 ns above the extraction on average (p90
++0.103 ns) and global routing's +0.014 ns (p90 +0.032 ns). Trial cts-13 ran the tree and
+routing stages of 3088cdb again on cts-12's placement with ``HOLD_SLACK_MARGIN = 0.25`` (0.1 in
+``flow/cts.mk``) given on make's command line, in a scratch build folder at 6 threads, and its
+post-route loop at 4 threads; nothing of it is committed as a flow change.
+
+.. code-block:: text
+
+    stage                 cts-12 / route-6 (0.1 ns)        cts-13 / route-7 (0.25 ns)
+    after the tree        setup +0.003, hold fast +0.100   setup -0.085, hold fast +0.236
+                          610 hold buffers (587 endpoints) 529 hold buffers (7,296 endpoints)
+    global route          setup -0.455, hold fast -0.009   setup -0.461, hold fast +0.204
+                          151 hold buffers                 323 hold buffers; 7.32 m of wire (6.97 m)
+    routed, extracted     setup -0.002, hold fast -0.038   setup -0.018, hold fast +0.192
+    endpoints under 0.2 ns of hold (fast): 4,284            1
+    correlation within 0.1 ns, setup cts / grt: 30% / 8%   37% / 16%
+                          hold cts / grt: 89% / 100%       94% / 100%
+
+    post-route round      route-6's loop                   route-7's loop
+    round 1               3,960 hold buffers; 89/24        27 hold buffers; 96 slew / 16 capacitance
+    round 2               -0.129 / +0.034; 131 buffers     +0.095 / +0.051; 28 buffers
+    round 3               +0.034 / +0.009; 58 buffers      +0.156 / +0.099; 13 buffers
+    (setup slow / hold fast in ns at the round's start)
+
+With the hold margin met before routing, the first post-route round found 27 endpoints under
+its margin instead of 4,323, and the rounds that follow start from setup and hold that are
+met. The trial's loop had not ended when this record was written; its clean-up, final stage
+and sign-off have not run, and the margin of 0.25 ns is not in the flow.

@@ -741,6 +741,33 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - 389 cells added (16 diodes), 0 moved; 1 driver over the fanout limit; missed
      - ``eco-floor.rst``
+   * - floor-14
+     - make eco-signoff at 4c533fc on signoff-13's database: stage, four repair rounds, full sign-off
+     - +0.147
+     - 0
+     - +0.026 fast
+     - n/j
+     - 0
+     - SIGNOFF FAIL: electrical, SRAM output ``u_acc_p2.u_macro/A_DOUT[45]`` 67.25 fF (64); 388 cells added by the stage (15 diodes), 0 moved
+     - ``eco-floor.rst``, ``excerpts/floor14-eco.txt``
+   * - cts-13
+     - trial: the tree stage of 3088cdb on cts-12's placement with HOLD_SLACK_MARGIN 0.25 (scratch, 6 threads)
+     - -0.085
+     - n/j
+     - +0.236 fast
+     - n/j
+     - n/j
+     - 529 hold buffers
+     - ``pass-6.rst``
+   * - route-7
+     - trial: global and detailed routing of cts-13, then its post-route loop (4 threads), unfinished
+     - -0.018
+     - n/j
+     - +0.192 fast
+     - 0
+     - 0
+     - 1 endpoint under 0.2 ns of hold (route-6: 4,284); round 1 put in 27 hold buffers (postroute-6: 3,960)
+     - ``pass-6.rst``
    * - grt-place-1
      - route-6's global-route database timed on placement estimates (``scripts/stage_slacks.tcl``)
      - n/j

@@ -40,7 +40,16 @@ and 801aba5 with the locked limits compared (signoff-9 to signoff-11), where `--
 30 checks again (release-base-2, `runs/excerpts/signoff9-base.txt`), and at 337c7ed (signoff-12, with
 `--release` passing 30 checks again: release-base-3, `runs/excerpts/signoff12-base.txt`).
 
-The determinant floor ECO revision is **signed off**: floor-12, `make signoff` at 337c7ed in
+The determinant floor ECO revision is **signed off on release 1.0's base only**. On the
+sixth-pass base (signoff-13's database) it is **not signed off**: floor-13 missed setup by
+0.132 ns on the FLOORED path and left one base net at 9 loads; with the patch changed for both
+(4c533fc), floor-14 met setup (+0.147 ns at the slow corner) and fanout, and its `signoff run
+signoff/xpic_eco.toml` failed electrical on one SRAM output, `u_acc_p2.u_macro/A_DOUT[45]` at
+67.25 fF against 64 fF, a base net that the patch does not touch and the ECO's repair rounds do
+not buffer (`runs/eco-floor.rst`). `make signoff` at the current commit therefore fails in its
+ECO part, while its base part passes.
+
+Release 1.0's ECO revision: floor-12, `make signoff` at 337c7ed in
 that clone beside signoff-12, laid the ECO out on the signed-off base database and ran
 `signoff run signoff/xpic_eco.toml` on it, which ended SIGNOFF PASS with 29 checks passed, equiv
 proving the ECO netlist equal to the patched RTL's synthesis, 398 cells added and none moved
@@ -276,6 +285,12 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   four repeaters and diodes on stale branches. The clean-up stage (`make fix`) mends those
   classes after the loop; the splits in `flow/clock_split.tcl` still count antenna diodes as
   sinks, which is where the stale diodes come from (`runs/pass-5.rst`).
+- Post-route repair is no small clean-up yet: on the sixth pass its first round put in 3,960
+  hold buffers to reach its hold margin of 0.2 ns at the fast corner (postroute-6), since the
+  stages before routing repair hold to 0.1 ns. Trial cts-13 repaired hold to 0.25 ns after the
+  tree and at global route: its routed database left 1 endpoint under 0.2 ns instead of 4,284,
+  and its first post-route round put in 27 hold buffers (route-7, `runs/pass-6.rst`). The trial
+  ran with the margin on make's command line; its loop had not ended, and the flow keeps 0.1 ns.
 - The estimates read setup 0.3 ns pessimistic at global route: 8% of the 200 worst endpoints
   within 0.1 ns of the extraction on pass 5 and on the sixth pass (route-6; pass 4: 50%), against
   the goal of 90%. The sixth pass refitted the RC to route-5 (`flow/rc_signoff.tcl`).
@@ -300,6 +315,12 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   instead, route-6's global-route netlist reads setup within 0.1 ns for 58% of the 200 worst
   endpoints and hold for 86% (grt-place-1); the flow's repair at global route still times the
   global routes.
+- The ECO revision is not signed off on the sixth-pass base (floor-14): the SRAM output
+  `u_acc_p2.u_macro/A_DOUT[45]` reads 67.25 fF at the slow corner against its limit of 64 fF,
+  after the ECO's wires around `u_acc_p2` raised its wire capacitance from 48.8 to 56.7 fF. The
+  ECO's repair rounds leave a base net without loads of the ECO as it is; buffering an SRAM
+  output at its pin, as the base's clean-up stage does, has not been added to them. No release
+  1.1 is made, and `runs/signoff.csv` keeps floor-12's `xpic-eco` rows.
 - The ECO revision meets its cell goal with two cells to spare (398 of 400, floor-12). The patch
   adds about four times the 80 gates that the plan expects (325 logic cells against 59 more in
   the patched synthesis), because it copies changed cones and corrects nets gate by gate, and
