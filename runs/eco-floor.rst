@@ -861,7 +861,7 @@ floor-14: the changed patch on the sixth-pass base
 --------------------------------------------------
 
 ``make eco-signoff NUM_CORES=8`` at 4c533fc, on signoff-13's database, with the lock beside
-the patched copy (``build/xpic-eco/logs``, ``runs/excerpts/floor14-eco.txt``):
+the patched copy (``build/xpic-eco/logs``, ``excerpts/floor14-eco.txt``):
 
 .. code-block:: text
 
@@ -872,8 +872,10 @@ the patched copy (``build/xpic-eco/logs``, ``runs/excerpts/floor14-eco.txt``):
     round 2: slow max +0.147 ns; 0 slew, 4 capacitance; 1 cell sized up
     round 3: slow max +0.147 ns; 0 slew, 4 capacitance; 1 buffer
     round 4: slow max +0.147 ns, fast min +0.026 ns; 0 slew, 4 capacitance (the flow SDC's limits); missed, last round
-    signoff: electrical FAIL, capacitance u_acc_p2.u_macro/A_DOUT[45] 67.25 fF at the slow corner (at most 64);
-             slack, equiv, frozen, gatesim and the other checks that had ended passed
+    signoff: SIGNOFF FAIL xpic-eco, 29 passed, failed electrical: capacitance u_acc_p2.u_macro/A_DOUT[45]
+             67.25 fF at the slow corner (at most 64); setup +0.125 ns, hold +0.026 ns; lock compared;
+             cells added or moved 381 (goal: at most 400); 49.705 mW
+    own checks: scan flush passed, failed: none
 
 The FLOORED path's setup miss of floor-13 is gone (+0.147 ns at the slow corner against
 -0.132 ns) and no driver is over the fanout limit. The new miss is a base net that the patch
