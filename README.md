@@ -22,7 +22,8 @@ commit 44bde4b (its stage inputs are those of 3088cdb, the sixth pass below), ra
 `signoff run signoff/xpic.toml` on the sixth pass's final database with the locked limits
 compared and ended SIGNOFF PASS with 29 checks passed and nothing pending; the project's own
 checks passed on the same database (`runs/pass-6.rst`, `runs/excerpts/signoff13-base.txt`).
-Setup is +0.124 ns at the slow corner, hold +0.028 ns at the fast, 49.56 mW on the bench
+It ran in the working checkout, whose build folder held the stages built at the same stage
+inputs; a `make signoff` from a fresh clone has not been run on the sixth pass. Setup is +0.124 ns at the slow corner, hold +0.028 ns at the fast, 49.56 mW on the bench
 workload. `signoff run signoff/xpic.toml --release` on that build, at 3cc3727 which records
 signoff-13's figures in `runs/signoff.csv`, passed 30 checks with the lock and the record
 compared (release-base-4).
