@@ -109,6 +109,82 @@ while {[gets $in line] >= 0} {
 close $in
 set sized 0
 set buffered 0
+# An SRAM output over its limit on a net without loads of the ECO: the ECO's
+# new wires beside it made its route longer (floor-14: u_acc_p2's
+# A_DOUT[45], under 64 fF on the base and 67.25 fF at sign-off). As in the
+# base's clean-up (postroute_fix.tcl), a buffer beside the pin, outside the
+# macro's halo, takes the loads farther than 20 um from the pin, each with the
+# diodes within 10 um of it; base cells keep their place. The buffer gets a
+# diode of its own, since the macro's abstract has no antenna values
+# (route_diodes.tcl). Its name is a repair buffer's, so that no later round
+# counts it as a load of the ECO to buffer again.
+# a pin of a base cell, dont_touch in these rounds, moved to another net
+proc reconnect {iterm net} {
+    set inst [$iterm getInst]
+    set frozen [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $frozen
+}
+proc buffer_macro_output {driver} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set macro [$driver getInst]
+    set box [$macro getBBox]
+    set pin_box [$driver getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set halo [expr {11 * $dbu}]
+    if {abs([$pin_box yMin] - [$box yMin]) < abs([$pin_box yMax] - [$box yMax])} {
+        set y [expr {[$box yMin] - $halo}]
+    } else {
+        set y [expr {[$box yMax] + $halo}]
+    }
+    set net [$driver getNet]
+    set far {}
+    set diodes {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        if {[is_diode $cell]} {
+            lappend diodes $load
+            continue
+        }
+        lassign [$cell getLocation] lx ly
+        if {abs($lx - $px) + abs($ly - $py) > 20 * $dbu + $halo} { lappend far $load }
+    }
+    set name "[$macro getName]/[[$driver getMTerm] getName]"
+    if {![llength $far]} {
+        puts "eco_repair: $name over a limit has no load farther than 20 um from its pin, left"
+        return 0
+    }
+    set count 0
+    while {[$block findInst "eco_repair_buffer_sram_$count"] ne "NULL"} { incr count }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "eco_repair_buffer_sram_$count"]
+    $buffer setLocation $px $y
+    $buffer setPlacementStatus PLACED
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] "eco_repair_diode_sram_$count"]
+    $diode setLocation [expr {$px + 4 * $dbu}] $y
+    $diode setPlacementStatus PLACED
+    set out [odb::dbNet_create $block "eco_repair_buffer_sram_${count}_out"]
+    [$buffer findITerm A] connect $net
+    [$diode findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    set moved 0
+    foreach load $far {
+        set from [[$load getInst] getLocation]
+        reconnect $load $out
+        foreach other $diodes {
+            lassign [[$other getInst] getLocation] dx dy
+            if {abs($dx - [lindex $from 0]) + abs($dy - [lindex $from 1]) > 10 * $dbu} continue
+            reconnect $other $out
+            incr moved
+        }
+    }
+    puts "eco_repair: $name over a limit, [llength $far] loads and $moved diodes behind eco_repair_buffer_sram_$count beside the pin"
+    return 1
+}
 # The base met every limit, so a base net over one here has it from the ECO:
 # from loads of the ECO on the net itself, or on a net into its driver, whose
 # slower edge the driver passes on (an and2 of the status read, 0.85 ns in
@@ -126,6 +202,7 @@ dict for {name net} $nets {
         }
     }
     if {$driver eq "" || $eco_loads || [is_eco_cell [[$driver getInst] getName]]} continue
+    if {[[[$driver getInst] getMaster] isBlock]} continue
     foreach iterm [[$driver getInst] getITerms] {
         set input [$iterm getNet]
         if {![$iterm isInputSignal] || $input eq "NULL" || [$input getSigType] ne "SIGNAL"} continue
@@ -175,6 +252,9 @@ dict for {name net} $nets {
     } elseif {[llength $eco_loads]} {
         set option -load_pins
         set loads $eco_loads
+    } elseif {[[$inst getMaster] isBlock]} {
+        if {[buffer_macro_output $driver]} { incr buffered }
+        continue
     } else {
         puts "eco_repair: $name over a limit, driven by base cell [$inst getName] without loads of the ECO, left"
         continue

@@ -888,3 +888,43 @@ repair rounds leave a base net without loads of the ECO as it is, so no round me
 base's clean-up stage buffers such an SRAM output at its pin (``flow/postroute_fix.tcl``), and
 the ECO's rounds do not yet. The ECO revision is not signed off on the sixth-pass base; its
 rows in ``runs/signoff.csv`` stay floor-12's, from release 1.0's base.
+
+floor-15: the SRAM output buffered at its pin
+---------------------------------------------
+
+``flow/eco_repair.tcl`` now treats an SRAM output over its limit on a net without loads of the
+ECO as the base's clean-up stage does (``flow/postroute_fix.tcl``): a ``sg13g2_buf_4`` beside
+the pin, outside the macro's halo, takes the loads farther than 20 um from the pin, each with
+the diodes within 10 um of it, and gets an antenna diode of its own, since the macro's abstract
+has no antenna values. The base cells keep their place; only their pins change nets. The
+buffer is named as a repair buffer, so that no later round buffers it again. Its first try
+stopped in round 1 on ODB-0370 (the read register is a base cell, dont_touch in these rounds);
+the pin is now moved with dont_touch lifted for that one call.
+
+``make eco-signoff NUM_CORES=8`` with that change, on signoff-13's database, with the lock beside
+the patched copy (``build/xpic-eco/logs``, ``excerpts/floor15-eco.txt``). The patch and the stage
+were floor-14's, whose inputs had not changed, so make redid the rounds, the final stage and the
+sign-off:
+
+.. code-block:: text
+
+    round 1: slow max +0.146 ns, typ min +0.163 ns, fast min +0.026 ns; 18 slew, 5 capacitance, 0 fanout
+             u_acc_p2.u_macro/A_DOUT[45]: 1 load and 1 diode behind eco_repair_buffer_sram_0 beside the pin
+             8 buffers; route changes: 9 cells added, 16 nets changed
+    round 2: slow max +0.145 ns; 0 slew, 3 capacitance; 1 cell sized up
+    round 3: slow max +0.145 ns; 0 slew, 3 capacitance; 1 buffer
+    round 4: slow max +0.145 ns, fast min +0.026 ns; 0 slew, 3 capacitance (the flow SDC's limits); missed, last round
+    signoff: SIGNOFF PASS xpic-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+             setup +0.125 ns slow, hold +0.026 ns fast; lock compared; frozen: 0 clock tree changes;
+             cells added or moved 382 (goal: at most 400); 49.704 mW; IR 0.224% on VDD;
+             largest SRAM output load 62.85 fF at the slow corner (u_acc_p2's A_DOUT[44]);
+             slowest register clock pin 119.04 ps at typical
+    own checks: scan flush passed, failed: none
+
+The ECO revision is signed off on the sixth-pass base. The three capacitance misses that the
+rounds leave are to the flow SDC's limits, which hold margin under Liberty's: a port's net, a
+post-route clock repeater's net, and the ECO's repeater net ``eco_floor_repeater_net_4``,
+which rounds 2 and 3 sized and buffered again without bringing it under the flow's limit;
+sign-off's electrical check passed all three at Liberty's limits. The slowest data slew at the
+slow corner is the base's, ``u_cap_v0.u_macro/B_DIN[20]`` at 0.5945 ns against 0.5952, as in
+signoff-13: 0.7 ps of margin on a net that neither the ECO nor its rounds touch.

@@ -355,9 +355,9 @@ post-route loop at 4 threads; nothing of it is committed as a flow change.
 
     stage                 cts-12 / route-6 (0.1 ns)        cts-13 / route-7 (0.25 ns)
     after the tree        setup +0.003, hold fast +0.100   setup -0.085, hold fast +0.236
-                          610 hold buffers (587 endpoints) 529 hold buffers (7,296 endpoints)
+                          610 hold cells (587 endpoints)   6,564 hold cells (7,296 endpoints)
     global route          setup -0.455, hold fast -0.009   setup -0.461, hold fast +0.204
-                          151 hold buffers                 323 hold buffers; 7.32 m of wire (6.97 m)
+                          761 hold cells in all            6,880 hold cells in all; 7.32 m of wire (6.97 m)
     routed, extracted     setup -0.002, hold fast -0.038   setup -0.018, hold fast +0.192
     endpoints under 0.2 ns of hold (fast): 4,284            1
     correlation within 0.1 ns, setup cts / grt: 30% / 8%   37% / 16%
@@ -371,5 +371,40 @@ post-route loop at 4 threads; nothing of it is committed as a flow change.
 
 With the hold margin met before routing, the first post-route round found 27 endpoints under
 its margin instead of 4,323, and the rounds that follow start from setup and hold that are
-met. The trial's loop had not ended when this record was written; its clean-up, final stage
-and sign-off have not run, and the margin of 0.25 ns is not in the flow.
+met. Hold cells are counted on the databases (cells named ``hold*``): after the tree the
+resizer's own line in cts-13's log reads "Inserted 529 hold buffers" while its table's area
+column rose 5.2% and the database holds 6,564, so the figure of 529 given here before was the
+resizer's line and not the database's.
+
+The trial went on in the same scratch folder, at 4 threads, with the flow files of 7d6d9d9
+(postroute-7, fix-7, then ``signoff run signoff/xpic.toml`` as signoff-14):
+
+.. code-block:: text
+
+    postroute-7 (19:26 to 22:18, 4 threads)
+      round 1   setup -0.018 / hold fast +0.192; 96 slew, 16 capacitance; 156 cells added, 95 resized
+      round 2   +0.095 / +0.051; 28 hold buffers; 57 cells added
+      round 3   +0.156 / +0.099; 13 hold buffers; 27 cells added
+      round 4   +0.192 / +0.111; 3 hold buffers; 9 cells added
+      round 5   +0.253 / +0.135; 0 slew, 2 capacitance (the flow SDC's limits); missed, last round
+    fix-7       round 1: 3 SRAM outputs at 62.9 to 65.0 fF buffered at the pin, 2 drivers moved
+                to their sinks, 1 dead clock buffer and 5 stale diodes removed (11 changes);
+                round 2: setup +0.253, hold fast +0.130, nothing to mend
+    final       6,951 hold cells (postroute-6's final: 4,923), 60 post-route clock repeaters (62)
+                core_clk skew at the registers 0.789 ns slow, 0.427 ns fast (fix-6: 0.936, 0.599)
+                SRAM clock lead 0.428 ns slow, 0.192 ns fast (fix-6: 0.438, 0.195)
+    signoff-14  SIGNOFF FAIL xpic (not signed off): 29 passed; failed: record
+                fail cell_area_um2: 1.2148e+06, recorded as 1.1833e+06 (within 2.37e+04)
+                setup +0.253 ns slow, hold +0.130 ns fast, 49.963 mW, IR 0.218% on VDD,
+                clock pins at most 125.74 ps at typical, 0 electrical misses, drc and lvs pass
+
+signoff-14 passed every check of the design and layout; its one failure is the record check,
+which compares the figures with ``runs/signoff.csv``, where signoff-13's database stands: the
+trial's cell area is 2.7% larger, mostly the 2,028 hold cells more than the sixth pass. The
+trial therefore trades a post-route loop of small rounds (its largest added 156 cells, against
+3,960 hold buffers in postroute-6's first) and 0.129 ns more setup and 0.102 ns more hold at
+sign-off for 2.7% of cell area and 0.4 mW. The register skew stays over 0.35 ns: the loop's
+first round still put in 60 clock repeaters below leaves. The margin of 0.25 ns is not in the
+flow: adopting it rebuilds the base from the tree at one fixed thread count (this trial ran its
+tree and routing at 6 threads and its post-route stages at 4), and the ECO revision on it, and
+a margin between 0.1 and 0.25 ns was not tried.

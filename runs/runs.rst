@@ -750,6 +750,15 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF FAIL: electrical, SRAM output ``u_acc_p2.u_macro/A_DOUT[45]`` 67.25 fF (64); 388 cells added by the stage (15 diodes), 0 moved
      - ``eco-floor.rst``, ``excerpts/floor14-eco.txt``
+   * - floor-15
+     - make eco-signoff on signoff-13's database with the SRAM output buffered at its pin in the repair rounds (floor-14's stage)
+     - +0.125
+     - 0
+     - +0.026 fast
+     - n/j
+     - 0
+     - SIGNOFF PASS xpic-eco, 30 checks, lock compared; 382 cells added or moved (goal 400); 49.704 mW
+     - ``eco-floor.rst``, ``excerpts/floor15-eco.txt``
    * - cts-13
      - trial: the tree stage of 3088cdb on cts-12's placement with HOLD_SLACK_MARGIN 0.25 (scratch, 6 threads)
      - -0.085
@@ -757,16 +766,43 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - +0.236 fast
      - n/j
      - n/j
-     - 529 hold buffers
+     - 6,564 hold cells in the database (cts-12: 610)
      - ``pass-6.rst``
    * - route-7
-     - trial: global and detailed routing of cts-13, then its post-route loop (4 threads), unfinished
+     - trial: global and detailed routing of cts-13
      - -0.018
      - n/j
      - +0.192 fast
      - 0
      - 0
-     - 1 endpoint under 0.2 ns of hold (route-6: 4,284); round 1 put in 27 hold buffers (postroute-6: 3,960)
+     - 1 endpoint under 0.2 ns of hold (route-6: 4,284)
+     - ``pass-6.rst``
+   * - postroute-7
+     - trial: route-7's post-route loop, five rounds (4 threads)
+     - +0.253
+     - 0
+     - +0.135 fast
+     - n/j
+     - 0
+     - 27, 28, 13 and 3 hold buffers (postroute-6's first round: 3,960); 2 capacitance misses to the flow SDC left
+     - ``pass-6.rst``
+   * - fix-7
+     - trial: clean-up and final stage of postroute-7 (4 threads)
+     - +0.253
+     - 0
+     - +0.130 fast
+     - n/j
+     - 0
+     - 11 changes, then nothing to mend; 6,951 hold cells; skew 0.789 ns slow
+     - ``pass-6.rst``
+   * - signoff-14
+     - trial: ``signoff run signoff/xpic.toml`` on fix-7's database (scratch, 6 threads)
+     - +0.253
+     - 0
+     - +0.130 fast
+     - 0
+     - 0
+     - SIGNOFF FAIL, 29 passed, failed record only (cell area 1.2148e+06 against signoff-13's 1.1833e+06); 49.963 mW
      - ``pass-6.rst``
    * - grt-place-1
      - route-6's global-route database timed on placement estimates (``scripts/stage_slacks.tcl``)

@@ -19,18 +19,18 @@ xpic,wire_length_um,6.01717e+06
 xpic-eco,bench_block_cycles,2938
 xpic-eco,bench_lanes,1
 xpic-eco,bench_latency_cycles,11273
-xpic-eco,cell_area_um2,1.1928e+06
+xpic-eco,cell_area_um2,1.18775e+06
 xpic-eco,core_area_um2,3.57684e+06
 xpic-eco,die_area_um2,3.82848e+06
-xpic-eco,eco_cells_added_moved,398
-xpic-eco,excepted_endpoints,264
+xpic-eco,eco_cells_added_moved,382
+xpic-eco,excepted_endpoints,262
 xpic-eco,exceptions,13
-xpic-eco,hold_slack_ns,0.136095
+xpic-eco,hold_slack_ns,0.026189
 xpic-eco,latency_less_solve_cycles,7177
 xpic-eco,max_delays_ns,47.1428
 xpic-eco,period_ns,7.1428
-xpic-eco,power_mw,48.867
-xpic-eco,setup_slack_ns,0.084282
+xpic-eco,power_mw,49.7044
+xpic-eco,setup_slack_ns,0.125462
 xpic-eco,synth_cells,97644
-xpic-eco,timed_endpoints,29822
-xpic-eco,wire_length_um,5.87011e+06
+xpic-eco,timed_endpoints,29821
+xpic-eco,wire_length_um,6.09526e+06

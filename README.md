@@ -41,14 +41,16 @@ and 801aba5 with the locked limits compared (signoff-9 to signoff-11), where `--
 30 checks again (release-base-2, `runs/excerpts/signoff9-base.txt`), and at 337c7ed (signoff-12, with
 `--release` passing 30 checks again: release-base-3, `runs/excerpts/signoff12-base.txt`).
 
-The determinant floor ECO revision is **signed off on release 1.0's base only**. On the
-sixth-pass base (signoff-13's database) it is **not signed off**: floor-13 missed setup by
-0.132 ns on the FLOORED path and left one base net at 9 loads; with the patch changed for both
-(4c533fc), floor-14 met setup (+0.147 ns at the slow corner) and fanout, and its `signoff run
-signoff/xpic_eco.toml` failed electrical on one SRAM output, `u_acc_p2.u_macro/A_DOUT[45]` at
-67.25 fF against 64 fF, a base net that the patch does not touch and the ECO's repair rounds do
-not buffer (`runs/eco-floor.rst`). `make signoff` at the current commit therefore fails in its
-ECO part, while its base part passes.
+The determinant floor ECO revision is **signed off on the sixth-pass base** too: floor-15,
+`make eco-signoff NUM_CORES=8` on signoff-13's database, ran `signoff run
+signoff/xpic_eco.toml` on the ECO's final database, which ended SIGNOFF PASS with 30 checks
+passed, the lock compared, 382 cells added or moved against the goal of 400, setup +0.125 ns at
+the slow corner and hold +0.026 ns at the fast; the project's own checks passed on that database
+(`runs/eco-floor.rst`, `runs/excerpts/floor15-eco.txt`). Before it, floor-13 missed setup by
+0.132 ns on the FLOORED path and left one base net at 9 loads, and floor-14, with the patch
+changed for both (4c533fc), failed electrical on one SRAM output, `u_acc_p2.u_macro/A_DOUT[45]`
+at 67.25 fF against 64 fF, a base net that the ECO's wires lengthened; the ECO's repair rounds
+now buffer such an output at its pin, as the base's clean-up stage does.
 
 Release 1.0's ECO revision: floor-12, `make signoff` at 337c7ed in
 that clone beside signoff-12, laid the ECO out on the signed-off base database and ran
@@ -290,8 +292,15 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   hold buffers to reach its hold margin of 0.2 ns at the fast corner (postroute-6), since the
   stages before routing repair hold to 0.1 ns. Trial cts-13 repaired hold to 0.25 ns after the
   tree and at global route: its routed database left 1 endpoint under 0.2 ns instead of 4,284,
-  and its first post-route round put in 27 hold buffers (route-7, `runs/pass-6.rst`). The trial
-  ran with the margin on make's command line; its loop had not ended, and the flow keeps 0.1 ns.
+  its post-route rounds put in 27, 28, 13 and 3 hold buffers (postroute-7), and its final
+  database passed every check of `signoff run signoff/xpic.toml` but the record (signoff-14,
+  setup +0.253 ns, hold +0.130 ns fast, skew 0.789 ns slow), at 2.7% more cell area (6,951 hold
+  cells against 4,923) and 0.4 mW more (`runs/pass-6.rst`). The trial ran with the margin on
+  make's command line, at 6 threads up to routing and 4 after; the flow keeps 0.1 ns, and a
+  margin between the two was not tried.
+- The slowest data slew at the slow corner, `u_cap_v0.u_macro/B_DIN[20]` at 0.5945 ns against
+  Liberty's 0.5952 ns, has 0.7 ps of margin on the sixth-pass base (signoff-13) and its ECO
+  revision (floor-15).
 - The estimates read setup 0.3 ns pessimistic at global route: 8% of the 200 worst endpoints
   within 0.1 ns of the extraction on pass 5 and on the sixth pass (route-6; pass 4: 50%), against
   the goal of 90%. The sixth pass refitted the RC to route-5 (`flow/rc_signoff.tcl`).
@@ -316,13 +325,8 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   instead, route-6's global-route netlist reads setup within 0.1 ns for 58% of the 200 worst
   endpoints and hold for 86% (grt-place-1); the flow's repair at global route still times the
   global routes.
-- The ECO revision is not signed off on the sixth-pass base (floor-14): the SRAM output
-  `u_acc_p2.u_macro/A_DOUT[45]` reads 67.25 fF at the slow corner against its limit of 64 fF,
-  after the ECO's wires around `u_acc_p2` raised its wire capacitance from 48.8 to 56.7 fF. The
-  ECO's repair rounds leave a base net without loads of the ECO as it is; buffering an SRAM
-  output at its pin, as the base's clean-up stage does, has not been added to them. No release
-  1.1 is made, and `runs/signoff.csv` keeps floor-12's `xpic-eco` rows.
-- The ECO revision meets its cell goal with two cells to spare (398 of 400, floor-12). The patch
+- The ECO revision meets its cell goal with 18 cells to spare on the sixth-pass base (382 of 400,
+  floor-15; 398 on release 1.0's base, floor-12). The patch
   adds about four times the 80 gates that the plan expects (325 logic cells against 59 more in
   the patched synthesis), because it copies changed cones and corrects nets gate by gate, and
   the six FLOOR and FLOORED wires between `cfg_regs` and the lane, about 2.6 mm long, take 23
