@@ -759,6 +759,33 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF PASS xpic-eco, 30 checks, lock compared; 382 cells added or moved (goal 400); 49.704 mW
      - ``eco-floor.rst``, ``excerpts/floor15-eco.txt``
+   * - release-base-5
+     - ``signoff run signoff/xpic.toml --release`` on signoff-13's build at 7a21e3a
+     - +0.124
+     - 0
+     - +0.028 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, lock and record compared
+     - ``excerpts/signoff13-base.txt``
+   * - release-eco-2
+     - ``signoff run signoff/xpic_eco.toml --release`` on floor-15's build, from the patched copy of 7a21e3a
+     - +0.125
+     - 0
+     - +0.026 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks, lock and record compared
+     - ``eco-floor.rst``, ``excerpts/floor15-eco.txt``
+   * - eco-timing-15
+     - ``make eco-floor-timing`` on signoff-13's and floor-15's databases
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - ``det_m`` setup +0.748 ns on the base, +0.152 ns with the ECO (slow corner)
+     - ``eco-floor.rst``
    * - cts-13
      - trial: the tree stage of 3088cdb on cts-12's placement with HOLD_SLACK_MARGIN 0.25 (scratch, 6 threads)
      - -0.085
