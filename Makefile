@@ -146,7 +146,26 @@ eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CON
 .PHONY: eco-floor eco-floor-timing eco-floor-scan eco-signoff
 eco-floor: $(ECO_BUILD)/eco/prove.txt
 
-$(ECO_RESULTS)/6_0_floor.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_PATCH_SCRIPTS) flow/eco_floor.tcl flow/antenna_diodes.tcl eco/loads.txt
+# The layout stages are redone when the content of their inputs changes, as
+# the base's stages are (flow.mk): the patch and its stage (floor), then the
+# repair rounds (rounds), whose stamp holds the floor's. A stamp is rewritten
+# only when its content changes, so its date follows the content.
+ECO_STAMPS = $(ECO_BUILD)/stamps
+eco_floor_inputs = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/1_synth.v $(ECO_PATCH_SCRIPTS) \
+	flow/eco_floor.tcl flow/antenna_diodes.tcl eco/loads.txt
+eco_rounds_inputs = flow/eco_repair.tcl $(postroute_inputs)
+eco_rounds_after = floor
+$(ECO_STAMPS)/%.sum: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@{ $(if $(eco_$*_after),cat $(ECO_STAMPS)/$(eco_$*_after).sum &&) \
+	   for file in $(eco_$*_inputs); do \
+		test -s $$file || { echo "ECO stage $*: input $$file is missing" >&2; exit 1; }; \
+		echo "$$(sha256sum < $$file) $$(basename $$file)"; \
+	   done; } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "ECO stage $* has new inputs"; fi
+$(ECO_STAMPS)/rounds.sum: $(ECO_STAMPS)/floor.sum
+
+$(ECO_RESULTS)/6_0_floor.odb: $(RESULTS)/6_final.odb $(ECO_STAMPS)/floor.sum
 	@test -s $(ECO_RESULTS)/1_synth.v || { echo "no patched synthesis: run make eco-synth"; exit 1; }
 	rm -f $(ECO_RESULTS)/6_*
 	mkdir -p $(ECO_BUILD)/eco
@@ -170,7 +189,7 @@ eco_round = XPIC_ROUND_IN=$(1) XPIC_ROUND_SPEF=$(2).spef $(call eco_orfs,$(ECO_B
 		XPIC_ECO_CELLS=$(abspath $(ECO_RESULTS))/6_0_eco_cells.txt \
 		$(call eco_orfs,$(ECO_BUILD)) "CORNERS=slow typ fast" run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl \
 		RUN_LOG_NAME_STEM=$(2)
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_floor.odb flow/eco_repair.tcl $(postroute_inputs)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_floor.odb $(ECO_STAMPS)/rounds.sum
 	rm -f $(ECO_RESULTS)/6_0_repair* $@
 	cp $(ECO_RESULTS)/base.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	input=6_0_floor.odb; round=1; \

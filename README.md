@@ -360,7 +360,13 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   From commit d1db1f9 a round no longer counts an earlier round's slew buffer as a load to move:
   one round run with it on floor-12's round-1 database (ecotest-1, `runs/eco-floor.rst`) left both nets and added one
   buffer, where floor-12's round 2 added three. Release 1.0's ECO revision was built before it.
-- The ECO's rules in the Makefile follow file dates, not content, unlike the base's stages.
+- The ECO's layout stages follow their inputs' content from commit after 74ff6e0 on (the patch and
+  its stage, then the repair rounds, each with a stamp in `build/xpic-eco/stamps`, as the base's
+  stages in `flow.mk`); its final stage, proof and the patched copy in `build/eco/src` still
+  follow file dates, and the copy is made again whenever a tracked file is newer. A stamp test in
+  a scratch copy of floor-15's build: unchanged inputs rebuilt nothing, and a comment added to
+  `flow/eco_repair.tcl` started the repair rounds alone. The stamps of the working build were
+  written once from floor-15's inputs and dated before its results.
 - In `make signoff`, the ECO's `signoff run` reads the lock as N/A unless a copy of the locked
   limits is laid beside the patched copy in `build/eco/src` by hand, which the checkout does not
   do; on the ECO revision it was compared in floor-14, floor-15 and in the `--release` runs
