@@ -408,3 +408,20 @@ first round still put in 60 clock repeaters below leaves. The margin of 0.25 ns 
 flow: adopting it rebuilds the base from the tree at one fixed thread count (this trial ran its
 tree and routing at 6 threads and its post-route stages at 4), and the ECO revision on it, and
 a margin between 0.1 and 0.25 ns was not tried.
+
+views-4: hand-off views of the sixth pass
+-----------------------------------------
+
+``make views NUM_CORES=2`` on signoff-13's database (fix-6) wrote every view in
+``build/xpic/views``: an abstract of 2902.08 x 1319.22 um with 531 signal pins and the supplies
+VDD and VSS, the GDS, the netlist, both SDCs, the kit's extraction at three corners, and 780 arc
+sets in each of the slow, typical and fast models, each written in a session of its own with
+that corner's libraries alone. The models' sessions found 596 drivers without parasitics and
+none partly annotated: 574 dummy clock loads (``clkload*``), the reserved inputs
+``cfg_in_data[27:24]``, and 18 buffers that drive nothing, read from the database after the run:
+15 clock buffers of the tree and 2 of its delay buffers (``clkbuf_leaf_27_core_clk_regs``,
+``clkbuf_5_0_0_u_solver.gclk``, ``delaybuf_16_core_clk`` among them), whose sinks the post-route
+loop's clock repeaters took over, and the long-wire buffer ``max_length39632``. The clean-up's
+removal of dead clock buffers (``flow/postroute_fix.tcl``) looks only at the loop's own
+``postroute_*`` repeaters, so these stay in the signed-off base; they load their input nets,
+which are timed, and switch with the clock.

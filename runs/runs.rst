@@ -786,6 +786,24 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - ``det_m`` setup +0.748 ns on the base, +0.152 ns with the ECO (slow corner)
      - ``eco-floor.rst``
+   * - views-4
+     - make views of signoff-13's database (fix-6)
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 780 arc sets in each timing model; 531 signal pins; 596 drivers without parasitics (18 of them dead buffers)
+     - ``pass-6.rst``
+   * - views-eco-2
+     - make views of floor-15's database (``BUILD_DIR=build/xpic-eco``)
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 780 arc sets in each timing model; 531 signal pins; 596 drivers without parasitics
+     - ``eco-floor.rst``
    * - cts-13
      - trial: the tree stage of 3088cdb on cts-12's placement with HOLD_SLACK_MARGIN 0.25 (scratch, 6 threads)
      - -0.085

@@ -67,7 +67,10 @@ that clone beside signoff-12, laid the ECO out on the signed-off base database a
 proving the ECO netlist equal to the patched RTL's synthesis, 398 cells added and none moved
 against the goal of 400, and the project's own checks passing on the ECO database
 (`runs/eco-floor.rst`, `runs/excerpts/floor12-eco.txt`). `make views BUILD_DIR=build/xpic-eco`
-built every hand-off view of it (views-eco-1).
+built every hand-off view of it (views-eco-1). On the sixth pass, `make views` built every
+hand-off view of signoff-13's database (views-4) and `make views BUILD_DIR=build/xpic-eco` of
+floor-15's (views-eco-2), with 780 arc sets in each timing model (`runs/pass-6.rst`,
+`runs/eco-floor.rst`).
 
 ![the ECO revision's final database, its new cells marked](runs/layout-eco.png)
 
@@ -319,6 +322,10 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   322 fF, which its last clean-up round left (fix-6), and the ECO revision two more,
   `eco_repair_buffer_045282` on the ECO's repeater net at 309 fF and the post-route clock
   repeater `postroute_clock_twin_51` at 301 fF (floor-15, `make eco-floor-timing`); missed.
+- 18 buffers of the sixth-pass base drive nothing: 15 clock buffers and 2 delay buffers of the
+  tree, whose sinks the post-route loop's clock repeaters took over, and one long-wire buffer
+  (views-4, `runs/pass-6.rst`). The clean-up removes dead clock buffers only among the loop's own
+  repeaters, so they stay in the signed-off base and its ECO revision.
 - The slowest data slew at the slow corner, `u_cap_v0.u_macro/B_DIN[20]` at 0.5945 ns against
   Liberty's 0.5952 ns, has 0.7 ps of margin on the sixth-pass base (signoff-13) and its ECO
   revision (floor-15).
@@ -360,7 +367,7 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   From commit d1db1f9 a round no longer counts an earlier round's slew buffer as a load to move:
   one round run with it on floor-12's round-1 database (ecotest-1, `runs/eco-floor.rst`) left both nets and added one
   buffer, where floor-12's round 2 added three. Release 1.0's ECO revision was built before it.
-- The ECO's layout stages follow their inputs' content from commit after 74ff6e0 on (the patch and
+- The ECO's layout stages follow their inputs' content from commit 9cb69a7 on (the patch and
   its stage, then the repair rounds, each with a stamp in `build/xpic-eco/stamps`, as the base's
   stages in `flow.mk`); its final stage, proof and the patched copy in `build/eco/src` still
   follow file dates, and the copy is made again whenever a tracked file is newer. A stamp test in
