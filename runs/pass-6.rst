@@ -425,3 +425,30 @@ loop's clock repeaters took over, and the long-wire buffer ``max_length39632``. 
 removal of dead clock buffers (``flow/postroute_fix.tcl``) looks only at the loop's own
 ``postroute_*`` repeaters, so these stay in the signed-off base; they load their input nets,
 which are timed, and switch with the clock.
+
+signoff-15: make signoff in a fresh clone
+-----------------------------------------
+
+``make signoff NUM_CORES=8`` in a fresh clone of 7a21e3a, into which the base's build folder
+(signoff-13's stages, whose inputs' content is that commit's) was copied, and beside which the
+lock was laid, both beside the clone and beside its patched copy
+(``excerpts/signoff15-clone.txt``). No base stage was rebuilt, since every stage's inputs had
+the content that built it. The ECO was built from an empty folder: synthesis of the patched
+copy, the patch, its stage, four repair rounds, the final stage, the proof and its sign-off.
+The run took 1 hour 38 minutes.
+
+.. code-block:: text
+
+    base: SIGNOFF PASS xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+          figures equal to signoff-13's rows of runs/signoff.csv (the clone's copy unchanged after --record)
+    ECO:  patch 299 logic cells, stage 388 cells added (15 diodes), rounds: repaired, repaired, repaired, missed
+          SIGNOFF PASS xpic-eco: 30 passed; eco_cells_added_moved 382, setup +0.125 ns, hold +0.026 ns
+          6_final.odb byte-identical to floor-15's; 6_final.gds of the same size, differing in 2,424 bytes
+          from offset 18 on (the stream's header and structure records hold their write dates; no
+          layout comparison was run)
+    own checks: failed: none (base and ECO)
+    make signoff: failed: none
+
+``make signoff`` at 7a21e3a therefore passes in both parts. The base's stages were not rebuilt
+from an empty folder: a clean checkout with an empty build folder has not been signed off at
+the sixth pass's flow.

@@ -804,6 +804,15 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - 780 arc sets in each timing model; 531 signal pins; 596 drivers without parasitics
      - ``eco-floor.rst``
+   * - signoff-15
+     - make signoff in a fresh clone of 7a21e3a with signoff-13's build folder copied in; the ECO from an empty folder
+     - +0.124 (ECO +0.125)
+     - 0
+     - +0.028 fast (ECO +0.026)
+     - 0
+     - 0
+     - SIGNOFF PASS for both, own checks pass; ECO database byte-identical to floor-15's
+     - ``pass-6.rst``, ``excerpts/signoff15-clone.txt``
    * - cts-13
      - trial: the tree stage of 3088cdb on cts-12's placement with HOLD_SLACK_MARGIN 0.25 (scratch, 6 threads)
      - -0.085

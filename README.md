@@ -23,7 +23,7 @@ commit 44bde4b (its stage inputs are those of 3088cdb, the sixth pass below), ra
 compared and ended SIGNOFF PASS with 29 checks passed and nothing pending; the project's own
 checks passed on the same database (`runs/pass-6.rst`, `runs/excerpts/signoff13-base.txt`).
 It ran in the working checkout, whose build folder held the stages built at the same stage
-inputs; a `make signoff` from a fresh clone has not been run on the sixth pass. Setup is +0.124 ns at the slow corner, hold +0.028 ns at the fast, 49.56 mW on the bench
+inputs; a fresh clone with that build folder copied in passed `make signoff` again (signoff-15, below), and none with an empty build folder has run on the sixth pass. Setup is +0.124 ns at the slow corner, hold +0.028 ns at the fast, 49.56 mW on the bench
 workload. `signoff run signoff/xpic.toml --release` on that build, at 3cc3727 which records
 signoff-13's figures in `runs/signoff.csv`, passed 30 checks with the lock and the record
 compared (release-base-4).
@@ -51,6 +51,13 @@ the slow corner and hold +0.026 ns at the fast; the project's own checks passed 
 changed for both (4c533fc), failed electrical on one SRAM output, `u_acc_p2.u_macro/A_DOUT[45]`
 at 67.25 fF against 64 fF, a base net that the ECO's wires lengthened; the ECO's repair rounds
 now buffer such an output at its pin, as the base's clean-up stage does.
+
+`make signoff NUM_CORES=8` in a fresh clone of 7a21e3a, with signoff-13's build folder copied in
+and the lock laid beside the clone and its patched copy, passed in both parts (signoff-15,
+`runs/pass-6.rst`, `runs/excerpts/signoff15-clone.txt`): no base stage was rebuilt, the base's
+sign-off passed with signoff-13's figures, the ECO revision was built from an empty folder to a
+database byte-identical to floor-15's and signed off, and the own checks passed on both. The
+base has not been rebuilt and signed off from an empty build folder at the sixth pass's flow.
 
 Release 1.1: at 7a21e3a, which records floor-15's rows of `runs/signoff.csv` beside
 signoff-13's, `signoff run signoff/xpic.toml --release` passed 30 checks on the sixth-pass base
