@@ -329,6 +329,10 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   322 fF, which its last clean-up round left (fix-6), and the ECO revision two more,
   `eco_repair_buffer_045282` on the ECO's repeater net at 309 fF and the post-route clock
   repeater `postroute_clock_twin_51` at 301 fF (floor-15, `make eco-floor-timing`); missed.
+- `flow/eco_repair.tcl` repeats ten lines of `flow/postroute_fix.tcl` (the row beside an SRAM's
+  pin edge, outside its halo, and the split of the pin's loads and diodes), as the `duplicates`
+  tool lists. Moving them into shared code changes the base's post-route stage inputs and
+  rebuilds the signed-off base, so they were left as they are.
 - 18 buffers of the sixth-pass base drive nothing: 15 clock buffers and 2 delay buffers of the
   tree, whose sinks the post-route loop's clock repeaters took over, and one long-wire buffer
   (views-4, `runs/pass-6.rst`). The clean-up removes dead clock buffers only among the loop's own
