@@ -153,7 +153,7 @@ eco-floor: $(ECO_BUILD)/eco/prove.txt
 ECO_STAMPS = $(ECO_BUILD)/stamps
 eco_floor_inputs = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/1_synth.v $(ECO_PATCH_SCRIPTS) \
 	flow/eco_floor.tcl flow/antenna_diodes.tcl eco/loads.txt
-eco_rounds_inputs = flow/eco_repair.tcl $(postroute_inputs)
+eco_rounds_inputs = flow/eco_repair.tcl flow/repeater.tcl $(postroute_inputs)
 eco_rounds_after = floor
 $(ECO_STAMPS)/%.sum: FORCE
 	@mkdir -p $(ECO_STAMPS)

@@ -27,7 +27,7 @@ cts_inputs = $(addprefix $(FLOW_ROOT)/flow/,cts.mk pre_detail_place.tcl pre_cts.
 route_inputs = $(addprefix $(FLOW_ROOT)/flow/,route.mk pre_global_route.tcl route_diodes.tcl route_antennas.tcl)
 postroute_inputs = $(addprefix $(FLOW_ROOT)/flow/,postroute_extract.tcl postroute.tcl postroute_common.tcl \
 	kit_extraction.tcl clock_split.tcl) $(FLOW_ROOT)/scripts/endpoint_slacks.tcl
-fix_inputs = $(FLOW_ROOT)/flow/postroute_fix.tcl
+fix_inputs = $(addprefix $(FLOW_ROOT)/flow/,postroute_fix.tcl repeater.tcl)
 final_inputs = $(FLOW_ROOT)/flow/final_report.tcl
 
 synth_after =

@@ -12,6 +12,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count 1
 source $::env(XPIC_FLOW)/postroute_common.tcl
 source $::env(XPIC_FLOW)/antenna_diodes.tcl
+source $::env(XPIC_FLOW)/repeater.tcl
 load_round
 set block [ord::get_db_block]
 
@@ -109,6 +110,7 @@ while {[gets $in line] >= 0} {
 close $in
 set sized 0
 set buffered 0
+set repeaters 0
 # An SRAM output over its limit on a net without loads of the ECO: the ECO's
 # new wires beside it made its route longer (floor-14: u_acc_p2's
 # A_DOUT[45], under 64 fF on the base and 67.25 fF at sign-off). As in the
@@ -118,15 +120,6 @@ set buffered 0
 # diode of its own, since the macro's abstract has no antenna values
 # (route_diodes.tcl). Its name is a repair buffer's, so that no later round
 # counts it as a load of the ECO to buffer again.
-# a pin of a base cell, dont_touch in these rounds, moved to another net
-proc reconnect {iterm net} {
-    set inst [$iterm getInst]
-    set frozen [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch $frozen
-}
 proc buffer_macro_output {driver} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -174,11 +167,11 @@ proc buffer_macro_output {driver} {
     set moved 0
     foreach load $far {
         set from [[$load getInst] getLocation]
-        reconnect $load $out
+        move_pin $load $out
         foreach other $diodes {
             lassign [[$other getInst] getLocation] dx dy
             if {abs($dx - [lindex $from 0]) + abs($dy - [lindex $from 1]) > 10 * $dbu} continue
-            reconnect $other $out
+            move_pin $other $out
             incr moved
         }
     }
@@ -247,6 +240,22 @@ dict for {name net} $nets {
             incr sized
             continue
         }
+        # At the largest size, a wire to one load gets a repeater at its
+        # middle: a buffer beside the driver kept the wire's load on itself,
+        # and floor-15 ended on eco_repair_buffer_045282 at 309 fF.
+        set sinks {}
+        set diodes {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[is_diode [$iterm getInst]]} { lappend diodes [$iterm getInst] } else { lappend sinks $iterm }
+        }
+        if {[llength $sinks] == 1} {
+            while {[$block findInst "eco_repair_repeater_$repeaters"] ne "NULL"} { incr repeaters }
+            set length [insert_wire_repeater $driver [lindex $sinks 0] $diodes [$inst getMaster] eco_repair_repeater_$repeaters]
+            puts [format "eco_repair: %s over a limit, eco_repair_repeater_%d at the middle of its %.0f um" $name $repeaters $length]
+            incr repeaters
+            continue
+        }
         set option -net
         set loads [sta::find_net $name]
     } elseif {[llength $eco_loads]} {
@@ -268,7 +277,7 @@ dict for {name net} $nets {
     puts "eco_repair: $name $why, buffered beside [$inst getName] by eco_repair_buffer_$buffered"
     incr buffered
 }
-puts "eco_repair: $sized drivers sized up and $buffered buffers for slew and capacitance"
+puts "eco_repair: $sized drivers sized up, $repeaters wire repeaters and $buffered buffers for slew and capacitance"
 
 # Fanout over Liberty's limit of 8 on a driver of the ECO (signoff's
 # electrical check; the timer's own fanout count crashes on this database,

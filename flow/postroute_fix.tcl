@@ -7,11 +7,15 @@
 # its only register, stretched further by an antenna diode left on its net
 # from an earlier round, and a buffer on an SRAM output placed 194 um from
 # the pin. This round mends those classes by moving, reconnecting and
-# removing cells, found on the sign-off extraction, and adds no logic. The
-# same outcome files as a post-route round: clean, repaired or missed.
+# removing cells, found on the sign-off extraction, and adds no logic but
+# buffers: one at an SRAM's output pin, a repeater at the middle of a long
+# wire and a twin of a clock buffer, for a driver over its capacitance limit.
+# Buffers and inverters that drive nothing go. The same outcome files as a
+# post-route round: clean, repaired or missed.
 source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count 1
 source $::env(XPIC_FLOW)/postroute_common.tcl
+source $::env(XPIC_FLOW)/repeater.tcl
 load_round
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,6 +39,35 @@ proc driver_of {net} {
         if {[$iterm isOutputSignal]} { return $iterm }
     }
     return ""
+}
+# the output of a one-input, one-output cell whose net has no load but
+# diodes and no port, or ""
+proc dead_output {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} { return "" }
+    set inputs 0
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { incr inputs }
+        if {[$iterm isOutputSignal]} {
+            if {$output ne ""} { return "" }
+            set output $iterm
+        }
+    }
+    if {$inputs != 1 || $output eq "" || [$output getNet] eq "NULL"} { return "" }
+    set net [$output getNet]
+    if {[llength [$net getBTerms]]} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} { return "" }
+    }
+    return $output
+}
+proc dead_buffers {} {
+    set dead {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dead_output $inst] ne ""} { lappend dead $inst }
+    }
+    return $dead
 }
 # worst setup and hold slack through a cell's signal pins, on any corner
 proc cell_slack {inst} {
@@ -77,7 +110,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-set misses [expr {[xpic_summary before] + [llength $loaded_outputs]}]
+set dead [llength [dead_buffers]]
+if {$dead} { puts "clean-up: $dead buffers drive nothing" }
+set misses [expr {[xpic_summary before] + [llength $loaded_outputs] + $dead}]
 if {$misses == 0} {
     xpic_status clean
     exit 0
@@ -136,10 +171,13 @@ foreach tap $taps {
     incr fixes
 }
 
-# stale diodes and dead clock buffers
+# stale diodes and dead buffers
 # Diodes on a clock net farther than 30 um from every other pin of it were
 # left by a round that moved the sinks they protected, and still draw a wire
-# to them. Clock buffers left with nothing but diodes go with their diodes.
+# to them. A buffer or inverter left with nothing but diodes on its output
+# goes with its diodes: the loop's clock repeaters took the sinks of 15 tree
+# buffers and a long-wire buffer, and of 2 delay and 2 fanout buffers, which
+# then drove nothing (views-4).
 proc remove_stale_clock_diodes {} {
     set removed 0
     foreach net [[ord::get_db_block] getNets] {
@@ -167,23 +205,14 @@ proc remove_stale_clock_diodes {} {
     }
     return $removed
 }
-proc remove_dead_clock_buffers {} {
+proc remove_dead_buffers {} {
     set removed 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match postroute_* [$inst getName]]} continue
-        set output [$inst findITerm X]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-        set net [$output getNet]
-        if {[$net getSigType] ne "CLOCK"} continue
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} { incr loads }
-        }
-        if {$loads} continue
+    foreach inst [dead_buffers] {
+        set net [[dead_output $inst] getNet]
         foreach iterm [$net getITerms] {
             if {[is_diode [$iterm getInst]]} { odb::dbInst_destroy [$iterm getInst] }
         }
-        puts "clean-up: clock buffer [$inst getName] drives nothing, removed"
+        puts "clean-up: [[$inst getMaster] getName] [$inst getName] drives nothing, removed"
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
         incr removed
@@ -191,7 +220,7 @@ proc remove_dead_clock_buffers {} {
     return $removed
 }
 for {set pass 0} {$pass < 8} {incr pass} {
-    set removed [remove_dead_clock_buffers]
+    set removed [remove_dead_buffers]
     if {!$removed} break
     incr fixes $removed
 }
@@ -228,6 +257,58 @@ foreach net [$block getNets] {
         [$buffer getName] $far $count]
     $buffer setLocation {*}$target
     incr fixes
+}
+
+# drivers over 300 fF
+# A long wire between two repeaters gets a repeater of the driver's cell at
+# its middle: max_length39628, a buf_16, drove 322 fF over 1,200 um of the
+# clock to the solver's lambda_q registers after fix-6. A clock net with
+# several sinks gets a twin on its parent for its farther half, as in the
+# loop. The SRAMs' outputs are mended below.
+set violators {}
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -digits 4
+foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        lappend violators $name
+    }
+}
+set repeaters 0
+foreach name $violators {
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+        puts "clean-up: $name over the capacitance limit is not a cell pin, not mended"
+        continue
+    }
+    # the report names a cell as the database does, escapes included
+    set driver [$block findInst $inst_name]
+    if {$driver eq "NULL"} {
+        puts "clean-up: $name over the capacitance limit, no cell $inst_name in the database, not mended"
+        continue
+    }
+    if {[[$driver getMaster] isBlock]} continue
+    set output [$driver findITerm $pin_name]
+    set net [$output getNet]
+    set sinks {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[is_diode [$iterm getInst]]} { lappend diodes [$iterm getInst] } else { lappend sinks $iterm }
+    }
+    if {[llength $sinks] == 1} {
+        while {[$block findInst "fix_repeater_$repeaters"] ne "NULL"} { incr repeaters }
+        set length [insert_wire_repeater $output [lindex $sinks 0] $diodes [$driver getMaster] fix_repeater_$repeaters]
+        puts [format "clean-up: %s over the capacitance limit, fix_repeater_%d at the middle of its %.0f um to %s" $name \
+            $repeaters $length [[[lindex $sinks 0] getInst] getName]]
+        incr fixes
+    } elseif {[$net getSigType] eq "CLOCK"} {
+        if {![info exists ::twin_prefix]} {
+            source $::env(XPIC_FLOW)/clock_split.tcl
+            set ::twin_prefix fix_clock_twin
+        }
+        incr fixes [split_clock_net $net "over the capacitance limit" 0]
+    } else {
+        puts "clean-up: $name over the capacitance limit drives [llength $sinks] sinks, not mended"
+    }
 }
 
 # SRAM outputs over their capacitance limit
