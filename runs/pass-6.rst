@@ -452,3 +452,48 @@ The run took 1 hour 38 minutes.
 ``make signoff`` at 7a21e3a therefore passes in both parts. The base's stages were not rebuilt
 from an empty folder: a clean checkout with an empty build folder has not been signed off at
 the sixth pass's flow.
+
+fix-8 and signoff-17: dead buffers and drivers over 300 fF
+----------------------------------------------------------
+
+The clean-up stage (``flow/postroute_fix.tcl``) now removes every buffer or inverter whose
+output net has nothing but diodes on it, with those diodes, whatever its name, and mends each
+driver over the post-route stages' limit of 300 fF at the slow corner: a long wire to one load
+gets a repeater of the driver's cell at the middle of the driver-to-load distance
+(``flow/repeater.tcl``), and a clock net of several sinks a twin on its parent for its farther
+half (``flow/clock_split.tcl``). fix-6's last timing had left ``max_length39628``, a buf_16 on
+the 1,207 um clock wire to the solver's ``lambda_q`` registers, at 322 fF; a buffer at its
+output would have kept that wire's load. A trial in a scratch copy of the build folder at
+8 threads gave the same rounds as the working build below, whose clean-up databases are byte
+for byte those of the trial.
+
+``make signoff NUM_CORES=8`` at d5481dd in the working checkout rebuilt the clean-up (fix-8)
+and the final stage from postroute-6's loop output, whose stage inputs did not change, then
+signed the base off (signoff-17, ``excerpts/signoff17-base.txt``):
+
+::
+
+    round      setup slow  hold typ  hold fast  slew/cap  changes
+    fix 1        +0.189     +0.209    +0.074      0/3     43: 23 dead buffers removed (18 of the tree and its
+                                                          delay and long-wire buffers, 2 fanout buffers that
+                                                          drove only diodes, 3 that drove only those), 10 stale
+                                                          diodes, 3 clock drivers moved, 2 wire repeaters
+                                                          (max_length39628 at 1,207 um, postroute_clock_twin_48
+                                                          at 627 um), 1 clock twin (postroute_clock_twin_51),
+                                                          4 SRAM output buffers
+    fix 2        +0.160     +0.170    +0.032      0/0     clean (fix-6's second round: 0/1, missed)
+
+.. code-block:: text
+
+    SIGNOFF PASS xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    setup  +0.118 ns slow (soft_in_valid to u_soft_pipe.u_stage1_gate), +1.352 typ, +2.044 fast
+    hold   +0.189 ns slow, +0.170 typ, +0.032 fast (u_convert.tap_data[47] to u_cap_v0.a_rdata[9]/SCD)
+    electrical 0 misses; clock pins at most 118.04 ps at typical; IR 0.22% (VDD); 49.30 mW
+    cells 77,725 placed, 1.1824 mm2; wire 6.014 m; own checks: failed: none
+
+Against signoff-13: setup +0.118 against +0.124 ns, hold at the fast corner +0.032 against
++0.028 ns, 49.30 against 49.56 mW (clock power 17.32 against 17.58 mW: the 21 clock buffers,
+all buf_16, that switched with the clock and drove nothing), 27 cells fewer. The post-route stage now
+ends on a clean timing of its own final wires, with no driver over 300 fF on the kit's
+extraction at any corner. Skew does not change: 0.937 ns slow and 0.601 ns fast on the final
+database (``clock_final.txt``), SRAM lead 0.436 ns slow and 0.193 ns fast.

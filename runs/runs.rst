@@ -876,3 +876,30 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - 1 buffer and 1 sizing (floor-12's round 2: 3 buffers); 8 slew and 2 capacitance misses to the flow SDC left
      - ``eco-floor.rst``
+   * - signoff-16
+     - make signoff in a clean clone of 789cbc6 from an empty build folder; stopped by hand in global routing when the clean-up changed (d5481dd)
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - synthesis netlist, floorplan, placement and tree databases byte-identical to the working build's; the global-route database has the same cells, places, nets and route guides but differs in its bytes
+     - ``pass-6.rst``
+   * - fix-8
+     - the clean-up of d5481dd and the final stage on postroute-6's loop output (working build; a scratch trial gave the same databases)
+     - +0.160
+     - 0
+     - +0.032 fast
+     - n/j
+     - 0
+     - 43 changes: 23 dead buffers removed, 3 drivers over 300 fF mended; second round clean (0 slew, 0 capacitance); skew 0.937 ns slow
+     - ``pass-6.rst``
+   * - signoff-17
+     - make signoff at d5481dd in the working checkout (base part)
+     - +0.118
+     - 0
+     - +0.032 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed; own checks pass; 77,725 cells, 1.1824e+06 um2; 49.30 mW
+     - ``pass-6.rst``, ``excerpts/signoff17-base.txt``

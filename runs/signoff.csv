@@ -2,20 +2,20 @@ name,figure,value
 xpic,bench_block_cycles,2938
 xpic,bench_lanes,1
 xpic,bench_latency_cycles,11273
-xpic,cell_area_um2,1.1833e+06
+xpic,cell_area_um2,1.18242e+06
 xpic,core_area_um2,3.57684e+06
 xpic,die_area_um2,3.82848e+06
 xpic,excepted_endpoints,262
 xpic,exceptions,13
-xpic,hold_slack_ns,0.027787
+xpic,hold_slack_ns,0.031844
 xpic,latency_less_solve_cycles,7177
 xpic,max_delays_ns,47.1428
 xpic,period_ns,7.1428
-xpic,power_mw,49.5606
-xpic,setup_slack_ns,0.123673
+xpic,power_mw,49.2995
+xpic,setup_slack_ns,0.117842
 xpic,synth_cells,97631
 xpic,timed_endpoints,29786
-xpic,wire_length_um,6.01717e+06
+xpic,wire_length_um,6.01411e+06
 xpic-eco,bench_block_cycles,2938
 xpic-eco,bench_lanes,1
 xpic-eco,bench_latency_cycles,11273
