@@ -251,7 +251,7 @@ dict for {name net} $nets {
         }
         if {[llength $sinks] == 1} {
             while {[$block findInst "eco_repair_repeater_$repeaters"] ne "NULL"} { incr repeaters }
-            set length [insert_wire_repeater $driver [lindex $sinks 0] $diodes [$inst getMaster] eco_repair_repeater_$repeaters]
+            set length [insert_wire_repeater $driver [lindex $sinks 0] $diodes eco_repair_repeater_$repeaters]
             puts [format "eco_repair: %s over a limit, eco_repair_repeater_%d at the middle of its %.0f um" $name $repeaters $length]
             incr repeaters
             continue

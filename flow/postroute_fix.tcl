@@ -260,11 +260,11 @@ foreach net [$block getNets] {
 }
 
 # drivers over 300 fF
-# A long wire between two repeaters gets a repeater of the driver's cell at
-# its middle: max_length39628, a buf_16, drove 322 fF over 1,200 um of the
-# clock to the solver's lambda_q registers after fix-6. A clock net with
-# several sinks gets a twin on its parent for its farther half, as in the
-# loop. The SRAMs' outputs are mended below.
+# A long wire to one load gets a repeater at its middle (flow/repeater.tcl):
+# max_length39628, a buf_16, drove 322 fF over 1,200 um of the clock to the
+# solver's lambda_q registers after fix-6. A clock net with several sinks
+# gets a twin on its parent for its farther half, as in the loop. The SRAMs'
+# outputs are mended below.
 set violators {}
 sta::redirect_string_begin
 report_check_types -max_capacitance -violators -digits 4
@@ -296,7 +296,7 @@ foreach name $violators {
     }
     if {[llength $sinks] == 1} {
         while {[$block findInst "fix_repeater_$repeaters"] ne "NULL"} { incr repeaters }
-        set length [insert_wire_repeater $output [lindex $sinks 0] $diodes [$driver getMaster] fix_repeater_$repeaters]
+        set length [insert_wire_repeater $output [lindex $sinks 0] $diodes fix_repeater_$repeaters]
         puts [format "clean-up: %s over the capacitance limit, fix_repeater_%d at the middle of its %.0f um to %s" $name \
             $repeaters $length [[[lindex $sinks 0] getInst] getName]]
         incr fixes

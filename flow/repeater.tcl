@@ -14,13 +14,19 @@ proc move_pin {iterm net} {
 
 # A long wire to one load is over the capacitance limit by its own length,
 # which a buffer at the driver or a larger driver leaves as it is. A repeater
-# of the given cell at the middle of the driver-to-load distance takes the
-# farther half of the wire; the diodes within 10 um of the load go with it.
-# The new net has the old one's signal type. Returns the distance in um.
-proc insert_wire_repeater {driver sink diodes master name} {
+# at the middle of the driver-to-load distance takes the farther half of the
+# wire; the diodes within 10 um of the load go with it. The repeater is a
+# copy of the driver where that is a buffer, and a sg13g2_buf_8 otherwise, so
+# that the logic does not change. The new net has the old one's signal type.
+# Returns the distance in um.
+proc insert_wire_repeater {driver sink diodes name} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set net [$driver getNet]
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} {
+        set master [[ord::get_db] findMaster sg13g2_buf_8]
+    }
     lassign [[$driver getInst] getLocation] x0 y0
     lassign [[$sink getInst] getLocation] x1 y1
     set repeater [odb::dbInst_create $block $master $name]
