@@ -497,3 +497,27 @@ all buf_16, that switched with the clock and drove nothing), 27 cells fewer. The
 ends on a clean timing of its own final wires, with no driver over 300 fF on the kit's
 extraction at any corner. Skew does not change: 0.937 ns slow and 0.601 ns fast on the final
 database (``clock_final.txt``), SRAM lead 0.436 ns slow and 0.193 ns fast.
+
+The ECO's first repair round on fix-8's database then put wire repeaters on four nets, three
+of them driven by logic cells of the ECO at their largest size; the repeater was a copy of the
+driver with every input on the driver's output net, which keeps the function only for a
+buffer. That round was stopped, and from 0eba8d9 the repeater copies the driver only where it
+is a buffer and is a ``sg13g2_buf_8`` otherwise. ``make signoff NUM_CORES=8`` at 0eba8d9 in the
+working checkout (signoff-19) rebuilt the clean-up and final stages again, whose inputs changed,
+to databases byte for byte those of fix-8 (both of fix-8's repeaters are on buffers).
+
+signoff-16 and signoff-18: make signoff from an empty build folder
+------------------------------------------------------------------
+
+signoff-16 ran ``make signoff NUM_CORES=8`` in a clean clone of 789cbc6 with an empty build
+folder and was stopped by hand in the routing stage when d5481dd changed the clean-up. Its
+synthesis netlist, floorplan, placement and tree databases are byte for byte the working
+build's; its global-route database holds the same cells at the same places, the same nets and
+pins, and writes the same route guides, but differs in its bytes (a list of object numbers two
+entries longer, read at the first differing byte; not traced further).
+
+signoff-18 runs ``make signoff NUM_CORES=8`` in a clean clone of d5481dd with an empty build folder
+and the lock laid beside the clone and beside its patched copy. Its synthesis, floorplan,
+placement and tree databases and its route guides are byte for byte the working build's, its
+global-route database again differs in its bytes, and its detailed-routing database
+(``5_2_route.odb``) is byte for byte route-6's.
