@@ -165,7 +165,10 @@ $(ECO_STAMPS)/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "ECO stage $* has new inputs"; fi
 $(ECO_STAMPS)/rounds.sum: $(ECO_STAMPS)/floor.sum
 
-$(ECO_RESULTS)/6_0_floor.odb: $(RESULTS)/6_final.odb $(ECO_STAMPS)/floor.sum
+# The base's final database is an input by content, through the stamp: a
+# base final stage rebuilt to the same bytes (signoff-19) does not lay the
+# ECO out again.
+$(ECO_RESULTS)/6_0_floor.odb: $(ECO_STAMPS)/floor.sum
 	@test -s $(ECO_RESULTS)/1_synth.v || { echo "no patched synthesis: run make eco-synth"; exit 1; }
 	rm -f $(ECO_RESULTS)/6_*
 	mkdir -p $(ECO_BUILD)/eco
