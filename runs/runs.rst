@@ -903,3 +903,21 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF PASS, 29 passed; own checks pass; 77,725 cells, 1.1824e+06 um2; 49.30 mW
      - ``pass-6.rst``, ``excerpts/signoff17-base.txt``
+   * - signoff-19
+     - make signoff at 0eba8d9 in the working checkout (base part): the clean-up and final stages rebuilt for the repeater's change
+     - +0.118
+     - 0
+     - +0.032 fast
+     - 0
+     - 0
+     - clean-up and final databases byte-identical to fix-8's; SIGNOFF PASS, 29 passed, figures equal to signoff-17's; own checks pass
+     - ``pass-6.rst``
+   * - release-base-6
+     - ``signoff run signoff/xpic.toml --release -j 6`` on signoff-19's build at 37b8d73
+     - +0.118
+     - 0
+     - +0.032 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, lock and record compared
+     - ``excerpts/signoff17-base.txt``

@@ -27,7 +27,11 @@ the fast, 49.30 mW on the bench workload. The clean-up now removes every buffer 
 nothing (23 on this database) and mends each driver over 300 fF, and its last round timed the
 final wires clean on the kit's extraction at three corners. The stages before it were built
 at the same stage inputs in earlier runs of the same build folder (signoff-13 signed off the
-database before this clean-up).
+database before this clean-up). At 0eba8d9, which makes the clean-up's wire repeater a buffer
+wherever its driver is not one, `make signoff` rebuilt the clean-up and final stages to
+databases byte for byte fix-8's and passed again with the same figures (signoff-19), and
+`signoff run signoff/xpic.toml --release` on that build at 37b8d73 passed 30 checks with the
+lock and the record compared (release-base-6).
 
 Release 1.0's base: signoff-6, the full `signoff run signoff/xpic.toml` on the
 final database of the fifth pass (flow at commit e3770a7, the RTL after freeze; every check, drc
