@@ -921,3 +921,12 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF PASS, 30 checks, lock and record compared
      - ``excerpts/signoff17-base.txt``
+   * - floor-16
+     - make signoff at 0eba8d9 (ECO part): the ECO laid out on signoff-19's database, repair rounds with wire repeaters
+     - +0.120
+     - 0
+     - +0.030 fast
+     - 0
+     - 0
+     - SIGNOFF PASS xpic-eco, 30 passed, lock compared; 380 cells added or moved; rounds clean after one repair; 49.45 mW
+     - ``eco-floor.rst``, ``excerpts/floor16-eco.txt``

@@ -19,18 +19,18 @@ xpic,wire_length_um,6.01411e+06
 xpic-eco,bench_block_cycles,2938
 xpic-eco,bench_lanes,1
 xpic-eco,bench_latency_cycles,11273
-xpic-eco,cell_area_um2,1.18775e+06
+xpic-eco,cell_area_um2,1.18682e+06
 xpic-eco,core_area_um2,3.57684e+06
 xpic-eco,die_area_um2,3.82848e+06
-xpic-eco,eco_cells_added_moved,382
+xpic-eco,eco_cells_added_moved,380
 xpic-eco,excepted_endpoints,262
 xpic-eco,exceptions,13
-xpic-eco,hold_slack_ns,0.026189
+xpic-eco,hold_slack_ns,0.03042
 xpic-eco,latency_less_solve_cycles,7177
 xpic-eco,max_delays_ns,47.1428
 xpic-eco,period_ns,7.1428
-xpic-eco,power_mw,49.7044
-xpic-eco,setup_slack_ns,0.125462
+xpic-eco,power_mw,49.4451
+xpic-eco,setup_slack_ns,0.119633
 xpic-eco,synth_cells,97644
 xpic-eco,timed_endpoints,29821
-xpic-eco,wire_length_um,6.09526e+06
+xpic-eco,wire_length_um,6.09276e+06
