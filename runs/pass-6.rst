@@ -521,3 +521,14 @@ and the lock laid beside the clone and beside its patched copy. Its synthesis, f
 placement and tree databases and its route guides are byte for byte the working build's, its
 global-route database again differs in its bytes, and its detailed-routing database
 (``5_2_route.odb``) is byte for byte route-6's.
+
+views-5 and views-eco-3
+-----------------------
+
+``make views NUM_CORES=2`` on signoff-19's database (fix-8) and ``make views
+BUILD_DIR=build/xpic-eco NUM_CORES=2`` on floor-16's wrote every hand-off view of both: the
+abstract of 2902.08 x 1319.22 um with 531 signal pins and VDD and VSS, and 780 arc sets in each
+of the slow, typical and fast models, each written in a session of its own. Each model's session
+found 578 drivers without parasitics and none partly annotated, where views-4 found 596: the 18
+buffers that drove nothing are gone, and the 578 are the 574 dummy clock loads and the four
+reserved inputs.

@@ -930,3 +930,21 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF PASS xpic-eco, 30 passed, lock compared; 380 cells added or moved; rounds clean after one repair; 49.45 mW
      - ``eco-floor.rst``, ``excerpts/floor16-eco.txt``
+   * - views-5
+     - make views of signoff-19's database (fix-8), 2 threads
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 780 arc sets a corner, 531 signal pins; 578 drivers without parasitics (views-4: 596), none a dead buffer
+     - ``pass-6.rst``
+   * - views-eco-3
+     - make views of floor-16's database (``BUILD_DIR=build/xpic-eco``), 2 threads
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 780 arc sets a corner, 531 signal pins; 578 drivers without parasitics
+     - ``pass-6.rst``
