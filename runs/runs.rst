@@ -948,3 +948,12 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - 780 arc sets a corner, 531 signal pins; 578 drivers without parasitics
      - ``pass-6.rst``
+   * - eco-timing-16
+     - ``make eco-floor-timing NUM_CORES=4`` on signoff-19's and floor-16's databases
+     - +0.140 (det_m, ECO)
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - det_m +0.748 ns on the base, +0.140 ns with the ECO; 0 slew and capacitance misses to the flow SDC on both
+     - ``eco-floor.rst``

@@ -143,7 +143,7 @@ The ECO revision's figures on the sixth-pass base, from its sign-off (floor-16,
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, signed off | 0 ns setup and hold, every mode and corner | setup +0.120 ns slow; hold +0.030 ns fast (floor-16). Release 1.1: +0.125 ns, +0.026 ns (floor-15). Release 1.0: +0.084 ns, +0.136 ns (floor-12) | floor-16, floor-15, floor-12 |
-| determinant path | at least 0.7 ns of setup slack into the determinant register in the base, for the compare and substitution | base `det_m` +0.748 ns slow, +0.152 ns after the ECO (floor-15, `make eco-floor-timing`). Release 1.0: base +1.029, ECO +0.804 (floor-12) | floor-15, floor-12 |
+| determinant path | at least 0.7 ns of setup slack into the determinant register in the base, for the compare and substitution | base `det_m` +0.748 ns slow, +0.140 ns after the ECO (floor-16, `make eco-floor-timing`: eco-timing-16). Release 1.1: +0.748, +0.152 (floor-15). Release 1.0: base +1.029, ECO +0.804 (floor-12) | floor-16, floor-15, floor-12 |
 | cells added or moved | at most 400 | 380 added, 0 moved, 0 resized, 74 removed (floor-16). Release 1.1: 382 (floor-15). Release 1.0: 398 added, 0 moved, 0 resized, 82 removed (floor-12) | floor-16, floor-15, floor-12 |
 | electrical | Liberty's limits | 0 slew, 0 capacitance and 0 fanout misses (floor-16, floor-15, floor-12); no driver over 300 fF on the flow's timing of the kit's extraction (floor-16's last round) | floor-16, floor-15, floor-12 |
 | equivalence, DRC, LVS, frozen tree | pass | pass (equiv against the patched synthesis; frozen reads 0 clock tree changes beside the seven new FLOOR and FLOORED flops, which its configuration excepts) (floor-16, floor-15, floor-12) | floor-16, floor-15, floor-12 |
