@@ -957,3 +957,12 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - det_m +0.748 ns on the base, +0.140 ns with the ECO; 0 slew and capacitance misses to the flow SDC on both
      - ``eco-floor.rst``
+   * - release-eco-3
+     - ``signoff run signoff/xpic_eco.toml --release -j 6`` on floor-16's build, from the patched copy of 61c9895
+     - +0.120
+     - 0
+     - +0.030 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks, lock and record compared
+     - ``excerpts/floor16-eco.txt``

@@ -67,6 +67,15 @@ sign-off passed with signoff-13's figures, the ECO revision was built from an em
 database byte-identical to floor-15's and signed off, and the own checks passed on both. The
 base has not been rebuilt and signed off from an empty build folder at the sixth pass's flow.
 
+Release 1.2: `signoff run signoff/xpic.toml --release` passed 30 checks on signoff-19's base
+build at 37b8d73 (release-base-6), and `signoff run signoff/xpic_eco.toml --release`, from the
+patched copy made at 61c9895, which records floor-16's rows of `runs/signoff.csv`, with the lock
+laid beside it, passed 31 on floor-16's build (release-eco-3), the lock and the record compared
+in both (`runs/excerpts/signoff17-base.txt`, `runs/excerpts/floor16-eco.txt`). Both ran in the
+working checkout with its build folders. The tag v1.2 is on the commit that records them; after
+37b8d73 up to it only records and documents change, beside 53dc158, which changes only when the
+ECO's layout is redone.
+
 Release 1.1: at 7a21e3a, which records floor-15's rows of `runs/signoff.csv` beside
 signoff-13's, `signoff run signoff/xpic.toml --release` passed 30 checks on the sixth-pass base
 (release-base-5) and `signoff run signoff/xpic_eco.toml --release`, from the patched copy made
