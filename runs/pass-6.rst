@@ -532,3 +532,24 @@ of the slow, typical and fast models, each written in a session of its own. Each
 found 578 drivers without parasitics and none partly annotated, where views-4 found 596: the 18
 buffers that drove nothing are gone, and the 578 are the 574 dummy clock loads and the four
 reserved inputs.
+
+signoff-18's base part: the clone's post-route rounds, clean-up and final stage gave databases
+byte for byte the working build's (``5_4_loop.odb``, ``5_route.odb``, ``6_final.odb``; the GDS
+differs from byte 18 on, where the stream's header holds its write date, and no layout
+comparison was run), and its full sign-off passed with the locked limits compared
+(``excerpts/signoff18-clone.txt``):
+
+.. code-block:: text
+
+    SIGNOFF PASS xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    setup +0.118 ns slow, hold +0.032 ns fast, 49.30 mW: signoff-17's figures, written again to the
+    clone's runs/signoff.csv by --record
+    own checks: failed: none
+
+From an empty build folder, about four hours passed from the start to the base's own checks, at
+8 threads beside the working build's runs. ``make signoff`` at d5481dd thus gives SIGNOFF PASS
+for ``signoff/xpic.toml`` from a clean checkout, with the own checks passing. The commits after
+d5481dd change the flow only in 0eba8d9 (the repeater's cell, whose clean-up databases are the
+same bytes, signoff-19) and 53dc158 (when the ECO's layout is redone). The clone's ECO part had
+started on the same base database when these records were written; its end is not recorded
+here.

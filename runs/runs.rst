@@ -966,3 +966,12 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF PASS, 31 checks, lock and record compared
      - ``excerpts/floor16-eco.txt``
+   * - signoff-18
+     - make signoff in a clean clone of d5481dd from an empty build folder (base part)
+     - +0.118
+     - 0
+     - +0.032 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed, lock compared; own checks pass; every database from synthesis to the final one byte-identical to the working build's but the global-route one
+     - ``pass-6.rst``, ``excerpts/signoff18-clone.txt``

@@ -33,6 +33,14 @@ databases byte for byte fix-8's and passed again with the same figures (signoff-
 `signoff run signoff/xpic.toml --release` on that build at 37b8d73 passed 30 checks with the
 lock and the record compared (release-base-6).
 
+`make signoff NUM_CORES=8` in a clean clone of d5481dd with an **empty build folder** passed the
+base's sign-off too (signoff-18: SIGNOFF PASS, 29 checks, lock compared; own checks passed;
+`runs/pass-6.rst`, `runs/excerpts/signoff18-clone.txt`). Every database it built, from synthesis
+through the post-route loop and clean-up to the final one, is byte for byte the working build's,
+except the global-route database, which holds the same cells, places, nets and route guides in
+other bytes; its figures are signoff-17's. Its ECO part had not ended when these records were
+written.
+
 Release 1.0's base: signoff-6, the full `signoff run signoff/xpic.toml` on the
 final database of the fifth pass (flow at commit e3770a7, the RTL after freeze; every check, drc
 and lvs included, both modes, three corners; `runs/signoff.csv`,
@@ -64,8 +72,7 @@ pin, as the base's clean-up stage does.
 and the lock laid beside the clone and its patched copy, passed in both parts (signoff-15,
 `runs/pass-6.rst`, `runs/excerpts/signoff15-clone.txt`): no base stage was rebuilt, the base's
 sign-off passed with signoff-13's figures, the ECO revision was built from an empty folder to a
-database byte-identical to floor-15's and signed off, and the own checks passed on both. The
-base has not been rebuilt and signed off from an empty build folder at the sixth pass's flow.
+database byte-identical to floor-15's and signed off, and the own checks passed on both.
 
 Release 1.2: `signoff run signoff/xpic.toml --release` passed 30 checks on signoff-19's base
 build at 37b8d73 (release-base-6), and `signoff run signoff/xpic_eco.toml --release`, from the
