@@ -337,7 +337,8 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   four repeaters and diodes on stale branches. The clean-up stage (`make fix`) mends those
   classes after the loop; the splits in `flow/clock_split.tcl` still count antenna diodes as
   sinks, which is where the stale diodes come from (`runs/pass-5.rst`).
-- Post-route repair is no small clean-up yet: on the sixth pass its first round put in 3,960
+- Post-route repair is no small clean-up yet, though its clean-up stage now ends on a clean
+  timing of the final wires (fix-8): on the sixth pass the loop's first round put in 3,960
   hold buffers to reach its hold margin of 0.2 ns at the fast corner (postroute-6), since the
   stages before routing repair hold to 0.1 ns. Trial cts-13 repaired hold to 0.25 ns after the
   tree and at global route: its routed database left 1 endpoint under 0.2 ns instead of 4,284,
@@ -368,6 +369,12 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   long-wire buffer; views-4), and release 1.1 keeps them in both revisions. From d5481dd the
   clean-up removes every such buffer or inverter with its diodes; fix-8 removed 23 (the 18, two
   fanout buffers that drove only diodes, and three that drove only removed ones).
+- The routing stage's global-route database (`5_1_grt.odb`) is not byte-reproducible: from
+  empty build folders (signoff-16 at 789cbc6, signoff-18 at d5481dd) it held the same cells,
+  places, nets and pins and wrote the same route guides as the working build's, but in other
+  bytes (at the first difference, a list of object numbers two entries longer). Every other
+  database of signoff-18, the detailed routes and the final database among them, is byte for
+  byte the working build's. The cause was not traced.
 - The slowest data slew at the slow corner, `u_cap_v0.u_macro/B_DIN[20]` at 0.5945 ns against
   Liberty's 0.5952 ns, has 0.7 ps of margin on the sixth-pass base (signoff-13, signoff-17) and
   its ECO revision (floor-15, floor-16).
