@@ -390,7 +390,7 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   0.4 ns late on a leaf wire of 700 um with no net of their tree within 800 um, and 0.404 ns
   without them, and 0.421 ns on route-6's extraction before post-route repair, where setup read
   -0.002 ns and hold -0.038 ns at the fast corner. On its final database (fix-6, signed off as
-  signoff-13) the skew is 0.936 ns: the post-route loop's clock slew repair stacks repeaters
+  signoff-13) the skew is 0.936 ns, and 0.937 ns after the clean-up's change (fix-8, signoff-17): the post-route loop's clock slew repair stacks repeaters
   below leaves from round to round (62 in all, up to three in a row), which put 96 registers
   more than 0.2 ns later than on route-6, `u_capture`'s up to 0.70 ns (`runs/pass-6.rst`). Three
   attempts have missed the goal (pass 4's delay stages, the sixth pass's wire estimate and
