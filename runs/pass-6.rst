@@ -550,6 +550,11 @@ From an empty build folder, about four hours passed from the start to the base's
 8 threads beside the working build's runs. ``make signoff`` at d5481dd thus gives SIGNOFF PASS
 for ``signoff/xpic.toml`` from a clean checkout, with the own checks passing. The commits after
 d5481dd change the flow only in 0eba8d9 (the repeater's cell, whose clean-up databases are the
-same bytes, signoff-19) and 53dc158 (when the ECO's layout is redone). The clone's ECO part had
-started on the same base database when these records were written; its end is not recorded
-here.
+same bytes, signoff-19) and 53dc158 (when the ECO's layout is redone). The clone's ECO part
+laid the ECO out on that base database to a stage database byte for byte floor-16's, and its
+first repair round then put d5481dd's wire repeaters in: copies of the drivers, among them a
+``sg13g2_nor2_2``, a ``sg13g2_o21ai_1`` and a ``sg13g2_a21oi_2`` with every input on the
+driver's output net, which invert, where floor-16 at 0eba8d9 has ``sg13g2_buf_8``. That ECO
+part was stopped by hand in its repair rounds; it is not a result, and the ECO's ``make
+signoff`` from an empty folder stands on signoff-15 (release 1.1's flow) and on floor-16's
+rebuild from the patch on.

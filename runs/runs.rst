@@ -973,5 +973,5 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - +0.032 fast
      - 0
      - 0
-     - SIGNOFF PASS, 29 passed, lock compared; own checks pass; every database from synthesis to the final one byte-identical to the working build's but the global-route one
+     - SIGNOFF PASS, 29 passed, lock compared; own checks pass; every database from synthesis to the final one byte-identical to the working build's but the global-route one; ECO part stopped by hand in its rounds (d5481dd's repeater copied three inverting drivers)
      - ``pass-6.rst``, ``excerpts/signoff18-clone.txt``

@@ -38,8 +38,9 @@ base's sign-off too (signoff-18: SIGNOFF PASS, 29 checks, lock compared; own che
 `runs/pass-6.rst`, `runs/excerpts/signoff18-clone.txt`). Every database it built, from synthesis
 through the post-route loop and clean-up to the final one, is byte for byte the working build's,
 except the global-route database, which holds the same cells, places, nets and route guides in
-other bytes; its figures are signoff-17's. Its ECO part had not ended when these records were
-written.
+other bytes; its figures are signoff-17's. Its ECO part ran d5481dd's ECO repair, whose wire
+repeater copied logic drivers (three inverting gates in its first round) until 0eba8d9, and was
+stopped by hand; the ECO revision signed off is floor-16's, at 0eba8d9.
 
 Release 1.0's base: signoff-6, the full `signoff run signoff/xpic.toml` on the
 final database of the fifth pass (flow at commit e3770a7, the RTL after freeze; every check, drc
