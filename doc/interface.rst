@@ -115,8 +115,8 @@ Resets
 
 Both resets are asserted asynchronously and released through a synchronizer in their own clock
 domain. The minimum asserted length of either reset is 16 cycles of ``smp_clk`` (the slower clock),
-and both clocks must run during it. Each reset also reaches the other domain through a synchronizer
-there.
+and both clocks must run during it. Outside a reset, ``smp_clk`` may stop, and a block goes on
+when it restarts. Each reset also reaches the other domain through a synchronizer there.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +131,9 @@ there.
        Register values return to their reset values.
    * - ``smp_rst_n`` low
      - The sample input and the FIFO's write side return to their reset state. Capture drops the
-       block that it is writing and sets ``SAMPLE_RESET`` in ``STATUS``. Nothing else changes.
+       block that it is writing into a capture pair (an accepted block) and sets ``SAMPLE_RESET`` in
+       ``STATUS``. ``SAMPLE_RESET`` is set only when a block is dropped this way. Nothing else
+       changes.
    * - either reset, soft bus
      - The soft-bus stages have no reset. ``soft_out_valid`` and ``soft_out_data`` follow
        ``soft_in_valid`` and ``soft_in_data`` two ``core_clk`` cycles later in every state,
@@ -269,7 +271,8 @@ Registers are 32 bits wide at word addresses. Reserved bits read as zero and ign
      - ``LAMBDA``
      - read, write
      - 0x0000_1000
-     - 22:0 ``LAMBDA``, the regularization added to both diagonal terms
+     - 22:0 ``LAMBDA``, the regularization added to both diagonal terms, in the scale of the run's
+       first block (section Tap link)
    * - 0x05
      - ``EXPONENT``
      - read
@@ -280,7 +283,8 @@ Registers are 32 bits wide at word addresses. Reserved bits read as zero and ign
 ``STATE`` is 0 idle, 1 accumulate, 2 solve, 3 convert (copy and inverse transforms), 4 unload,
 5 done. ``BUSY`` is 1 in states 1 to 4. ``DONE`` is set when the last tap of a run is transferred
 and cleared by the next ``START``. ``OVERRUN`` and ``SAMPLE_RESET`` are sticky and are cleared by
-writing 1. ``BLOCKS_DONE`` counts the blocks accumulated in the current run.
+writing 1. ``BLOCKS_DONE`` counts a block when its accumulation ends, is cleared by ``START``, and
+keeps its value after the run ends or is aborted.
 
 Bits 21:16 of ``RUN_CONFIG`` and bit 18 of ``STATUS`` are kept for a later revision and must read
 as zero here.
@@ -292,6 +296,9 @@ Commands and register access while a run goes on:
 
    * - case
      - outcome
+   * - ``START`` or ``ABORT``, in any state
+     - acts in the cycle after the write, on the ``STATE`` of that cycle, so a command whose last
+       word is taken at the edge of the last tap transfer finds the run done
    * - ``START`` while ``BUSY``
      - ignored
    * - ``START`` and ``ABORT`` in one write
@@ -337,7 +344,16 @@ Transfer ``t`` (0 to 63) carries set ``t / 16`` (0 HH, 1 HV, 2 VH, 3 VV) and tap
      - tap ``n0 + 1``, quadrature
 
 Taps are two's complement in units of 2^-18 of the weight (the tap format of the plan's Convert
-section), saturated to 16 bits. ``tap_valid`` may stay low between transfers. ``tap_data`` and
+section), saturated to 16 bits. The taps and ``LAMBDA`` are in the scale of the run's first block:
+every block is aligned to that block's exponent ``BLOCK_EXP`` (the plan's Accumulate section), and
+R carries a further 2^-10. In integer units of the samples, with R and P from the exact 256-point
+DFT of the samples (with the same forgetting), and w the inverse DFT with its 1/256, the taps are,
+to the rounding of the solve and the convert::
+
+    tap = 2^18 * 2^(BLOCK_EXP + 10) * w,  w = IDFT( (R + LAMBDA * 2^(2 BLOCK_EXP + 10) * I)^-1 P )
+
+The link carries no exponent, so software reads ``BLOCK_EXP`` from ``EXPONENT`` and gives it to
+the canceller. ``tap_valid`` may stay low between transfers. ``tap_data`` and
 ``tap_last`` hold their value while ``tap_valid`` is high and ``tap_ready`` is low, and are zero
 while ``tap_valid`` is low.
 

@@ -62,8 +62,11 @@ The minimum reset length is 16 cycles of ``smp_clk``. It covers the two synchron
 side, the four-flop pointer path (4 core cycles, under 4 sample cycles) and the FIFO's eight words,
 with margin. Output valids are cleared by the synchronized reset on a ``core_clk`` edge.
 ``cfg_in_ready`` is the ready register ANDed with the synchronized reset, which asserts
-asynchronously, so it falls at once and no request is taken during reset. Clock gates stay open
-through reset and for one cycle after it, from a flop of their own unit.
+asynchronously, so it falls at once and no request is taken during reset. The clock gates of the
+sequencer, the accumulator and the configuration unit stay open through reset and for one cycle
+after it, from a flop of their own unit. The gates of the transform engine, solver, solver lanes,
+convert, capture and sample input follow their own busy or request terms, and the flops that
+control those units reset asynchronously.
 
 Units and data flow
 -------------------
