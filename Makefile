@@ -93,10 +93,21 @@ picture-eco:
 ECO_PATCH = eco/floor.patch
 ECO_SRC = build/eco/src
 ECO_DONE = build/eco/src.done
+ECO_SRC_SUM = build/eco/src.sum
 
 eco-src: $(ECO_DONE)
 
-$(ECO_DONE): $(ECO_PATCH) $(shell git ls-files 2>/dev/null)
+# The copy is made again when the content of a tracked file (the patch among
+# them) changes: the stamp holds their digests and is rewritten only then.
+$(ECO_SRC_SUM): FORCE
+	@mkdir -p $(@D)
+	@git ls-files -z > $@.files || { rm -f $@.files; echo "eco-src: git cannot list the tracked files" >&2; exit 1; }
+	@test -s $@.files || { rm -f $@.files; echo "eco-src: no tracked files" >&2; exit 1; }
+	@xargs -0 sha256sum < $@.files > $@.new || { rm -f $@.files $@.new; echo "eco-src: a tracked file cannot be read" >&2; exit 1; }
+	@rm -f $@.files
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "ECO copy has new inputs"; fi
+
+$(ECO_DONE): $(ECO_SRC_SUM)
 	rm -rf $(ECO_SRC) $@
 	mkdir -p $(ECO_SRC) build/eco/build build/xpic-eco
 	git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(ECO_SRC)
@@ -148,13 +159,16 @@ eco-floor: $(ECO_BUILD)/eco/prove.txt
 
 # The layout stages are redone when the content of their inputs changes, as
 # the base's stages are (flow.mk): the patch and its stage (floor), then the
-# repair rounds (rounds), whose stamp holds the floor's. A stamp is rewritten
-# only when its content changes, so its date follows the content.
+# repair rounds (rounds), whose stamp holds the floor's, and the final stage
+# (final), whose stamp holds the rounds'. A stamp is rewritten only when its
+# content changes, so its date follows the content.
 ECO_STAMPS = $(ECO_BUILD)/stamps
 eco_floor_inputs = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/1_synth.v $(ECO_PATCH_SCRIPTS) \
 	flow/eco_floor.tcl flow/antenna_diodes.tcl eco/loads.txt
 eco_rounds_inputs = flow/eco_repair.tcl flow/repeater.tcl $(postroute_inputs)
 eco_rounds_after = floor
+eco_final_inputs = $(final_inputs)
+eco_final_after = rounds
 $(ECO_STAMPS)/%.sum: FORCE
 	@mkdir -p $(ECO_STAMPS)
 	@{ $(if $(eco_$*_after),cat $(ECO_STAMPS)/$(eco_$*_after).sum &&) \
@@ -164,6 +178,7 @@ $(ECO_STAMPS)/%.sum: FORCE
 	   done; } > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "ECO stage $* has new inputs"; fi
 $(ECO_STAMPS)/rounds.sum: $(ECO_STAMPS)/floor.sum
+$(ECO_STAMPS)/final.sum: $(ECO_STAMPS)/rounds.sum
 
 # The base's final database is an input by content, through the stamp: a
 # base final stage rebuilt to the same bytes (signoff-19) does not lay the
@@ -206,7 +221,9 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_floor.odb $(ECO_STAMPS)/rounds.s
 	done
 	cp $(ECO_RESULTS)/base.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+# The final stage follows the rounds' output, which only a change of content
+# upstream rebuilds, and its own inputs by content (final.sum).
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb $(ECO_STAMPS)/final.sum
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call eco_orfs,$(ECO_BUILD)) SKIP_REPORT_METRICS=1 do-6_report do-gds
 	test -s $@
