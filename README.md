@@ -419,8 +419,15 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   buffer, where floor-12's round 2 added three. Release 1.0's ECO revision was built before it.
 - The ECO's layout stages follow their inputs' content from commit 9cb69a7 on (the patch and
   its stage, then the repair rounds, each with a stamp in `build/xpic-eco/stamps`, as the base's
-  stages in `flow.mk`); its final stage, proof and the patched copy in `build/eco/src` still
-  follow file dates, and the copy is made again whenever a tracked file is newer. A stamp test in
+  stages in `flow.mk`). From 876dd2c on the final stage has a stamp of its own
+  (`final.sum`, the final report script after the rounds' stamp), and the patched copy in
+  `build/eco/src` is made again only when the content of a tracked file changes
+  (`build/eco/src.sum`), where a newer date alone had remade it; the proof follows the final
+  database, which only these stamps rebuild. Tried with `make eco-src` in the working checkout
+  and, for the final stage, in a scratch copy of the tree with the layout commands replaced by
+  stand-ins: a touched tracked file or final report script rebuilt nothing, an edited one remade
+  the copy or the final stage once, and outside a git checkout `make eco-src` stops with an
+  error. A stamp test in
   a scratch copy of floor-15's build: unchanged inputs rebuilt nothing, and a comment added to
   `flow/eco_repair.tcl` started the repair rounds alone. The stamps of the working build were
   written once from floor-15's inputs and dated before its results. Until 53dc158 the ECO's
