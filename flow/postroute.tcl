@@ -284,7 +284,7 @@ if {$skew_buffers} {
     repair_timing -setup -setup_margin 0.1 -repair_tns 100
 }
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 0.2
+repair_timing -hold -hold_margin 0.1
 xpic_summary repaired
 
 # a round whose repair changes no cell stops the loop
