@@ -112,7 +112,10 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 # correlation table.
 # A repairing round takes about 13 minutes at this size (postroute-5), and
 # each one's new wires break less than the one before; the loop stops at
-# the first clean timing.
+# the first clean timing. Its hold repair works to 0.1 ns at the fast
+# corner, the margin of the tree and global-route stages (flow/cts.mk), so
+# that it mends what routing moved: with 0.2 ns its first round put in
+# 3,960 hold buffers (postroute-6), with 0.1 ns 78 (postroute-8).
 POSTROUTE_ROUNDS ?= 5
 $(STAMPS)/postroute.done: $(STAMPS)/postroute.sum $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_5_* $(RESULTS)/5_route.odb
