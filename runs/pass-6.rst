@@ -558,3 +558,81 @@ driver's output net, which invert, where floor-16 at 0eba8d9 has ``sg13g2_buf_8`
 part was stopped by hand in its repair rounds; it is not a result, and the ECO's ``make
 signoff`` from an empty folder stands on signoff-15 (release 1.1's flow) and on floor-16's
 rebuild from the patch on.
+
+signoff-20: make signoff on a new build machine
+-----------------------------------------------
+
+signoff-20 ran ``make signoff NUM_CORES=8`` in a clean clone of 8371543 with an empty build
+folder, on a build machine laid anew (Debian 13.6), with the lock laid beside the clone and its
+patched copy. Every base stage input of 8371543 is that of 0eba8d9. The earlier machine's
+databases were not at hand, so the figures are compared, not the bytes: the routed database
+timed as route-6 (setup -0.002 ns slow, hold -0.038 ns fast, 89 slew and 24 capacitance misses
+before the first round), the five loop rounds put in postroute-6's 3,960, 131, 58 and 13 hold
+buffers, the clean-up ended clean at fix-8's +0.160 and +0.032 ns, and the final database reads
+skew 0.937 ns slow and 0.601 ns fast and SRAM lead 0.436 and 0.193 ns, as fix-8. Its sign-off
+(SIGNOFF PASS xpic, 29 passed, lock compared) gives each of signoff-17's 94 figures again but
+the simulator's run time; the own checks passed. Synthesis to the end of the routing stage took
+53 minutes at 8 threads, beside the CI runs of this machine.
+
+postroute-8, fix-9 and signoff-21: the loop repairs hold to 0.1 ns
+------------------------------------------------------------------
+
+The tree and global-route stages repair hold to 0.1 ns at the fast corner (``flow/cts.mk``), and
+the post-route loop repaired it to 0.2 ns, so its first round put in 3,960 hold buffers for the
+4,323 endpoints between the routed database's -0.038 ns and 0.2 ns: a second hold repair, not a
+clean-up of what routing moved. Trial cts-13 had raised the stages before routing to 0.25 ns at
+2.7% more cell area. From eeb59da the loop repairs hold to the same 0.1 ns as the stages before
+it (``flow/postroute.tcl``), and a round still counts a corner under 0.01 ns as a miss.
+
+signoff-21 ran ``make signoff NUM_CORES=8`` in a clean clone at 7ee5638, whose tree is that of
+eeb59da, with signoff-20's build folder copied in after its routing stage (whose inputs are the
+same), and the lock laid beside it; make rebuilt the loop (postroute-8), the clean-up (fix-9),
+the final stage and both sign-offs. In the loop, against signoff-20's rounds (postroute-6's):
+
+::
+
+    round   setup slow / hold fast at its start   hold buffers   cells added   0.2 ns loop (postroute-6)
+    1         -0.002 / -0.038   89 slew, 24 cap        78            189         3,960 hold, 4,071 added
+    2         +0.045 / -0.045    3 slew,  2 cap        51             82           131 hold,   222 added
+    3         +0.147 / +0.064    0 slew,  1 cap         8             15            58 hold,    76 added
+    4         +0.151 / +0.026    0 slew,  1 cap         3              7            13 hold,    24 added
+    5         +0.149 / +0.019    0 slew,  1 cap      missed (last round)      missed: +0.189 / +0.074, 3 cap
+    fix 1     37 changes: 23 dead buffers (20 that drove nothing, 3 behind them), 5 stale diodes, 3 clock
+              drivers moved, 1 wire repeater (max_length39628, 1,207 um), 4 SRAM output buffers, 1 buffer
+              moved beside an SRAM pin
+    fix 2     +0.232 / +0.014    0 slew,  0 cap      clean      (fix-8: +0.160 / +0.032, clean)
+
+The first round found 80 endpoints under the margin where postroute-6 found 4,323. Round 2's
+new wires took one endpoint 0.145 ns below what round 1 had repaired, which the 0.2 ns margin
+would have covered; it cost 51 buffers in the next round. The loop still ran its five rounds and
+ended missed on one capacitance miss to the flow SDC's limit, which the clean-up's wire repeater
+mends as in fix-8.
+
+.. code-block:: text
+
+    signoff-21 (base)  SIGNOFF PASS xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    setup  +0.187 ns slow (soft_in_valid to u_soft_pipe.u_stage1_gate), +1.401 typ, +2.075 fast
+    hold   +0.187 ns slow, +0.097 typ, +0.014 fast (u_solver.g_lane[0].u_lane.w1_data[6] to u_solver.wt1_wdata[6])
+    electrical 0 misses; clock pins at most 116.24 ps at typical; IR 0.22% (VDD); 47.25 mW
+    cells 73,510 placed, 1.1143 mm2, utilization 59.0%; wire 5.819 m; own checks: failed: none
+    clock report: 901 hold buffers (4,923); skew 0.804 ns slow, 0.490 ns fast (0.937, 0.601);
+                  SRAM lead 0.436 ns slow, 0.193 ns fast (the same)
+
+Against signoff-17 (signoff-20): 4,215 cells and 5.8% of cell area fewer, 2.05 mW less (49.30),
+setup +0.187 against +0.118 ns, and hold at the fast corner +0.014 against +0.032 ns, where the
+worst endpoint is now a lane output register into the solver's weight write register. The
+register skew falls with the fewer buffers below the leaves but stays over 0.35 ns: the loop's
+clock repairs still stack repeaters below leaves. The sign-off's ``--record`` wrote these
+figures to ``runs/signoff.csv``.
+
+views-6 and views-eco-4
+-----------------------
+
+``make views NUM_CORES=4`` on signoff-21's database (fix-9) and ``make views
+BUILD_DIR=build/xpic-eco NUM_CORES=4`` on floor-17's, side by side, wrote every hand-off view of
+both: the abstract of 2902.08 x 1319.22 um with 531 signal pins and VDD and VSS, and 780 arc
+sets in each of the slow, typical and fast models, each written in a session of its own with
+that corner's libraries alone. Each model's session found 578 drivers without parasitics (the
+574 dummy clock loads and the four reserved inputs) and none partly annotated, as views-5. The
+models hold their own corner's delays: the first entry of ``tap_valid``'s rising clock-to-output
+table reads 4.276 ns slow, 2.712 ns typical and 1.843 ns fast in the base's models.

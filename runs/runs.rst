@@ -975,3 +975,75 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF PASS, 29 passed, lock compared; own checks pass; every database from synthesis to the final one byte-identical to the working build's but the global-route one; ECO part stopped by hand in its rounds (d5481dd's repeater copied three inverting drivers)
      - ``pass-6.rst``, ``excerpts/signoff18-clone.txt``
+   * - signoff-20
+     - make signoff in a clean clone of 8371543 from an empty build folder on a build machine laid anew (base and ECO parts)
+     - +0.118
+     - 0
+     - +0.032 fast
+     - 0
+     - 0
+     - SIGNOFF PASS xpic, 29 passed, and xpic-eco, 30 passed, lock compared in both; own checks pass on both; every figure signoff-17's and floor-16's but the simulator's time; 12,511 s from the empty folder
+     - ``pass-6.rst``, ``excerpts/signoff20-clone.txt``
+   * - postroute-8
+     - the post-route loop of eeb59da (hold repaired to 0.1 ns) on signoff-20's routed database, five rounds
+     - +0.149
+     - 0
+     - +0.019 fast
+     - n/j
+     - 0
+     - 78, 51, 8 and 3 hold buffers (postroute-6: 3,960, 131, 58, 13); last round missed on 1 capacitance miss to the flow SDC
+     - ``pass-6.rst``
+   * - fix-9
+     - the clean-up and final stage on postroute-8's loop output
+     - +0.232
+     - 0
+     - +0.014 fast
+     - n/j
+     - 0
+     - 37 changes (23 dead buffers, 5 stale diodes, 3 drivers moved, 1 wire repeater, 4 SRAM output buffers, 1 buffer moved); second round clean; 901 hold buffers; skew 0.804 ns slow
+     - ``pass-6.rst``
+   * - signoff-21
+     - make signoff in a clean clone at 7ee5638 (the tree of eeb59da) with signoff-20's build copied after routing (base part)
+     - +0.187
+     - 0
+     - +0.014 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed, lock compared; own checks pass; 73,510 cells, 1.1143e+06 um2; 47.25 mW
+     - ``pass-6.rst``, ``excerpts/signoff21-base.txt``
+   * - floor-17
+     - the ECO part of signoff-21: the ECO laid out on signoff-21's database, four repair rounds
+     - +0.188
+     - 0
+     - +0.014 fast
+     - 0
+     - 0
+     - SIGNOFF PASS xpic-eco, 30 passed, lock compared; own checks pass; 377 cells added or moved; 47.38 mW
+     - ``eco-floor.rst``, ``excerpts/floor17-eco.txt``
+   * - views-6
+     - make views of signoff-21's database (fix-9), 4 threads
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 780 arc sets a corner, each model in a session of its own; 531 signal pins; 578 drivers without parasitics (574 dummy clock loads, 4 reserved inputs)
+     - ``pass-6.rst``
+   * - views-eco-4
+     - make views BUILD_DIR=build/xpic-eco of floor-17's database, 4 threads
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - as views-6
+     - ``pass-6.rst``
+   * - eco-timing-17
+     - make eco-floor-timing on signoff-21's and floor-17's databases, 4 threads
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - det_m +0.729 ns in the base, +0.247 ns with the ECO; 0 slew or capacitance misses to the flow SDC on either
+     - ``eco-floor.rst``

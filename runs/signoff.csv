@@ -2,35 +2,35 @@ name,figure,value
 xpic,bench_block_cycles,2938
 xpic,bench_lanes,1
 xpic,bench_latency_cycles,11273
-xpic,cell_area_um2,1.18242e+06
+xpic,cell_area_um2,1.11434e+06
 xpic,core_area_um2,3.57684e+06
 xpic,die_area_um2,3.82848e+06
 xpic,excepted_endpoints,262
 xpic,exceptions,13
-xpic,hold_slack_ns,0.031844
+xpic,hold_slack_ns,0.013549
 xpic,latency_less_solve_cycles,7177
 xpic,max_delays_ns,47.1428
 xpic,period_ns,7.1428
-xpic,power_mw,49.2995
-xpic,setup_slack_ns,0.117842
+xpic,power_mw,47.2508
+xpic,setup_slack_ns,0.187281
 xpic,synth_cells,97631
 xpic,timed_endpoints,29786
-xpic,wire_length_um,6.01411e+06
+xpic,wire_length_um,5.81914e+06
 xpic-eco,bench_block_cycles,2938
 xpic-eco,bench_lanes,1
 xpic-eco,bench_latency_cycles,11273
-xpic-eco,cell_area_um2,1.18682e+06
+xpic-eco,cell_area_um2,1.11876e+06
 xpic-eco,core_area_um2,3.57684e+06
 xpic-eco,die_area_um2,3.82848e+06
-xpic-eco,eco_cells_added_moved,380
+xpic-eco,eco_cells_added_moved,377
 xpic-eco,excepted_endpoints,262
 xpic-eco,exceptions,13
-xpic-eco,hold_slack_ns,0.03042
+xpic-eco,hold_slack_ns,0.013782
 xpic-eco,latency_less_solve_cycles,7177
 xpic-eco,max_delays_ns,47.1428
 xpic-eco,period_ns,7.1428
-xpic-eco,power_mw,49.4451
-xpic-eco,setup_slack_ns,0.119633
+xpic-eco,power_mw,47.3825
+xpic-eco,setup_slack_ns,0.187554
 xpic-eco,synth_cells,97644
 xpic-eco,timed_endpoints,29821
-xpic-eco,wire_length_um,6.09276e+06
+xpic-eco,wire_length_um,5.89532e+06
