@@ -1047,3 +1047,21 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - det_m +0.729 ns in the base, +0.247 ns with the ECO; 0 slew or capacitance misses to the flow SDC on either
      - ``eco-floor.rst``
+   * - release-base-7
+     - ``signoff run signoff/xpic.toml --release -j 6`` at c39a1fa on signoff-21's build (in its clone)
+     - +0.187
+     - 0
+     - +0.014 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, lock and record compared
+     - ``excerpts/signoff21-base.txt``
+   * - release-eco-4
+     - ``signoff run signoff/xpic_eco.toml --release -j 6`` on floor-17's build, from the patched copy made at c39a1fa
+     - +0.188
+     - 0
+     - +0.014 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks, lock and record compared
+     - ``excerpts/floor17-eco.txt``

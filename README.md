@@ -100,6 +100,15 @@ and the lock laid beside the clone and its patched copy, passed in both parts (s
 sign-off passed with signoff-13's figures, the ECO revision was built from an empty folder to a
 database byte-identical to floor-15's and signed off, and the own checks passed on both.
 
+Release 1.3: at c39a1fa, which records signoff-21's and floor-17's rows of `runs/signoff.csv`,
+`signoff run signoff/xpic.toml --release` passed 30 checks on signoff-21's base build
+(release-base-7), and `signoff run signoff/xpic_eco.toml --release`, from the patched copy made
+at that commit with the lock laid beside it, passed 31 on floor-17's build (release-eco-4), the
+lock and the record compared in both (`runs/excerpts/signoff21-base.txt`,
+`runs/excerpts/floor17-eco.txt`). Both ran in signoff-21's clone with its build folders. The tag
+v1.3 is on the commit that records them; after c39a1fa up to it only records and documents
+change.
+
 Release 1.2: `signoff run signoff/xpic.toml --release` passed 30 checks on signoff-19's base
 build at 37b8d73 (release-base-6), and `signoff run signoff/xpic_eco.toml --release`, from the
 patched copy made at 61c9895, which records floor-16's rows of `runs/signoff.csv`, with the lock
@@ -193,7 +202,7 @@ The ECO revision's figures on the sixth-pass base, from its sign-off (floor-17,
 | equivalence, DRC, LVS, frozen tree | pass | pass (equiv against the patched synthesis; frozen reads 0 clock tree changes beside the seven new FLOOR and FLOORED flops, which its configuration excepts) (floor-17, floor-16, floor-15, floor-12) | floor-17, floor-16, floor-15, floor-12 |
 | scan | 8 chains within 2% | flushed by the own checks (floor-17, floor-16, floor-15); 839 to 844 flops (0.60%) (floor-12) | floor-17, floor-16, floor-15, floor-12 own checks |
 | power | on the bench workload | 47.38 mW (floor-17). Release 1.2: 49.45 mW (floor-16). Release 1.1: 49.70 mW (floor-15). Release 1.0: 48.87 mW (floor-12) | floor-17, floor-16, floor-15, floor-12 |
-| release | `signoff run --release` | SIGNOFF PASS, 31 checks, lock and record compared (release 1.1: release-eco-2; release 1.0: release-eco-1) | release-eco-2, release-eco-1 |
+| release | `signoff run --release` | SIGNOFF PASS, 31 checks, lock and record compared (release 1.3: release-eco-4; release 1.2: release-eco-3; release 1.1: release-eco-2; release 1.0: release-eco-1) | release-eco-4, release-eco-3, release-eco-2, release-eco-1 |
 
 ## Build and test
 
