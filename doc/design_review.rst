@@ -28,7 +28,7 @@ names refer to the top-level testbench (``+test=NAME``) and to the flow's stages
      - Each weight set's inverse transform scales in a different number of stages, so sets 24 dB
        apart would reach the canceller at different gains.
      - high
-     - Convert shifts each set by its own exponent into one tap format, with saturation.
+     - Convert shifts each set by its own exponent into one tap format, the unit of the weights.
      - bench ``crosspolar``; model test of sets 24 dB apart
    * - DR-3
      - Accumulator RAMs hold power-up, scan or earlier-run contents, which forgetting only

@@ -343,14 +343,15 @@ Transfer ``t`` (0 to 63) carries set ``t / 16`` (0 HH, 1 HV, 2 VH, 3 VV) and tap
    * - 15:0
      - tap ``n0 + 1``, quadrature
 
-Taps are two's complement in units of 2^-18 of the weight (the tap format of the plan's Convert
-section), saturated to 16 bits. The taps and ``LAMBDA`` are in the scale of the run's first block:
+Taps are two's complement in units of 2^-14, the unit of the solver's weights (the tap format of
+the plan's Convert section). The convert reaches this unit by right shifts alone, so it clips no
+tap. The taps and ``LAMBDA`` are in the scale of the run's first block:
 every block is aligned to that block's exponent ``BLOCK_EXP`` (the plan's Accumulate section), and
 R carries a further 2^-10. In integer units of the samples, with R and P from the exact 256-point
 DFT of the samples (with the same forgetting), and w the inverse DFT with its 1/256, the taps are,
 to the rounding of the solve and the convert::
 
-    tap = 2^18 * 2^(BLOCK_EXP + 10) * w,  w = IDFT( (R + LAMBDA * 2^(2 BLOCK_EXP + 10) * I)^-1 P )
+    tap = 2^14 * 2^(BLOCK_EXP + 10) * w,  w = IDFT( (R + LAMBDA * 2^(2 BLOCK_EXP + 10) * I)^-1 P )
 
 The link carries no exponent, so software reads ``BLOCK_EXP`` from ``EXPONENT`` and gives it to
 the canceller. ``tap_valid`` may stay low between transfers. ``tap_data`` and

@@ -271,9 +271,10 @@ The copy writes weight set word ``W(a)`` of address ``a`` to capture RAM address
 W_HH to ``u_cap_h0``, W_HV to ``u_cap_v0``, W_VH to ``u_cap_h1``, W_VV to ``u_cap_v1``. The inverse
 transforms then run on pair 0 and pair 1. Each set ``s`` has its own exponent ``e_s``. Its time
 index n (taken mod 256) is at address ``bitrev(n mod 256)``, and the tap sent is
-``sat16(raw << (e_s - 4))`` when ``e_s`` is 4 or more, else ``sat16(rnd(raw, 4 - e_s))``. Taps are
-therefore the inverse transform with its 1/256 in units of 2^-18, the same format for every set,
-whatever scaling each set took.
+``rnd(raw, 8 - e_s)``. Taps are therefore the inverse transform with its 1/256 in units of 2^-14,
+the unit of W, in the same format for every set whatever scaling each set took. Because ``e_s`` is
+at most 8, no tap is shifted left, and the rounding of a 16-bit word keeps it within 16 bits, so
+no tap is saturated.
 
 Schedule
 --------

@@ -337,9 +337,7 @@ def solve_bin(words, lam):
 # convert
 
 def tap_scale(raw, e):
-    if e >= 4:
-        return sat16(raw << (e - 4))
-    return sat16(rnd(raw, 4 - e))
+    return rnd(raw, 8 - e)
 
 
 def convert_taps(cap_after_ifft, exps):

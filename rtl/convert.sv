@@ -103,12 +103,10 @@ module convert (
   logic [31:0] word_b;
   logic [3:0]  tag_exp;
   logic [3:0]  land_set_q;
-  logic [4:0]  land_up_q;
-  logic [3:0]  land_down_q;
+  logic [7:0]  land_shift_q;
   logic [31:0] word_a_q;
   logic [31:0] word_b_q;
-  logic [4:0]  word_up_q;
-  logic [3:0]  word_down_q;
+  logic [7:0]  word_shift_q;
 
   clock_gate u_gate (
     .clk     (clk),
@@ -127,33 +125,20 @@ module convert (
     return (top != 3'b000) & (top != 3'b111);
   endfunction
 
-  // sat16(raw << (e - 4)) from e = 4 up, else rnd(raw, 4 - e) as (raw >>> (3 - e)) halved, rounded up;
-  // up and down are one-hot shift amounts
-  function automatic logic [15:0] tap_scale(input logic [15:0] raw, input logic [4:0] up,
-                                            input logic [3:0] down);
+  // rnd(raw, 8 - e) as (raw >>> (7 - e)) halved, rounded up, or raw itself at e = 8;
+  // shift is one-hot, bit k for a shift of k before the halving
+  function automatic logic [15:0] tap_scale(input logic [15:0] raw, input logic [7:0] shift);
     logic signed [15:0] value;
-    logic [15:0]        top;
-    logic [15:0]        left;
-    logic               over;
     logic [15:0]        part;
-    logic [15:0]        half;
     value = raw;
-    left  = '0;
-    over  = 1'b0;
     part  = '0;
-    for (int k = 0; k < 5; k++) begin
-      top  = 16'(value >>> (15 - k));
-      left = left | ({16{up[k]}} & 16'(raw << k));
-      over = over | (up[k] & (top != 16'h0000) & (top != 16'hffff));
+    for (int k = 0; k < 8; k++) begin
+      part = part | ({16{shift[k]}} & 16'(value >>> k));
     end
-    for (int k = 0; k < 4; k++) begin
-      part = part | ({16{down[k]}} & 16'(value >>> k));
+    if (shift == 8'd0) begin
+      return raw;
     end
-    half = {part[15], part[15:1]} + {15'd0, part[0]};
-    if (over) begin
-      return raw[15] ? 16'h8000 : 16'h7fff;
-    end
-    return (up != 5'd0) ? left : half;
+    return {part[15], part[15:1]} + {15'd0, part[0]};
   endfunction
 
   // copy: weight read in cycle T, capture write of the read data in T + 2
@@ -293,8 +278,7 @@ module convert (
 
   always_ff @(posedge gclk) begin
     land_set_q    <= 4'b0001 << read_tag_q[1][5:4];
-    land_up_q     <= (tag_exp >= 4'd8) ? 5'b10000 : (tag_exp >= 4'd4) ? 5'b00001 << (tag_exp - 4'd4) : 5'b00000;
-    land_down_q   <= (tag_exp >= 4'd4) ? 4'b0000 : 4'b1000 >> tag_exp;
+    land_shift_q  <= (tag_exp >= 4'd8) ? 8'd0 : 8'b1000_0000 >> tag_exp;
   end
 
   // scale the landed words
@@ -308,10 +292,9 @@ module convert (
   // the landed words are registered beside the shifter, away from the RAMs
   always_ff @(posedge gclk) begin
     if (read_live_q[2]) begin
-      word_a_q    <= word_a;
-      word_b_q    <= word_b;
-      word_up_q   <= land_up_q;
-      word_down_q <= land_down_q;
+      word_a_q     <= word_a;
+      word_b_q     <= word_b;
+      word_shift_q <= land_shift_q;
     end
   end
 
@@ -320,10 +303,10 @@ module convert (
   always_ff @(posedge gclk) begin
     if (scaled_next) begin
       scaled_tag_q <= read_tag_q[3];
-      scaled_q     <= {tap_scale(word_a_q[31:16], word_up_q, word_down_q),
-                       tap_scale(word_a_q[15:0], word_up_q, word_down_q),
-                       tap_scale(word_b_q[31:16], word_up_q, word_down_q),
-                       tap_scale(word_b_q[15:0], word_up_q, word_down_q)};
+      scaled_q     <= {tap_scale(word_a_q[31:16], word_shift_q),
+                       tap_scale(word_a_q[15:0], word_shift_q),
+                       tap_scale(word_b_q[31:16], word_shift_q),
+                       tap_scale(word_b_q[15:0], word_shift_q)};
     end
   end
 

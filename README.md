@@ -496,15 +496,6 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   `u_cfg.ready_q` and by the core reset synchronizer, and the model keeps only the later launch,
   so the output can change 0.89 ns earlier at the slow corner (0.34 ns at fast) than the model
   shows. Every other timed port agreed within 7 ps.
-- Weakness found by reasoning from the tap scale (Interface, Tap link) and by reading the
-  reference model's taps: the taps are in the scale of the run's first block, 2^(BLOCK_EXP + 10)
-  times the weight of the samples, and BLOCK_EXP follows the signal level, so a co-polar main
-  tap stays near the 16-bit limit whatever the level. The committed vectors (`tests/cases/top`,
-  written by `make vectors`) saturate one or two tap components at 32,767 or -32,768 in 6 of
-  the 9 cases without singular bins (most often the VV set's main tap), and a scratch run of the
-  model with a near-unit channel saturated both co-polar main taps at four levels (BLOCK_EXP 0
-  to 3). The canceller then receives those main taps clipped. The tap format is the plan's
-  (Convert); it is not changed here.
 - rtl rests on random runs for one register (`u_capture.block_flag0`), which the proof left
   undecided (signoff-4, signoff-3).
 - The planned size of 32,000 instances is missed by 43% at one lane; the plan's size is corrected
