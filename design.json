@@ -70,7 +70,8 @@
       "+test=singular +seed=7",
       "+test=config +seed=8",
       "+test=taps +seed=9",
-      "+test=forget +seed=10"
+      "+test=forget +seed=10",
+      "+test=main_taps +seed=15"
     ]
   },
   "spec": "doc/plan.rst",

@@ -19,6 +19,7 @@ RUNS=(
   "+test=config +seed=8"
   "+test=taps +seed=9"
   "+test=forget +seed=10"
+  "+test=main_taps +seed=15"
   "+test=power_up +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
   "+test=power_up +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
   "+test=reset_core +seed=13 +verilator+rand+reset+2 +verilator+seed+13"

@@ -8,6 +8,8 @@ module xpic_tb;
   localparam int CASE_WORDS = 'h100 + 8 * 256;
   localparam int TAPS_AT = 'h40;
   localparam int SAMPLES_AT = 'h100;
+  localparam int CLOSED_EXP_AT = 'h8;
+  localparam int CLOSED_AT = 'h80;
 
   localparam int CFG_TIMEOUT = 20000;
 
@@ -327,6 +329,7 @@ module xpic_tb;
   // tap link monitor
 
   logic [63:0] tap_expect [64];
+  logic [63:0] tap_seen [64];
   bit taps_armed = 1'b0;
   int tap_index = 0;
   int tap_sets = 0;
@@ -370,6 +373,7 @@ module xpic_tb;
                      tap_last));
       return;
     end
+    tap_seen[tap_index] = tap_data;
     if (tap_data !== tap_expect[tap_index]) begin
       tap_mismatches++;
       if (tap_mismatches <= 4) begin
@@ -2028,6 +2032,102 @@ module xpic_tb;
     check_done();
   endtask
 
+  // closed form of the tap link
+
+  function automatic real closed_tap(input int tap, input bit quadrature);
+    logic [63:0] word;
+    word = case_mem[CLOSED_AT + tap];
+    return $itor(quadrature ? $signed(word[31:0]) : $signed(word[63:32])) / 256.0;
+  endfunction
+
+  function automatic int seen_tap(input int tap, input bit quadrature);
+    logic [63:0] word;
+    word = tap_seen[tap / 2] << (32 * (tap % 2));
+    return quadrature ? int'($signed(word[47:32])) : int'($signed(word[63:48]));
+  endfunction
+
+  function automatic string tap_name(input int tap, input bit quadrature);
+    string sets [4] = '{"HH", "HV", "VH", "VV"};
+    string parts [2] = '{"in-phase", "quadrature"};
+    return $sformatf("%s tap %0d %s", sets[tap / 32], tap % 32 - 16, parts[quadrature]);
+  endfunction
+
+  // Taps within 5 units of the closed form pass. The convert rounds by 0.5, the solve's
+  // truncations take up to 1.6, the inverse transform's rounding and twiddles about 2, and the
+  // forward transform's rounding, which the closed form does not have, 0.4.
+  localparam real CLOSED_TOLERANCE = 5.0;
+  localparam int HH_MAIN = 16;
+  localparam int VV_MAIN = 112;
+
+  function automatic void check_closed_form();
+    int outside;
+    int worst_tap;
+    bit worst_part;
+    bit quadrature;
+    real worst;
+    real difference;
+    string message;
+    note($sformatf("main taps, in-phase: HH %0d (closed form %0.2f), VV %0d (closed form %0.2f)",
+                   seen_tap(HH_MAIN, 1'b0), closed_tap(HH_MAIN, 1'b0), seen_tap(VV_MAIN, 1'b0),
+                   closed_tap(VV_MAIN, 1'b0)));
+    outside = 0;
+    worst = 0.0;
+    worst_tap = 0;
+    worst_part = 1'b0;
+    for (int tap = 0; tap < 128; tap++) begin
+      for (int part = 0; part < 2; part++) begin
+        quadrature = part[0];
+        difference = $itor(seen_tap(tap, quadrature)) - closed_tap(tap, quadrature);
+        difference = difference < 0.0 ? -difference : difference;
+        message = $sformatf("%s is %0d, closed form %0.2f", tap_name(tap, quadrature),
+                            seen_tap(tap, quadrature), closed_tap(tap, quadrature));
+        if (tap == HH_MAIN || tap == VV_MAIN) begin
+          if (difference > CLOSED_TOLERANCE) begin
+            fail({"main ", message});
+          end
+        end else begin
+          if (difference > worst) begin
+            worst = difference;
+            worst_tap = tap;
+            worst_part = quadrature;
+          end
+          if (difference > CLOSED_TOLERANCE) begin
+            outside++;
+            if (outside <= 4) begin
+              fail(message);
+            end
+          end
+        end
+      end
+    end
+    if (outside > 4) begin
+      fail($sformatf("%0d of the 252 other tap components are off the closed form by over %0.1f",
+                     outside, CLOSED_TOLERANCE));
+    end
+    note($sformatf("%0d of 252 other tap components within %0.1f, largest difference %0.2f (%s)",
+                   252 - outside, CLOSED_TOLERANCE, worst, tap_name(worst_tap, worst_part)));
+  endfunction
+
+  // the preamble alone, one sample a cycle, on the register reset values
+  task automatic test_main_taps();
+    logic [31:0] exponent;
+    load_case("main_taps");
+    bring_up(0);
+    configure_case();
+    start_run();
+    arm_taps();
+    queue_block(0, 0, 256, 0);
+    wait_samples_done();
+    wait_taps(60000);
+    check_done();
+    read_reg(REG_EXPONENT, exponent);
+    if (exponent[3:0] != case_mem[CLOSED_EXP_AT][3:0]) begin
+      fail($sformatf("EXPONENT %h, the closed form takes BLOCK_EXP %0d", exponent,
+                     case_mem[CLOSED_EXP_AT][3:0]));
+    end
+    check_closed_form();
+  endtask
+
   // Power-up. A run given +verilator+rand+reset+2 starts every register and memory of the
   // design at a random value. The resets are asserted only after both synchronizers are out of
   // reset, because an asynchronous reset that is low from time zero has no falling edge, and
@@ -2087,7 +2187,8 @@ module xpic_tb;
     join_none
 
     if (!(test_name inside {"workload", "reset_core", "reset_smp", "xpol", "abort", "wake",
-                            "singular", "config", "taps", "forget", "power_up"})) begin
+                            "singular", "config", "taps", "forget", "main_taps",
+                            "power_up"})) begin
       fatal($sformatf("unknown test %s", test_name));
     end
     test_started = 1'b1;
@@ -2175,6 +2276,14 @@ module xpic_tb;
     wait (test_started);
     if (test_name == "forget") begin
       test_forget();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "main_taps") begin
+      test_main_taps();
       test_ended = 1'b1;
     end
   end

@@ -13,6 +13,14 @@ Each case is one $readmemh file of 64-bit words:
     0x100  samples, block b sample i at 0x100 + 256 b + i, as
            {h_i, h_q, v_i, v_q}, 12 bits each
 
+main_taps.hex also carries the taps of the closed form in the Tap link
+section of the Interface document, for the bench to compare within a
+tolerance:
+
+    0x008  BLOCK_EXP that the closed form assumes
+    0x080  one word a tap in transfer order (n0, then n0 + 1), as
+           {in-phase, quadrature}, 32 bits each in units of 2^-22
+
 The first blocks of a file are the ones that the run accumulates. Any that
 follow are sent where the bench expects them to be dropped or ignored (cut
 blocks, overruns, preambles during solve and unload), so they never reach
@@ -26,6 +34,8 @@ import math
 import os
 import random
 import sys
+
+import numpy as np
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
@@ -125,6 +135,57 @@ def write_case(name, blocks, blocks_cfg, forget, lam):
     return result
 
 
+def preamble_symbols():
+    """S_H and S_V per bin, from the PRBS x^9 + x^5 + 1."""
+    state = 0x1FF
+    bits = []
+    for _ in range(4 * xm.N):
+        bits.append((state >> 8) & 1)
+        state = ((state << 1) & 0x1FF) | (((state >> 8) ^ (state >> 4)) & 1)
+    signs = 1 - 2 * np.array(bits).reshape(xm.N, 4)
+    return signs[:, 0] + 1j * signs[:, 1], signs[:, 2] + 1j * signs[:, 3]
+
+
+def preamble_block():
+    """The preamble alone, its largest component at 512."""
+    waves = [np.fft.ifft(symbols) for symbols in preamble_symbols()]
+    peak = max(np.abs(np.concatenate([wave.real, wave.imag])).max() for wave in waves)
+    block = []
+    for wave in waves:
+        wave = wave * (512.0 / peak)
+        block.append([(int(np.floor(z.real + 0.5)), int(np.floor(z.imag + 0.5))) for z in wave])
+    return tuple(block)
+
+
+def closed_form_taps(blocks, forget, lam, block_exp):
+    """Taps of the closed form, set by set (HH, HV, VH, VV), time index n at n mod 256."""
+    symbols = np.stack(preamble_symbols(), axis=1)
+    r = np.zeros((xm.N, 2, 2), complex)
+    p = np.zeros((xm.N, 2, 2), complex)
+    for h_samples, v_samples in blocks:
+        x = np.stack([np.fft.fft([complex(i, q) for i, q in samples])
+                      for samples in (h_samples, v_samples)], axis=1)
+        r = r * (1 - 2.0 ** -forget) + x[:, :, None] * x[:, None, :].conj()
+        p = p * (1 - 2.0 ** -forget) + x[:, :, None] * symbols[:, None, :].conj()
+    w = np.linalg.solve(r + lam * 2.0 ** (2 * block_exp + 10) * np.eye(2), p)
+    taps = 2.0 ** (14 + block_exp + 10) * np.fft.ifft(w, axis=0)
+    return [taps[:, 0, 0], taps[:, 0, 1], taps[:, 1, 0], taps[:, 1, 1]]
+
+
+def write_closed_form(name, blocks, forget, lam, block_exp):
+    sets = closed_form_taps(blocks, forget, lam, block_exp)
+    lines = ['@008', '%016x' % block_exp, '@080']
+    for t in range(64):
+        n0 = -16 + 2 * (t % 16)
+        for n in (n0, n0 + 1):
+            z = sets[t // 16][n % xm.N]
+            lines.append('%08x%08x' % (xm.unsigned(int(round(z.real * 256)), 32),
+                                       xm.unsigned(int(round(z.imag * 256)), 32)))
+    with open(os.path.join(OUT_DIR, name + '.hex'), 'a') as handle:
+        handle.write('\n'.join(lines) + '\n')
+    return sets
+
+
 def summary(name, result):
     dets = [s['det'] for s in result['solves']]
     weights = [w for s in result['solves'] for pair in s['w'] for w in pair]
@@ -188,6 +249,13 @@ def main():
     channel = multipath(1.0, 0.35, seed=90)
     blocks = xm.channel_blocks(2, channel, 26.0, seed=91) + [random_block(92 + j) for j in range(3)]
     results['taps'] = write_case('taps', blocks, 2, 2, 0x1800)
+
+    # the preamble alone through a unit channel, on the register reset values
+    blocks = [preamble_block()]
+    results['main_taps'] = write_case('main_taps', blocks, 1, 3, 0x1000)
+    closed = write_closed_form('main_taps', blocks, 3, 0x1000, results['main_taps']['block_exp'])
+    print('main_taps      closed-form main taps HH %.2f VV %.2f'
+          % (closed[0][0].real, closed[3][0].real))
 
     # block exponents 1, 0, 2 and a strong tone, so d runs from -1 to +4
     channel = multipath(1.0, 0.3, seed=100)

@@ -216,7 +216,7 @@ The test command, which CI runs:
     make check
 
 It runs `signoff run signoff/xpic.toml --only lock,design,bench,coverage,mutants` (the locked
-limits, the design description, the ten testbench runs, line and branch coverage, and mutants,
+limits, the design description, the eleven testbench runs, line and branch coverage, and mutants,
 the last two with the extra bench's four runs from a random register start as well), the solver
 lane's cycle-exact unit bench, the flow through global placement with its constraint, macro and
 supply checks, `signoff run --early` on the placed database, and the floorplan check against its
@@ -288,7 +288,7 @@ adds `signoff/xpic_eco.toml`.
 | target | function |
 |---|---|
 | `make eco-src` | copies the tracked files to `build/eco/src`, applies the patch without fuzz (and fails, listing the hunks, if one does not apply), runs the patched model's self-test and generates the copy's vectors |
-| `make eco-bench` | the twelve testbench runs on the copy, `floor` and `floor_reset` among them |
+| `make eco-bench` | the twelve testbench runs on the copy: the base's eleven and `floor`, which runs the floor's cases and then its resets (one run, because the bench allows twelve) |
 | `make eco-lane-bench` | the lane unit bench on the copy, on the vector sets `lane` (floor 0) and `lane_floor` |
 | `make eco-synth` | synthesizes the copy with the base flow into `build/xpic-eco` and counts its cells against the base synthesis |
 | `make eco-function` | `signoff run signoff/xpic_eco.toml --only lock,design,bench,coverage,mutants`, from the copy |
