@@ -4,7 +4,7 @@ Mutant survivors
 The sign-off's mutant check draws 30 mutants over all modules of ``xpic`` and 20 more in its
 control logic, and runs every bench run against each of them (``make function``). The draw
 follows the text of each expression, so on the frozen RTL it gives the same numbers in every run.
-Six mutants survive. None of them can be seen at a port of the block, for the reasons below, and
+Five mutants survive. None of them can be seen at a port of the block, for the reasons below, and
 each was also run against the runs from a random start.
 
 Runs from a random start
@@ -66,12 +66,12 @@ Survivors
        the word that it already holds, and only power changes. The equivalence proof cannot show
        this, because it cuts the macro out.
    * - 94 (control)
-     - ``rtl/sequencer.sv:146``, ``u_seq.copy_start_q`` is never reset
+     - ``rtl/sequencer.sv:154``, ``u_seq.copy_start_q`` is never reset
      - The sequencer's gate is open through a reset and the cycle after it (``reset_wake_q``),
        and the flop's next value is low while ``state_q`` is held at idle, so the first
        ``core_clk`` edge of a reset clears it. Convert is in reset in that cycle and ignores the
        pulse. The mutant passes the runs from a random start.
-   * - 96 (control)
+   * - 97 (control)
      - ``rtl/solver.sv:111``, the condition of ``lambda_q <= lambda`` inverted, so the copy loads
        in every solve cycle but the first
      - The solver's ``lambda`` input is the sequencer's run copy ``run_lambda_q``, which loads
@@ -93,11 +93,3 @@ Survivors
        the next ``START``, and the first block of a run writes every bin without reading, so
        the words written meanwhile are never read. The change is RAM traffic while idle, and
        power.
-   * - 110 (control)
-     - ``rtl/accumulator.sv:53``, ``u_acc.reset_wake_q`` stuck at 0, so the gate stays closed in
-       reset and in the cycle after it
-     - The accumulator's registers with a reset take it asynchronously, without a clock. The
-       others (operand and half toggles, shift settings, pipeline words) are loaded or aligned
-       by the next ``start`` before they are used. In silicon only power changes. In simulation
-       the wake matters only when the reset has no falling edge, as described above. In 16 such
-       seeds the mutant failed only where the unchanged RTL failed (seed 20).

@@ -501,7 +501,7 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
 - The planned size of 32,000 instances is missed by 43% at one lane; the plan's size is corrected
   to the measured 46,000 logic cells (`runs/synth-lanes.rst`). The limits' `cells` setting is
   64,000.
-- Six mutants survive `make function`. They change only power (clock-gate enables held open, a
+- Five mutants survive `make function`. They change only power (clock-gate enables held open, a
   read register reloaded with its own word), a register that the first clock edge of a reset
   clears, or the solver's lambda copy, which loads the run's held value one cycle later. The
   document Mutant survivors gives each with its reason, and the runs that start every register
