@@ -115,8 +115,11 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum $(STAMPS)/cts.done
 # the first clean timing. Its hold repair works to 0.1 ns at the fast
 # corner, the margin of the tree and global-route stages (flow/cts.mk), so
 # that it mends what routing moved: with 0.2 ns its first round put in
-# 3,960 hold buffers (postroute-6), with 0.1 ns 78 (postroute-8).
-POSTROUTE_ROUNDS ?= 5
+# 3,960 hold buffers (postroute-6), with 0.1 ns 78 (postroute-8). Seven
+# rounds at most: on the RTL with the convert's new tap unit the fifth round
+# still found two hold misses of 0.016 ns and one capacitance miss, which
+# only a repairing round mends (postroute-9).
+POSTROUTE_ROUNDS ?= 7
 $(STAMPS)/postroute.done: $(STAMPS)/postroute.sum $(STAMPS)/route.done
 	rm -f $(RESULTS)/5_4_* $(RESULTS)/5_5_* $(RESULTS)/5_route.odb
 	$(call round_loop,5_3_fillcell.odb,5_4_round,$(POSTROUTE_ROUNDS),postroute.tcl,5_4_loop.odb,$(BUILD_DIR)/reports/slacks_route.csv)
