@@ -9,7 +9,8 @@
 # the pin. This round mends those classes by moving, reconnecting and
 # removing cells, found on the sign-off extraction, and adds no logic but
 # buffers: one at an SRAM's output pin, a repeater at the middle of a long
-# wire and a twin of a clock buffer, for a driver over its capacitance limit.
+# wire and a twin of a clock buffer, for a driver over its capacitance limit,
+# and hold buffers where the loop's last round left a hold miss.
 # Buffers and inverters that drive nothing go. The same outcome files as a
 # post-route round: clean, repaired or missed.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -372,6 +373,27 @@ foreach iterm $loaded_outputs {
         }
         incr fixes
     }
+}
+
+# hold left by the loop
+# The loop's last round only times its input, so a hold miss that its last
+# repair made stays (postroute-9 ended at -0.040 ns at the fast corner, after
+# a clock twin). It is repaired to the loop's margin, and the next round
+# times the new wires.
+set hold_worst [sta::worst_slack -corner slow -min]
+foreach corner {typ fast} {
+    set hold_worst [expr {min($hold_worst, [sta::worst_slack -corner $corner -min])}]
+}
+if {$hold_worst < 0.01} {
+    if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+        set_dont_use $::env(DONT_USE_CELLS)
+    }
+    set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+    set cells [llength [$block getInsts]]
+    repair_timing -hold -hold_margin 0.1
+    set added [expr {[llength [$block getInsts]] - $cells}]
+    puts [format "clean-up: hold at %.3f ns, %d hold buffers" $hold_worst $added]
+    incr fixes $added
 }
 
 if {!$fixes} {
