@@ -70,16 +70,13 @@ proc dead_buffers {} {
     }
     return $dead
 }
-# worst setup and hold slack through a cell's signal pins, on any corner
-proc cell_slack {inst} {
+# worst setup slack through a cell's signal pins, on any corner
+proc cell_setup_slack {inst} {
     set worst 1e9
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
-        set pin [sta_pin $iterm]
-        foreach side {slack_max slack_min} {
-            set slack [get_property $pin $side]
-            if {$slack ne "" && $slack < $worst} { set worst $slack }
-        }
+        set slack [get_property [sta_pin $iterm] slack_max]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
     }
     return $worst
 }
@@ -128,8 +125,12 @@ set fixes 0
 # SRAM clock taps
 # A tap that the loop's repeaters moved away from the tree net post_cts.tcl
 # chose is fed again from the output of the nearest tap still on the tree,
-# when its SRAM misses setup or hold and is clocked more than 0.2 ns after
-# that tap's.
+# when its SRAM misses setup and is clocked more than 0.2 ns after that
+# tap's. A hold miss alone is left to the hold repair below: fed from a tap
+# 0.62 ns earlier for a hold miss of 0.040 ns, u_acc_p1's tap loaded its
+# neighbour's SRAM clock net with a long wire (slew 0.52 ns at u_cap_v1),
+# and the next timing read -0.717 ns of hold there and -0.202 ns of setup
+# behind the new feed (fix-10).
 set taps {}
 foreach inst [$block getInsts] {
     if {![string match sram_clock_tap_* [$inst getName]]} continue
@@ -162,12 +163,12 @@ foreach tap $taps {
     lassign $nearest other_inst other_pin other_moved other_latency
     set late [expr {$latency - $other_latency}]
     if {$late <= 0.2} continue
-    set slack [cell_slack [$clock_pin getInst]]
+    set slack [cell_setup_slack [$clock_pin getInst]]
     if {$slack >= 0.01} continue
     set input [$inst findITerm A]
     $input disconnect
     $input connect [[$other_inst findITerm X] getNet]
-    puts [format "clean-up: %s clocked %.3f ns after %s (slack %.3f ns), its tap %s fed from %s" \
+    puts [format "clean-up: %s clocked %.3f ns after %s (setup slack %.3f ns), its tap %s fed from %s" \
         [[$clock_pin getInst] getName] $late [[$other_pin getInst] getName] $slack [$inst getName] [$other_inst getName]]
     incr fixes
 }
