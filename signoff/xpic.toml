@@ -55,8 +55,8 @@ reason = "outside resets, asserted asynchronously and released through a reset s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_smp_fifo.wr_gray", "u_smp_fifo.rd_gray", "u_smp_fifo.rd_bin[3]", "u_smp_fifo.wr_bin[3]"]
-reason = "Gray-coded FIFO pointers, four flops into core_clk and two into smp_clk; the Gray code's top bit equals the binary pointer's, so synthesis merges rd_gray[3] into rd_bin[3] and, in the fifth pass's synthesis, wr_gray[3] into wr_bin[3], which then feed the synchronizers' first stages"
+from = ["u_smp_fifo.wr_gray", "u_smp_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, four flops into core_clk and two into smp_clk; the Gray code's top bit equals the binary pointer's, so synthesis keeps one flop for both, named rd_gray[3] and wr_gray[3] in this netlist"
 
 [[crossing]]
 scheme = "qualified"
