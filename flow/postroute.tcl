@@ -210,6 +210,25 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100
 # of hold at its inputs, is clocked later by a buffer at its clock pin, one
 # buffer for such registers of a leaf. A later clock does not change with
 # the new wires as sizing did.
+# Port registers keep the tree's clock, since sign-off bounds their skew to
+# 0.5 ns: delayed u_cfg registers took u_cfg.parse_q[0] to 0.529 ns after
+# the port registers' mean (signoff-22).
+set ::port_registers {}
+foreach {side option count} {input -from 1 output -to 100} {
+    set ports [get_ports -quiet {sample_* cfg_* tap_* soft_*} -filter "direction==$side"]
+    set pins {}
+    foreach path [find_timing_paths $option $ports -path_delay max -group_path_count 100000 \
+            -endpoint_path_count $count] {
+        lappend pins [get_property $path startpoint] [get_property $path endpoint]
+    }
+    foreach pin $pins {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] != 1} continue
+        if {![[[sta::sta_to_db_inst $cell] getMaster] isSequential]} continue
+        dict set ::port_registers [get_full_name $cell] 1
+    }
+}
+puts "useful skew: [dict size $::port_registers] port registers kept on the tree's clock"
 proc delay_capture_clocks {} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -223,6 +242,7 @@ proc delay_capture_clocks {} {
     foreach pin $pins {
         if {[get_property $pin direction] ne "input"} continue
         set cell [get_cells -of_objects $pin]
+        if {[dict exists $::port_registers [get_full_name $cell]]} continue
         set inst [sta::sta_to_db_inst $cell]
         set name [[$inst getMaster] getName]
         if {![[$inst getMaster] isSequential] || [string match sg13g2_*lgcp* $name]} continue
