@@ -1065,3 +1065,48 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF PASS, 31 checks, lock and record compared
      - ``excerpts/floor17-eco.txt``
+   * - route-8
+     - the seventh pass (3f1c66a, the convert's taps in units of 2^-14): make gds from an empty build folder in a clean clone, synthesis to the routed database
+     - +0.055
+     - 0
+     - +0.019 fast
+     - 0
+     - 0
+     - after the tree +0.096 ns, hold +0.100 ns fast, 574 hold buffers; routed: 62 slew and 34 capacitance misses to the loop's limits
+     - ``pass-7.rst``
+   * - postroute-9
+     - the post-route loop on route-8, five rounds at 3f1c66a, then rounds 5 to 7 at 378e0f4 (seven rounds at most)
+     - +0.056
+     - 0
+     - -0.040 fast
+     - n/j
+     - 0
+     - 143, 114, 87, 91, 11 and 7 hold buffers; 40 clock twins in round 1; last round missed on hold and 1 capacitance miss
+     - ``pass-7.rst``
+   * - fix-10
+     - the clean-up of 1a61580 (hold repair after the loop) on postroute-9's output
+     - -0.202
+     - n/j
+     - -0.717 slow
+     - n/j
+     - 0
+     - an SRAM clock tap fed again from its neighbour's output put 0.358 pF on that buf_4 (u_cap_v1 clock slew 0.52 ns); stopped in round 2
+     - ``pass-7.rst``
+   * - fix-11
+     - the clean-up of 8c26a4b (a tap fed again only for a setup miss) on postroute-9's output, and the final stage
+     - +0.164
+     - 0
+     - +0.022 fast
+     - n/j
+     - 0
+     - 46 changes, then 74 hold buffers and 3 changes, then clean; 1,358 hold buffers; skew 1.122 ns slow
+     - ``pass-7.rst``
+   * - signoff-22
+     - make signoff at 38d34e0 in that clone (base part; the ECO part stopped by hand)
+     - +0.164
+     - 0
+     - +0.022 fast
+     - 0
+     - 0
+     - SIGNOFF FAIL, 28 passed, clocks failed: port skew 0.529 ns at u_cfg.parse_q[0] (at most 0.5); own checks pass; 73,794 cells; 48.45 mW
+     - ``pass-7.rst``, ``excerpts/signoff22-base.txt``

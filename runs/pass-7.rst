@@ -1,0 +1,182 @@
+Seventh pass: taps in the weights' unit
+=======================================
+
+The convert sent each tap in units of 2^-18 of the weight and saturated it to 16 bits, so a
+tap held only an eighth of a weight, four bits less than the solver's weights. Because the taps
+follow the first block's exponent, the co-polar main taps sat at the 16-bit limit at ordinary
+signal levels while the weights behind them were far inside their range, and the canceller was
+seeded with a wrong co-polar gain. The tap is now ``rnd(raw, 8 - e_s)``, in units of 2^-14, the
+unit of W (3f1c66a): with ``e_s`` at most 8 the convert only rounds right, so it clips nothing.
+The plan's Convert section, the interface's Tap link, the reference model and the committed
+vectors follow. The flow, the constraints and the floorplan are those of the sixth pass; the
+RTL change reaches only the convert, so every stage from synthesis on was built again.
+
+Tap checks
+----------
+
+The bench's new run ``main_taps`` (ef79235) sends one block of the preamble alone on the
+register reset values (``BLOCKS`` 1, ``FORGET`` 3, ``LAMBDA`` 0x1000), its largest component at
+512, and compares every tap with the Tap link's closed form, computed in floating point from the
+samples by ``tests/gen_cases.py``, within 5 units of 2^-14 (the convert's rounding, the solve's
+truncations, the inverse transform's rounding and twiddles, and the forward transform's rounding
+that the closed form lacks), beside the usual bit-exact comparison with the model.
+
+::
+
+    main taps, in-phase (units of 2^-14)   closed form   before (96ffd24)   after (LANES 1, 2, 3)
+    HH tap 0                                  2427.36         32767               2427
+    VV tap 0                                  2427.57         32767               2428
+    other 252 components within 5                            109                 252 (largest 1.09)
+
+Before the change the run fails (``ERROR ... main HH tap 0 in-phase is 32767, closed form
+2427.36``) while its bit-exact comparison passes, since the old model clipped as the old RTL
+did. With it, all 15 bench runs pass at ``LANES`` 1, 2 and 3 (scratch copies of the RTL with the
+parameter's default changed; latency 11,273, 9,233 and 8,553 cycles).
+
+A scratch comparison of the model (bit-exact to the RTL on every bench run) with the closed form
+(numpy) over the preamble alone at peaks of 512 and 256 and over a link of three blocks (the
+model does not take their spacing; co-polar gain 1 with an echo of 0.1 + 0.05j one sample later, cross-polar leakage
+20 dB and 10 dB down, noise 30 dB below the peak) at 10%, 25%, 50% and 90% of full scale:
+
+::
+
+    case                      BLOCK_EXP  set exponents  HH tap 0 (closed form)  VV tap 0 (closed form)  worst  clipped
+    preamble, peak 512            0      6 4 4 6         2427 (2427.4)           2428 (2427.6)          1.1     0
+    preamble, peak 256            0      6 4 4 6         3759 (3758.8)           3758 (3757.9)          1.5     0
+    link 10%, leakage -20 dB      0      7 5 5 7         5312 (5308.7)           5260 (5257.1)          3.3     0
+    link 25%, leakage -20 dB      0      6 4 4 6         2566 (2564.5)           2540 (2538.7)          1.5     0
+    link 50%, leakage -20 dB      0      5 3 3 5         1322 (1321.3)           1310 (1308.3)          1.7     0
+    link 90%, leakage -20 dB      1      5 3 3 5         1466 (1464.7)           1451 (1450.1)          1.3     0
+    link 10%, leakage -10 dB      0      7 5 5 7         5219 (5216.2)           5096 (5093.2)          3.2     0
+    link 25%, leakage -10 dB      0      6 4 4 6         2554 (2551.7)           2491 (2489.7)          2.3     0
+    link 50%, leakage -10 dB      1      6 4 4 6         2554 (2551.5)           2491 (2489.7)          2.5     0
+    link 90%, leakage -10 dB      1      5 4 3 5         1462 (1460.5)           1425 (1424.1)          1.5     0
+
+The old model gave 32,767 on both main taps in every case at 25% and below and on the preamble
+alone, and 20,952 to 23,454 (16 times the closed form) at 50% and 90%. The link cases were not
+run on the RTL itself; the bench's bit-exact runs tie the RTL to the model.
+
+The determinant-floor patch was regenerated on the new tree and applies without fuzz or offset.
+The bench allows twelve runs, and the ECO's copy now has the base's eleven and ``floor``, which
+runs the former ``floor`` and ``floor_reset`` runs one after the other; ``make eco-function``
+passed on the copy (bench 16 of 16, coverage, mutants).
+
+Layout
+------
+
+The seventh pass's build ran ``make gds NUM_CORES=8`` in a clean clone of 3f1c66a with an empty build
+folder. Synthesis gave a chip area of 2,089,035 um2 against 2,088,999 for the sixth pass. After
+the tree setup read +0.096 ns and hold +0.179 ns slow and +0.100 ns fast (cts-12: +0.003, +0.104,
++0.100), with 574 hold buffers, a register skew of 0.434 ns slow and an SRAM lead of 0.383 ns
+slow on the estimates. Global route had no overflow, and the routed database read setup
++0.055 ns and hold +0.019 ns at the fast corner on the extraction, with 62 slew and 34
+capacitance misses to the loop's limits (the sixth pass: -0.002 and -0.038 ns, 89 and 24).
+
+The post-route loop (postroute-9) then ran the five rounds that 3f1c66a allows and ended
+missed:
+
+::
+
+    round   setup slow / hold fast at its start   slew, cap   hold buffers   clock twins   skew buffers
+    1         +0.055 / +0.019                      62, 34          143            40             6
+    2         -0.054 / -0.219                       6,  8          114            18             0
+    3         -0.054 / -0.087                       2,  3           87             8            16
+    4         -0.109 / -0.131                       0,  1           91             2            20
+    5         +0.156 / -0.016                       0,  1       (last round at five rounds: missed)
+
+Round 1's clock slew repair put 40 clock twins on the tree, and the next timing found hold misses
+of 0.2 ns at every corner; each later round's repair and new wires moved setup and hold by about
+0.1 ns again. With the loop at seven rounds (378e0f4), rounds 5 and 6 were run on round 4's output
+with the flow's own round commands (a scratch makefile that calls ``flow.mk``'s round macro from
+round 5, as make at 378e0f4 runs it after the same four rounds):
+
+::
+
+    5         +0.156 / -0.016                       0,  1           11             2             4
+    6         +0.131 / +0.035                       0,  1            7             2             0
+    7         +0.056 / -0.040                       0,  1       (last round: missed)
+
+Round 6 repaired only the capacitance miss on ``postroute_clock_twin_39`` (two sinks), which
+rounds 4 and 6 each split again, and the new twin's wires took hold at the fast corner to
+-0.040 ns (TNS -0.394 ns). The clean-up does not repair timing, so from 1a61580 it repairs a hold
+miss that the loop's last round left, to the loop's 0.1 ns margin, and its next round times the
+new wires.
+
+Clean-up
+--------
+
+fix-10 (the clean-up at 1a61580 on the loop's output) made 53 changes in its first round: 30 of
+them dead buffers and stale diodes, three clock drivers moved to their sinks, a wire repeater for
+the capacitance miss, three buffers moved beside ``u_acc_p0``'s outputs and one SRAM output
+buffer, and one SRAM clock tap fed again. Its hold repair did not run, since the round's timing
+after those edits read no hold miss. The next timing read:
+
+::
+
+    fix-10 round 2   setup slow -0.202 ns, hold slow -0.717, typ -0.341, fast -0.239 ns; 4 slew, 2 cap
+
+    Startpoint: u_fft.va_addr[2]$_DFFE_PP_                 (hold, slow corner)
+    Endpoint: u_cap_v1.u_macro
+         4    0.358    0.521    0.341    2.810 ^ sram_clock_tap_9/X (sg13g2_buf_4)
+                       0.695    0.025    2.835 ^ u_cap_v1.u_macro/A_CLK
+                                1.404    4.131   library hold time
+                                        -0.717   slack (VIOLATED)
+
+The clean-up had fed ``u_acc_p1``'s tap, clocked 0.619 ns after ``u_cap_v1``'s with a hold miss
+of 0.040 ns, from the output of ``sram_clock_tap_9``: the long wire to it put 0.358 pF on that
+buf_4, the slew at ``u_cap_v1``'s clock pin rose to 0.70 ns and the SRAM's hold time with it to
+1.40 ns, while ``u_acc_p1``'s clock now came 0.80 ns later behind the new feed (setup -0.202 ns).
+fix-10 was stopped in its second round. From 8c26a4b a tap is fed again only when its SRAM
+misses setup, which hold buffers cannot mend; a hold miss alone goes to the hold repair.
+
+fix-11, the clean-up at 8c26a4b on the same loop output, in three rounds:
+
+::
+
+    round   setup slow / hold fast at its start   slew, cap   changes
+    1         +0.056 / -0.040                       0, 1        46: 34 dead buffers (30 that drove nothing, 4 behind
+                                                                them), 5 stale diodes, 2 clock drivers moved to their
+                                                                sinks, 3 buffers moved beside u_acc_p0's outputs,
+                                                                1 SRAM output buffer; no hold miss left after the edits
+    2         +0.161 / -0.051                       0, 2        77: 74 hold buffers (hold -0.051 ns), an SRAM output
+                                                                buffer beside u_acc_p0/A_DOUT[5], 2 more
+    3         +0.164 / +0.022                       0, 0        clean
+
+The hold repair of round 1 saw no miss, because its timing after the edits no longer held the
+extraction of the nets that they changed; round 2 repaired on a fresh extraction, and round 3
+timed the final wires clean. The final database holds 1,358 hold buffers (signoff-21: 901).
+On the final database the register skew is 1.122 ns slow and 0.639 ns fast (fix-9: 0.804,
+0.490), with ``u_solver``'s gate spreading over 1.093 ns, and the SRAM lead is 0.302 ns slow,
+0.131 ns fast on average (fix-9: 0.436, 0.193), ``u_acc_p1`` clocked 0.25 ns after the
+registers' mean behind the loop's clock repeaters.
+
+signoff-22's first sign-off run failed crossings: the entry for the FIFO pointers listed
+``u_smp_fifo.rd_bin[3]`` and ``wr_bin[3]``, and this synthesis keeps the pointers' top bits as
+``rd_gray[3]`` and ``wr_gray[3]`` (38d34e0 lists the Gray pointers alone, in the base's
+configuration and in the ECO's). It was stopped, and ``make signoff NUM_CORES=8`` ran again in
+the clone at 38d34e0, where no base stage had new inputs.
+
+signoff-22: the base misses port skew by 29 ps
+----------------------------------------------
+
+.. code-block:: text
+
+    signoff-22 (base)  SIGNOFF FAIL xpic: 28 passed; failed: clocks
+    clocks  port_skew/func/slow_1p08V_125C/core_clk: 0.52862 ns (at most 0.5),
+            u_cfg.parse_q[0]$_DFFE_PN0P_/CLK at 3.257, mean 2.729; 1 of 514 port registers over
+    setup  +0.164 ns slow (u_fft.vr_q[13] to u_fft.ti_part_q[17]), +1.715 typ, +2.294 fast
+    hold   +0.196 ns slow, +0.092 typ, +0.022 fast (u_acc.acc_p1_wdata[22] to u_acc_p1.u_macro/A_DIN[22])
+    electrical 0 misses; clock pins at most 135.69 ps at typical; IR 0.20% (VDD); 48.45 mW
+    cells 73,794 placed, 1.1179 mm2, utilization 59.1%; wire 5.797 m; DRC 0, LVS pass; own checks: failed: none
+
+Every check but clocks passed; the own checks passed on the same database. The one port
+register over the limit is ``u_cfg.parse_q[0]``, clocked 0.529 ns after the port registers' mean
+at the slow corner: the loop's useful-skew step had put ten ``u_cfg`` registers on nine leaves
+behind buffers of their own in rounds 1 to 4, and ``u_cfg.parse_q[0]`` sits behind two of them
+(``postroute_skew_buf_14``, then ``postroute_skew_buf_34`` in round 4). The step did not know
+the port registers. From 2c0193e the step leaves out every register that launches
+to or captures from the ``sample``, ``cfg``, ``tap`` and ``soft`` ports (551 on this database),
+and the loop was run again from its first round in the same build (postroute-10). The ECO part
+of signoff-22 had laid the ECO's patch out on this base (the patch applied to the new
+synthesis, whose equal-register groups differ from the sixth pass's) and was stopped by hand
+in its first stage, since the base was to change.

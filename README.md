@@ -276,6 +276,12 @@ unchanged on every cycle in the testbench; the outline stays as frozen (`flow.mk
 ran before them, on the frozen RTL; the fifth pass and signoff-5 ran on them. A carry select in
 the lane's two wide sums was tried on the fifth pass and not kept (`runs/pass-5.rst`).
 
+One change follows a failing test: the convert sent taps in units of 2^-18, saturated to 16 bits,
+so the co-polar main taps were clipped at 32,767 at ordinary signal levels (the bench run
+`main_taps` reads 32,767 against the Tap link's closed form of 2,427). From 3f1c66a the taps are
+in units of 2^-14, the unit of the solver's weights, reached by right shifts alone (plan,
+Convert; interface, Tap link). The seventh pass (`runs/pass-7.rst`) lays out this RTL.
+
 ## Determinant floor ECO
 
 The determinant floor (`FLOOR` in `RUN_CONFIG`, the sticky `FLOORED` in `STATUS`; interface
