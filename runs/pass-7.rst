@@ -172,9 +172,9 @@ signoff-22: the base misses port skew by 29 ps
 Every check but clocks passed; the own checks passed on the same database. The one port
 register over the limit is ``u_cfg.parse_q[0]``, clocked 0.529 ns after the port registers' mean
 at the slow corner: the loop's useful-skew step had put ten ``u_cfg`` registers on nine leaves
-behind buffers of their own in rounds 1 to 4, and ``u_cfg.parse_q[0]`` sits behind two of them
-(``postroute_skew_buf_14``, then ``postroute_skew_buf_34`` in round 4). The step did not know
-the port registers. From 2c0193e the step leaves out every register that launches
+behind buffers of their own in rounds 3 and 4, and ``u_cfg.parse_q[0]`` sits behind two of them
+(``postroute_skew_buf_8`` in round 3, then ``postroute_skew_buf_34`` in round 4). The step did
+not know the port registers. From 2c0193e the step leaves out every register that launches
 to or captures from the ``sample``, ``cfg``, ``tap`` and ``soft`` ports (551 on this database),
 and the loop was run again from its first round in the same build (postroute-10). The ECO part
 of signoff-22 had laid the ECO's patch out on this base (the patch applied to the new
