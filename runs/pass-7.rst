@@ -180,3 +180,50 @@ and the loop was run again from its first round in the same build (postroute-10)
 of signoff-22 had laid the ECO's patch out on this base (the patch applied to the new
 synthesis, whose equal-register groups differ from the sixth pass's) and was stopped by hand
 in its first stage, since the base was to change.
+
+postroute-10, fix-12 and signoff-23: the port registers off the useful skew
+---------------------------------------------------------------------------
+
+``make gds NUM_CORES=8`` in the same clone at 2c0193e ran the loop again from its first round on
+route-8's database, then the clean-up and the final stage:
+
+::
+
+    round   setup slow / hold fast at its start   slew, cap   hold buffers   clock twins   skew buffers
+    1         +0.055 / +0.019                      62, 34          143            40             6
+    2         -0.054 / -0.219                       6,  8          114            18             0
+    3         -0.054 / -0.087                       2,  3           88             8             4
+    4         -0.109 / -0.131                       0,  1           90             3            10
+    5         +0.156 / -0.041                       0,  1            6             3             4
+    6         +0.131 / +0.014                       0,  1            6             2             0
+    7         +0.056 / -0.040                       0,  1       (last round: missed)
+    fix 1     46 changes, as fix-11's first round
+    fix 2     +0.162 / -0.039                       0,  2       76 changes: 72 hold buffers, an SRAM output buffer,
+                                                                a clock driver moved 846 um to its 2 sinks
+    fix 3     +0.164 / +0.028                       0,  0       clean
+
+Rounds 1 and 2 are postroute-9's; from round 3 on no port register is delayed (551 kept on the
+tree's clock), and the rounds put in 14 skew buffers where postroute-9 put in 36. The last round
+again ended on the capacitance miss of ``postroute_clock_twin_39`` and the hold that the sixth
+round's twin moved, and the clean-up's hold repair mended it. The final database holds 1,350 hold
+buffers; its register skew is 1.107 ns slow and 0.628 ns fast, and the SRAM lead 0.309 ns slow
+and 0.136 ns fast on average, ``u_acc_p1`` still clocked after the registers' mean.
+
+.. code-block:: text
+
+    signoff-23 (base)  SIGNOFF PASS xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    setup  +0.165 ns slow (u_fft.vr_q[13] to u_fft.ti_part_q[17]), +1.717 typ, +2.296 fast
+    hold   +0.202 ns slow, +0.098 typ, +0.028 fast (u_acc.acc_p1_wdata[22] to u_acc_p1.u_macro/A_DIN[22])
+    clocks port skew 0.336 ns slow (u_cfg.count_q[5]; signoff-22: 0.529 at u_cfg.parse_q[0]);
+           clock pins at most 145.24 ps at typical
+    electrical 0 misses; IR 0.20% (VDD); 48.39 mW on the bench workload
+    cells 73,771 placed, 1.1177 mm2, utilization 59.1%; wire 5.796 m; DRC 0, LVS pass
+
+signoff-23 ran ``signoff run signoff/xpic.toml --record -j 8`` in the clone at 2c0193e on that
+build, with the lock laid beside the clone, and ``make own-checks`` after it (own checks below).
+Against signoff-21 (the sixth pass, release 1.3): setup +0.165 against +0.187 ns, hold at the
+fast corner +0.028 against +0.014 ns, 261 more cells and 0.3% more cell area, 1.14 mW more, with
+449 more hold buffers. The clean clone's first stages ran at 3f1c66a and the loop, clean-up and
+final stage at 2c0193e, whose stage inputs are those of every later commit; no ``make signoff``
+has run from an empty build folder at one commit of this pass, and the ECO revision has not been
+laid out on this base.

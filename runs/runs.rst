@@ -1110,3 +1110,30 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF FAIL, 28 passed, clocks failed: port skew 0.529 ns at u_cfg.parse_q[0] (at most 0.5); own checks pass; 73,794 cells; 48.45 mW
      - ``pass-7.rst``, ``excerpts/signoff22-base.txt``
+   * - postroute-10
+     - the loop of 2c0193e (port registers kept off the useful skew) on route-8, seven rounds
+     - +0.056
+     - 0
+     - -0.040 fast
+     - n/j
+     - 0
+     - 143, 114, 88, 90, 6 and 6 hold buffers; 14 skew buffers, none on a port register; last round missed on hold and 1 capacitance miss
+     - ``pass-7.rst``
+   * - fix-12
+     - the clean-up of 2c0193e on postroute-10's output, and the final stage
+     - +0.164
+     - 0
+     - +0.028 fast
+     - n/j
+     - 0
+     - 46 changes, then 72 hold buffers and 4 changes, then clean; 1,350 hold buffers; skew 1.107 ns slow, SRAM lead 0.309 ns
+     - ``pass-7.rst``
+   * - signoff-23
+     - ``signoff run signoff/xpic.toml --record -j 8`` on fix-12's database in the clean clone at 2c0193e, then make own-checks
+     - +0.165
+     - 0
+     - +0.028 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed, lock compared; port skew 0.336 ns; 73,771 cells, 1.1177e+06 um2; 48.39 mW
+     - ``pass-7.rst``, ``excerpts/signoff23-base.txt``

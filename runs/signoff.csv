@@ -2,20 +2,20 @@ name,figure,value
 xpic,bench_block_cycles,2938
 xpic,bench_lanes,1
 xpic,bench_latency_cycles,11273
-xpic,cell_area_um2,1.11434e+06
+xpic,cell_area_um2,1.11775e+06
 xpic,core_area_um2,3.57684e+06
 xpic,die_area_um2,3.82848e+06
 xpic,excepted_endpoints,262
 xpic,exceptions,13
-xpic,hold_slack_ns,0.013549
+xpic,hold_slack_ns,0.02794
 xpic,latency_less_solve_cycles,7177
 xpic,max_delays_ns,47.1428
 xpic,period_ns,7.1428
-xpic,power_mw,47.2508
-xpic,setup_slack_ns,0.187281
-xpic,synth_cells,97631
-xpic,timed_endpoints,29786
-xpic,wire_length_um,5.81914e+06
+xpic,power_mw,48.3867
+xpic,setup_slack_ns,0.164532
+xpic,synth_cells,97201
+xpic,timed_endpoints,29778
+xpic,wire_length_um,5.79616e+06
 xpic-eco,bench_block_cycles,2938
 xpic-eco,bench_lanes,1
 xpic-eco,bench_latency_cycles,11273
