@@ -205,7 +205,9 @@ The copy's build folder is `build/eco/build`, in which `build/xpic-eco` and `bui
 under their own names, so that the configuration's paths read as in the base. Targets that are
 started side by side must follow a finished `make eco-src`, because each of them would otherwise
 make the copy again. Results are in `runs/eco-floor.rst`: both benches pass on the copy, and the
-patched synthesis has 59 more logic cells, 7 of them flops, than the base synthesis.
+patched synthesis has 59 more logic cells, 7 of them flops, than the base synthesis on the
+sixth pass's sources, and 95 more (7 flops) on the current ones (`make eco-synth` at 378e0f4,
+whose synthesis keeps other registers of the accumulator's equal shift groups than the base's).
 
 `make eco-floor` needs `make eco-synth` and the base's `make gds`. No tool computes the patch:
 `scripts/eco_patch.py`, run in OpenROAD's Python, pairs the registers of the patched synthesis
