@@ -227,3 +227,13 @@ fast corner +0.028 against +0.014 ns, 261 more cells and 0.3% more cell area, 1.
 final stage at 2c0193e, whose stage inputs are those of every later commit; no ``make signoff``
 has run from an empty build folder at one commit of this pass, and the ECO revision has not been
 laid out on this base.
+
+views-7
+-------
+
+``make views NUM_CORES=4`` on signoff-23's database (fix-12) wrote every hand-off view: the
+abstract of 2902.08 x 1319.22 um with 531 signal pins and VDD and VSS, and 780 arc sets in each of
+the slow, typical and fast models, each written in a session of its own, with no pin left
+without an arc. Each model's session found 603 drivers without parasitics and none partly
+annotated, 25 more than views-6's 578 (574 dummy clock loads and four reserved inputs); the 25
+were not traced. The ECO revision's views were not made for this pass.

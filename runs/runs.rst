@@ -1137,3 +1137,12 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF PASS, 29 passed, lock compared; port skew 0.336 ns; 73,771 cells, 1.1177e+06 um2; 48.39 mW
      - ``pass-7.rst``, ``excerpts/signoff23-base.txt``
+   * - views-7
+     - make views of signoff-23's database (fix-12), 4 threads
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 780 arc sets a corner, each model in a session of its own; 531 signal pins; 603 drivers without parasitics (views-6: 578), the 25 more not traced
+     - ``pass-7.rst``
