@@ -235,5 +235,13 @@ views-7
 abstract of 2902.08 x 1319.22 um with 531 signal pins and VDD and VSS, and 780 arc sets in each of
 the slow, typical and fast models, each written in a session of its own, with no pin left
 without an arc. Each model's session found 603 drivers without parasitics and none partly
-annotated, 25 more than views-6's 578 (574 dummy clock loads and four reserved inputs); the 25
-were not traced. The ECO revision's views were not made for this pass.
+annotated, 25 more than views-6's 578 (574 dummy clock loads and four reserved inputs). The ECO
+revision's views were not made for this pass.
+
+The 603 were listed afterwards in a session of their own (``report_parasitic_annotation
+-report_unannotated`` on fix-12's database, the flow's slow libraries, the views' slow SPEF and
+model SDC): 599 are outputs of the clock tree's dummy loads (``clkload*``, 359 inverters and 240
+buffers, whose outputs drive no net), and four are the inputs ``cfg_in_data[27:24]``, which no
+command or register reads, so that no wire joins them. Fix-12's netlist holds 599 dummy loads
+where the sixth pass's final netlist holds 574, so the 25 more are the seventh pass's tree's own
+dummy loads; no signal net lacks parasitics.

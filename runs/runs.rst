@@ -1144,5 +1144,5 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - n/j
      - n/j
-     - 780 arc sets a corner, each model in a session of its own; 531 signal pins; 603 drivers without parasitics (views-6: 578), the 25 more not traced
+     - 780 arc sets a corner, each model in a session of its own; 531 signal pins; 603 drivers without parasitics (views-6: 578): 599 dummy clock loads' outputs (574 on the sixth pass) and the four unread inputs ``cfg_in_data[27:24]``
      - ``pass-7.rst``

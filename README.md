@@ -281,8 +281,9 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   patched copy; signoff-22's ECO part patched the seventh-pass database and was stopped by hand
   when the base was to change. The ECO's picture, views and `make eco-floor-timing` are release
   1.3's, on the sixth pass. The base's hand-off views were made again (views-7); their models'
-  sessions find 603 drivers without parasitics where views-6 found 578, and the 25 more were
-  not traced.
+  sessions find 603 drivers without parasitics where views-6 found 578: 599 outputs of the clock
+  tree's dummy loads, which drive no net (574 on the sixth pass), and the four unread inputs
+  `cfg_in_data[27:24]` (`runs/pass-7.rst`, views-7).
 - The post-route loop converges too slowly to close on its own: each round's new wires move
   setup and hold by 0.1 to 0.2 ns against the estimates on which it repaired, since the resizer
   has no estimate for a net that it adds (EST-0027), and its clock repairs left an SRAM tap behind
