@@ -108,9 +108,13 @@ while {[gets $in line] >= 0} {
     dict set nets [$net getName] $net
 }
 close $in
+# The name indices find the next free name; the counts are what this round
+# added, which its summary line prints.
 set sized 0
 set buffered 0
 set repeaters 0
+set added_buffers 0
+set added_repeaters 0
 # An SRAM output over its limit on a net without loads of the ECO: the ECO's
 # new wires beside it made its route longer (floor-14: u_acc_p2's
 # A_DOUT[45], under 64 fF on the base and 67.25 fF at sign-off). As in the
@@ -254,6 +258,7 @@ dict for {name net} $nets {
             set length [insert_wire_repeater $driver [lindex $sinks 0] $diodes eco_repair_repeater_$repeaters]
             puts [format "eco_repair: %s over a limit, eco_repair_repeater_%d at the middle of its %.0f um" $name $repeaters $length]
             incr repeaters
+            incr added_repeaters
             continue
         }
         set option -net
@@ -262,7 +267,10 @@ dict for {name net} $nets {
         set option -load_pins
         set loads $eco_loads
     } elseif {[[$inst getMaster] isBlock]} {
-        if {[buffer_macro_output $driver]} { incr buffered }
+        if {[buffer_macro_output $driver]} {
+            incr buffered
+            incr added_buffers
+        }
         continue
     } else {
         puts "eco_repair: $name over a limit, driven by base cell [$inst getName] without loads of the ECO, left"
@@ -276,8 +284,9 @@ dict for {name net} $nets {
     set why [expr {[dict exists $::upstream $name] ? "into a driver over a limit" : "over a limit"}]
     puts "eco_repair: $name $why, buffered beside [$inst getName] by eco_repair_buffer_$buffered"
     incr buffered
+    incr added_buffers
 }
-puts "eco_repair: $sized drivers sized up, $repeaters wire repeaters and $buffered buffers for slew and capacitance"
+puts "eco_repair: $sized drivers sized up, $added_repeaters wire repeaters and $added_buffers buffers for slew and capacitance"
 
 # Fanout over Liberty's limit of 8 on a driver of the ECO (signoff's
 # electrical check; the timer's own fanout count crashes on this database,
@@ -287,6 +296,7 @@ puts "eco_repair: $sized drivers sized up, $repeaters wire repeaters and $buffer
 # the ECO's correction logic read 14 and one behind a slew buffer 16 (floor-9).
 set fanout_limit 8
 set fanout_buffers 0
+set added_fanout 0
 foreach inst [$block getInsts] {
     if {![is_eco_cell [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
@@ -326,11 +336,12 @@ foreach inst [$block getInsts] {
                 -location [list [expr {$sx / double([llength $chunk]) / $dbu}] [expr {$sy / double([llength $chunk]) / $dbu}]] \
                 -buffer_name eco_repair_fanout_$fanout_buffers -net_name eco_repair_fanout_net_$fanout_buffers
             incr fanout_buffers
+            incr added_fanout
         }
         puts "eco_repair: [$net getName] drives $count loads, [llength $far] of them moved behind $groups buffers"
     }
 }
-puts "eco_repair: $fanout_buffers buffers for fanout"
+puts "eco_repair: $added_fanout buffers for fanout"
 
 # Setup by sizing the ECO's cells on the extraction, with the margin of the
 # base's rounds for the wires that a change reroutes; the resizer's own

@@ -380,10 +380,12 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   the patched synthesis), because it copies changed cones and corrects nets gate by gate, and
   the six FLOOR and FLOORED wires between `cfg_regs` and the lane, about 2.6 mm long, take 23
   repeaters.
-- The ECO's repair rounds print a wrong count: a round's summary line gives the next free wire
-  repeater number, not the repeaters that the round put in (floor-17's round 3 read "4 wire
-  repeaters" for one; `runs/eco-floor.rst`). The edits themselves are logged one by one and are
-  right. Not changed, since a change to `flow/eco_repair.tcl` lays the ECO's rounds out again.
+- Until floor-17 the ECO's repair rounds printed a wrong count: a round's summary line gave the
+  next free wire repeater, buffer or fanout buffer number, not the cells that the round put in
+  (floor-17's round 3 read "4 wire repeaters" for one; `runs/eco-floor.rst`). From the commit
+  after cad21f6 the rounds count what they add apart from the name indices, which keep their
+  values, so that the cells' names are unchanged; the first ECO layout with it is listed in
+  `runs/eco-floor.rst`.
 - Weakness of the ECO's repair rounds (`flow/eco_repair.tcl`): where a base net over the flow
   SDC's slew limit of 0.75 ns has a driver whose input nets carry the ECO's loads, every round
   puts those loads behind one more buffer, even when an earlier round's buffer already holds
