@@ -2108,24 +2108,51 @@ module xpic_tb;
                    252 - outside, CLOSED_TOLERANCE, worst, tap_name(worst_tap, worst_part)));
   endfunction
 
-  // the preamble alone, one sample a cycle, on the register reset values
-  task automatic test_main_taps();
+  // Markers come 3,400 core cycles apart, so that each block's accumulation, about 2,940 cycles
+  // from its marker, ends before the next block arrives.
+  localparam int BLOCK_SPACING = 3400;
+
+  // the case's blocks, one sample a cycle
+  task automatic send_spaced_blocks(input int first_tag);
+    int idle;
+    idle = $rtoi(BLOCK_SPACING * core_period / SMP_PERIOD) - 256;
+    for (int b = 0; b < case_used; b++) begin
+      if (b > 0) begin
+        queue_idle(idle);
+      end
+      queue_block(b, first_tag + b, 256, 0);
+    end
+    wait_samples_done();
+  endtask
+
+  task automatic closed_form_run(input int first_tag);
     logic [31:0] exponent;
-    load_case("main_taps");
-    bring_up(0);
+    note($sformatf("case %s: RUN_CONFIG %h, LAMBDA %h", case_name, case_run_config(),
+                   case_lambda));
     configure_case();
     start_run();
     arm_taps();
-    queue_block(0, 0, 256, 0);
-    wait_samples_done();
+    send_spaced_blocks(first_tag);
     wait_taps(60000);
     check_done();
     read_reg(REG_EXPONENT, exponent);
+    note($sformatf("EXPONENT %h", exponent));
     if (exponent[3:0] != case_mem[CLOSED_EXP_AT][3:0]) begin
       fail($sformatf("EXPONENT %h, the closed form takes BLOCK_EXP %0d", exponent,
                      case_mem[CLOSED_EXP_AT][3:0]));
     end
     check_closed_form();
+  endtask
+
+  // the preamble alone on the register reset values, then a working link at two levels
+  task automatic test_main_taps();
+    load_case("main_taps");
+    bring_up(0);
+    closed_form_run(0);
+    load_case("main_taps_link10");
+    closed_form_run(1);
+    load_case("main_taps_link90");
+    closed_form_run(4);
   endtask
 
   // Power-up. A run given +verilator+rand+reset+2 starts every register and memory of the

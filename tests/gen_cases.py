@@ -13,7 +13,7 @@ Each case is one $readmemh file of 64-bit words:
     0x100  samples, block b sample i at 0x100 + 256 b + i, as
            {h_i, h_q, v_i, v_q}, 12 bits each
 
-main_taps.hex also carries the taps of the closed form in the Tap link
+The main_taps cases also carry the taps of the closed form in the Tap link
 section of the Interface document, for the bench to compare within a
 tolerance:
 
@@ -157,6 +157,45 @@ def preamble_block():
     return tuple(block)
 
 
+def link_blocks(level, seed, count=3):
+    """Both preambles through a working link, scaled to put the largest component at level.
+
+    Each polarization takes its own preamble at a gain of 1 with an echo of
+    0.1 + 0.05j one sample later, circular since a block is one DFT period,
+    the other preamble 20 dB down at a fixed phase per direction, and complex
+    Gaussian noise 30 dB below the preamble's peak. level is a fraction of
+    full scale (2047), and the noise is counted in the largest component.
+    """
+    rng = random.Random(seed)
+    waves = [np.fft.ifft(symbols) for symbols in preamble_symbols()]
+    peak = max(np.abs(np.concatenate([wave.real, wave.imag])).max() for wave in waves)
+    leak = 10 ** (-20 / 20.0)
+    phases = [cmath.exp(2j * math.pi * rng.random()) for _ in range(2)]
+    sigma = peak * 10 ** (-30 / 20.0) / math.sqrt(2)
+    received = []
+    for _ in range(count):
+        pair = []
+        for own in range(2):
+            wave = waves[own] + (0.1 + 0.05j) * np.roll(waves[own], 1)
+            wave = wave + leak * phases[own] * waves[1 - own]
+            wave = wave + np.array([complex(rng.gauss(0, sigma), rng.gauss(0, sigma))
+                                    for _ in range(xm.N)])
+            pair.append(wave)
+        received.append(pair)
+
+    top = max(np.abs(np.concatenate([wave.real, wave.imag])).max()
+              for pair in received for wave in pair)
+    blocks = []
+    for pair in received:
+        block = []
+        for wave in pair:
+            wave = wave * (level * 2047 / top)
+            block.append([(int(np.floor(z.real + 0.5)), int(np.floor(z.imag + 0.5)))
+                          for z in wave])
+        blocks.append(tuple(block))
+    return blocks
+
+
 def closed_form_taps(blocks, forget, lam, block_exp):
     """Taps of the closed form, set by set (HH, HV, VH, VV), time index n at n mod 256."""
     symbols = np.stack(preamble_symbols(), axis=1)
@@ -256,6 +295,15 @@ def main():
     closed = write_closed_form('main_taps', blocks, 3, 0x1000, results['main_taps']['block_exp'])
     print('main_taps      closed-form main taps HH %.2f VV %.2f'
           % (closed[0][0].real, closed[3][0].real))
+
+    # a working link over three blocks, at 10% and 90% of full scale
+    for percent in (10, 90):
+        name = 'main_taps_link%d' % percent
+        blocks = link_blocks(percent / 100.0, seed=110)
+        results[name] = write_case(name, blocks, 3, 3, 0x1000)
+        closed = write_closed_form(name, blocks, 3, 0x1000, results[name]['block_exp'])
+        print('%-14s closed-form main taps HH %.2f VV %.2f'
+              % (name, closed[0][0].real, closed[3][0].real))
 
     # block exponents 1, 0, 2 and a strong tone, so d runs from -1 to +4
     channel = multipath(1.0, 0.3, seed=100)
