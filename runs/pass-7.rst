@@ -53,8 +53,26 @@ model does not take their spacing; co-polar gain 1 with an echo of 0.1 + 0.05j o
     link 90%, leakage -10 dB      1      5 4 3 5         1462 (1460.5)           1425 (1424.1)          1.5     0
 
 The old model gave 32,767 on both main taps in every case at 25% and below and on the preamble
-alone, and 20,952 to 23,454 (16 times the closed form) at 50% and 90%. The link cases were not
-run on the RTL itself; the bench's bit-exact runs tie the RTL to the model.
+alone, and 20,952 to 23,454 (16 times the closed form) at 50% and 90%.
+
+From 35808a6 the ``main_taps`` run also sends a working link on the RTL itself, after the
+preamble alone: three blocks with markers 3,400 core cycles apart, ``BLOCKS`` 3, ``FORGET`` 3,
+``LAMBDA`` 0x1000, co-polar gain 1 with an echo of 0.1 + 0.05j one sample later, leakage 20 dB
+down and noise 30 dB below the peak (``link_blocks`` in ``tests/gen_cases.py``, seed 110, scaled
+after the noise so that the largest component is 10% or 90% of full scale). Each is compared
+bit-exact with the model and with the closed form within 5 units:
+
+::
+
+    link case   BLOCK_EXP  EXPONENT   HH tap 0 (closed form)  VV tap 0 (closed form)  other 252, largest difference
+    10%             0      00755700    5523 (5519.93)          5505 (5502.14)          all within 5, 2.49
+    90%             1      00533501    1573 (1571.76)          1565 (1564.10)          all within 5, 1.24
+
+With the convert before 3f1c66a in a scratch copy, both link cases fail (10%: ``main HH tap 0
+in-phase is 32767, closed form 5519.93``; 90%: ``main HH tap 0 in-phase is 25164, closed form
+1571.76``), as does a closed form written with ``BLOCK_EXP`` one too high (``192 of the 252
+other tap components are off the closed form by over 5.0`` at 10%). The run takes 0.4 s, where
+it took 0.1 s. The HH main tap at 10% is 3.07 units off, the largest use of the tolerance.
 
 The determinant-floor patch was regenerated on the new tree and applies without fuzz or offset.
 The bench allows twelve runs, and the ECO's copy now has the base's eleven and ``floor``, which

@@ -179,7 +179,9 @@ One change follows a failing test: the convert sent taps in units of 2^-18, satu
 so the co-polar main taps were clipped at 32,767 at ordinary signal levels (the bench run
 `main_taps` reads 32,767 against the Tap link's closed form of 2,427). From 3f1c66a the taps are
 in units of 2^-14, the unit of the solver's weights, reached by right shifts alone (plan,
-Convert; interface, Tap link). The seventh pass (`runs/pass-7.rst`) lays out this RTL.
+Convert; interface, Tap link). From 35808a6 the same run also checks a working link of three
+blocks at 10% and 90% of full scale against the closed form (main taps within 3.07 units of
+2^-14, `runs/pass-7.rst`). The seventh pass (`runs/pass-7.rst`) lays out this RTL.
 
 ## Determinant floor ECO
 
