@@ -6,7 +6,7 @@ from collections import defaultdict
 import eco_patch as netlists
 
 ITERATIONS = 60
-NEAR = 1000000
+NEAR = 1500000
 # nets of new cells longer than this get repeaters, one per REPEATER_SPACING
 LONG_NET = 1200000
 REPEATER_SPACING = 1000000
@@ -137,8 +137,10 @@ def write(arguments, patch):
 
     # Each cell goes to the centre of the nets that it joins, so that new
     # logic spreads along the way from its inputs to its register. Pins over
-    # a millimetre from the cell's register (the far end of a net between two
-    # units) are left out, or they would pull the cell into the space between.
+    # 1.5 mm from the cell's register (the far end of a net between two units,
+    # 2.6 mm from cfg_regs to a lane) are left out, or they would pull the cell
+    # into the space between. A lane's own sources can stand 1.2 mm from the
+    # register that they feed.
     def medoid(points):
         return min(points, key=lambda point: (sum(manhattan(point, other) for other in points), point))
 
