@@ -263,3 +263,15 @@ buffers, whose outputs drive no net), and four are the inputs ``cfg_in_data[27:2
 command or register reads, so that no wire joins them. Fix-12's netlist holds 599 dummy loads
 where the sixth pass's final netlist holds 574, so the 25 more are the seventh pass's tree's own
 dummy loads; no signal net lacks parasitics.
+
+Antenna probe
+-------------
+
+The stricter copy of the kit's antenna deck from the sign-off tool's notes (a diode that only a
+higher metal joins does not count) was run from a scratch folder on signoff-23's GDS
+(``klayout -b -r``, 1,222 s). It found 8 markers of rule Ant.b, on Metal4, Metal5, TopMetal1 and
+TopMetal2, at two gate shapes of one cell, the lane's ``_158001_`` (``sg13g2_mux2_1``; which of
+its inputs was not traced), with a cumulative ratio of 200.45 against 200 (Metal3 133.96, Metal4
+63.40) and no diode. The tool's notes let a ratio up to 220 stand. The
+third pass's probe had found 24 markers at six gates. Sign-off's own antenna check passes on
+this GDS (signoff-23).

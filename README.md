@@ -423,7 +423,11 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   only by a higher metal does not count, found 24 markers of rule Ant.b at six gates on the third
   pass's GDS (18 at four gates on the eco-2 GDS), where sign-off's antenna check passes on both
   (`runs/pass-3.rst`). The project keeps no variant of a sign-off check, so the probe's script
-  was removed; the gates stay open.
+  was removed. The same probe, run again from a scratch copy on signoff-23's GDS (20 minutes),
+  found 8 markers of Ant.b (Metal4 to TopMetal2) at one cell, the lane's `_158001_`
+  (`sg13g2_mux2_1`), with a cumulative ratio of 200.45 against 200 and no diode
+  (`runs/pass-7.rst`); the sign-off tool's notes let a ratio up to 220 stand, and the cell is
+  left as it is.
 - Weakness found by a check of the timing models against flat timing of the netlist and SPEF
   (views-3, slow corner; the manual Integration, Views): `cfg_in_ready` is launched by
   `u_cfg.ready_q` and by the core reset synchronizer, and the model keeps only the later launch,
