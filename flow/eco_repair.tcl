@@ -350,6 +350,53 @@ set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use [concat {sg13g2_buf_1 sg13g2_buf_2} $delay_cells]
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence "sizeup,swap"
 unset_dont_use $delay_cells
+
+# A base net on a missing path that also feeds the ECO: the ECO's loads that
+# lie on no missing path go behind a buffer beside the base driver, which
+# keeps its old wire. Sizing cannot mend it, since the driver is the base's
+# (on the seventh pass's first round, the lane's nand2_1 _162507_ took
+# 0.67 ns for one load of the ECO 360 um away, and chain1[2][15] missed by
+# 0.434 ns).
+set missing {}
+set on_path {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0.05 \
+                      -group_path_count 100 -endpoint_path_count 1] {
+    set points [get_property $path_end points]
+    lappend missing $points
+    foreach point $points {
+        dict set on_path [get_full_name [get_property $point pin]] 1
+    }
+}
+set side {}
+foreach points $missing {
+    foreach point $points {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set driver [sta::sta_to_db_pin $pin]
+        if {$driver eq "NULL" || [is_eco_cell [[$driver getInst] getName]]} continue
+        set net [$driver getNet]
+        foreach load [$net getITerms] {
+            set cell [$load getInst]
+            set name "[$cell getName]/[[$load getMTerm] getName]"
+            if {![$load isInputSignal] || [is_diode $cell] || ![is_eco_cell [$cell getName]]} continue
+            if {[dict exists $on_path $name]} continue
+            dict set side [$net getName] driver $driver
+            dict set side [$net getName] loads $name 1
+        }
+    }
+}
+set side_buffers 0
+dict for {name entry} $side {
+    set box [[dict get $entry driver] getBBox]
+    set loads [lmap load [dict keys [dict get $entry loads]] { sta::find_pin $load }]
+    while {[$block findInst "eco_repair_side_$side_buffers"] ne "NULL"} { incr side_buffers }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+        -buffer_name eco_repair_side_$side_buffers -net_name eco_repair_side_net_$side_buffers
+    puts "eco_repair: $name on a missing path, [llength $loads] loads of the ECO behind eco_repair_side_$side_buffers"
+    incr side_buffers
+}
+puts "eco_repair: [dict size $side] buffers for the ECO's loads on missing paths"
 # Hold only where the ECO broke it: the base met hold at every corner, and a
 # margin on every endpoint under it would buffer base paths.
 set hold_miss 0
