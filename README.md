@@ -234,7 +234,8 @@ never reach that write, and a copied cone put the new write path four gates behi
 `cfg_in_valid`.
 `flow/eco_floor.tcl` applies the edits, legalizes the new cells with every other cell locked,
 routes the changed nets incrementally, repairs antennas and fills; the final stage then writes
-the database and the GDS. New cells are kept off the macros and near their unmoving pins, sized
+the database and the GDS. New cells are kept off the macros and near their unmoving pins (those
+within 1.5 mm of the register that a cell was copied for, from 02cc48d; 1 mm before), sized
 for setup on the global routes with every base cell untouched, and buffered where a new net
 breaks the slew or capacitance limit. Post-route repair rounds of the base's kind follow
 (`flow/eco_repair.tcl`): each extracts and times its input with the kit's rules at three
@@ -250,7 +251,10 @@ the `scan_en` tree with room. A base copy that lies more than two buffer stages 
 that computes it (a hold delay cell counts three) is not reused where one new gate computes the
 value, and no register output is taken behind a hold delay cell. The repair rounds count fanout on the database, buffer the far loads of an ECO
 driver over the limit, and buffer the ECO's loads on the inputs of a base driver whose output is
-over the slew limit; a buffer that an earlier round put in is not buffered again. `make eco-signoff` records the ECO's figures as `xpic-eco` rows of
+over the slew limit; a buffer that an earlier round put in is not buffered again. Where a setup
+path of the slow corner has under 0.05 ns of slack and runs through a base net that also
+feeds the ECO, the ECO's loads that lie on no missing path go behind a buffer beside the base
+driver (from 0d06d7d). `make eco-signoff` records the ECO's figures as `xpic-eco` rows of
 `runs/signoff.csv`.
 
 On a stand-in for the fifth pass's final database (its clock tree database, routed without
