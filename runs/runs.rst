@@ -1146,3 +1146,48 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - 780 arc sets a corner, each model in a session of its own; 531 signal pins; 603 drivers without parasitics (views-6: 578): 599 dummy clock loads' outputs (574 on the sixth pass) and the four unread inputs ``cfg_in_data[27:24]``
      - ``pass-7.rst``
+   * - ecotry-1
+     - make eco-signoff on signoff-23's database at 5a00c1d; stopped in round 2
+     - -0.117
+     - n/j
+     - n/j
+     - 0
+     - 0
+     - 420 cells added before the rounds (65 slew buffers), over the goal of 400
+     - ``eco-floor.rst``
+   * - ecotry-2
+     - as ecotry-1 with the placement reach at 1.5 mm (02cc48d); stopped after round 1
+     - -0.434
+     - -1.143
+     - +0.003 fast
+     - 0
+     - 0
+     - 380 cells added (15 diodes); base nand2_1 _162507_ 0.67 ns for one ECO load
+     - ``eco-floor.rst``
+   * - floor-18
+     - make eco-signoff on signoff-23's database: ecotry-2's stage and three repair rounds at 0d06d7d
+     - +0.040
+     - 0
+     - +0.026 fast
+     - 0
+     - 0
+     - SIGNOFF PASS xpic-eco, 30 passed, lock compared; own checks pass; 372 cells added or moved; 48.55 mW
+     - ``eco-floor.rst``, ``excerpts/floor18-eco.txt``
+   * - views-eco-5
+     - make views BUILD_DIR=build/xpic-eco of floor-18's database, 4 threads
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - as views-7
+     - ``eco-floor.rst``
+   * - eco-timing-18
+     - make eco-floor-timing on signoff-23's and floor-18's databases, 4 threads
+     - +0.040
+     - n/j
+     - +0.101 fast
+     - n/j
+     - n/j
+     - shift +0.040, det_m +0.680 ns (base 1.506, 0.844)
+     - ``eco-floor.rst``

@@ -19,18 +19,18 @@ xpic,wire_length_um,5.79616e+06
 xpic-eco,bench_block_cycles,2938
 xpic-eco,bench_lanes,1
 xpic-eco,bench_latency_cycles,11273
-xpic-eco,cell_area_um2,1.11876e+06
+xpic-eco,cell_area_um2,1.12233e+06
 xpic-eco,core_area_um2,3.57684e+06
 xpic-eco,die_area_um2,3.82848e+06
-xpic-eco,eco_cells_added_moved,377
+xpic-eco,eco_cells_added_moved,372
 xpic-eco,excepted_endpoints,262
 xpic-eco,exceptions,13
-xpic-eco,hold_slack_ns,0.013782
+xpic-eco,hold_slack_ns,0.025687
 xpic-eco,latency_less_solve_cycles,7177
 xpic-eco,max_delays_ns,47.1428
 xpic-eco,period_ns,7.1428
-xpic-eco,power_mw,47.3825
-xpic-eco,setup_slack_ns,0.187554
-xpic-eco,synth_cells,97644
-xpic-eco,timed_endpoints,29821
-xpic-eco,wire_length_um,5.89532e+06
+xpic-eco,power_mw,48.5454
+xpic-eco,setup_slack_ns,0.040029
+xpic-eco,synth_cells,97399
+xpic-eco,timed_endpoints,29813
+xpic-eco,wire_length_um,5.88095e+06
