@@ -1191,3 +1191,21 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - shift +0.040, det_m +0.680 ns (base 1.506, 0.844)
      - ``eco-floor.rst``
+   * - release-base-8
+     - ``signoff run signoff/xpic.toml --release -j 4`` at e33691c on signoff-23's build (in its clone)
+     - +0.165
+     - 0
+     - +0.028 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, lock and record compared
+     - ``excerpts/signoff23-base.txt``
+   * - release-eco-5
+     - ``signoff run signoff/xpic_eco.toml --release -j 4`` on floor-18's build, from the patched copy made at e33691c
+     - +0.040
+     - 0
+     - +0.026 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks, lock and record compared
+     - ``excerpts/floor18-eco.txt``

@@ -48,14 +48,17 @@ register (02cc48d), where 1 mm had cost 420 cells, and a repair round hands the 
 base net of a missing setup path to a buffer beside the base driver (0d06d7d), where a base
 nand2 had missed by 0.434 ns.
 
-Release 1.3 (tag v1.3) holds the last pair of revisions that both passed sign-off: the
-sixth-pass base (signoff-21: setup +0.187 ns slow, hold +0.014 ns fast, 47.25 mW, 73,510 cells)
-and its ECO revision (floor-17: setup +0.188 ns, hold +0.014 ns, 377 cells added), each with
-`signoff run --release` passing with the lock and the record compared (release-base-7,
-release-eco-4). Its convert clips the main taps as described above. Releases 1.0 to 1.2 (tags
-v1.0 to v1.2) hold earlier sign-offs of the fifth and sixth passes; their runs are recorded in
-`runs/pass-5.rst`, `runs/pass-6.rst`, `runs/eco-floor.rst` and `runs/runs.rst`, with report
-excerpts in `runs/excerpts/`.
+Release 1.4 (tag v1.4) holds the seventh pass's pair: at e33691c, which records signoff-23's
+and floor-18's rows of `runs/signoff.csv`, `signoff run signoff/xpic.toml --release` passed 30
+checks on signoff-23's build (release-base-8) and `signoff run signoff/xpic_eco.toml --release`
+from the patched copy made at that commit passed 31 on floor-18's build (release-eco-5), with the
+lock and the record compared in both (`runs/excerpts/signoff23-base.txt`,
+`runs/excerpts/floor18-eco.txt`). Release 1.3 (tag v1.3) holds the sixth-pass pair (signoff-21:
+setup +0.187 ns slow, hold +0.014 ns fast, 47.25 mW, 73,510 cells; floor-17: setup +0.188 ns,
+hold +0.014 ns, 377 cells added), whose convert clips the main taps as described above. Releases
+1.0 to 1.2 (tags v1.0 to v1.2) hold earlier sign-offs of the fifth and sixth passes; their runs
+are recorded in `runs/pass-5.rst`, `runs/pass-6.rst`, `runs/eco-floor.rst` and `runs/runs.rst`,
+with report excerpts in `runs/excerpts/`.
 
 ![the ECO revision's final database, its new cells marked](runs/layout-eco.png)
 
@@ -106,7 +109,7 @@ release 1.1's (floor-15) and release 1.0's (floor-12, on the fifth-pass base) af
 | equivalence, DRC, LVS, frozen tree | pass | pass (equiv against the patched synthesis; frozen reads 0 clock tree changes beside the seven new FLOOR and FLOORED flops, which its configuration excepts) (floor-18, floor-17, floor-16, floor-15, floor-12) | floor-18, floor-17, floor-16, floor-15, floor-12 |
 | scan | 8 chains within 2% | flushed by the own checks (floor-18: 838 to 843 flops, 0.60%; floor-17, floor-16, floor-15); 839 to 844 flops (0.60%) (floor-12) | floor-18, floor-17, floor-16, floor-15, floor-12 own checks |
 | power | on the bench workload | Seventh pass: 48.55 mW (floor-18). Sixth pass: 47.38 mW (floor-17). Release 1.2: 49.45 mW (floor-16). Release 1.1: 49.70 mW (floor-15). Release 1.0: 48.87 mW (floor-12) | floor-18, floor-17, floor-16, floor-15, floor-12 |
-| release | `signoff run --release` | SIGNOFF PASS, 31 checks, lock and record compared (release 1.3: release-eco-4; release 1.2: release-eco-3; release 1.1: release-eco-2; release 1.0: release-eco-1) | release-eco-4, release-eco-3, release-eco-2, release-eco-1 |
+| release | `signoff run --release` | SIGNOFF PASS, 31 checks, lock and record compared (release 1.4: release-eco-5; release 1.3: release-eco-4; release 1.2: release-eco-3; release 1.1: release-eco-2; release 1.0: release-eco-1) | release-eco-5, release-eco-4, release-eco-3, release-eco-2, release-eco-1 |
 
 ## Build and test
 
