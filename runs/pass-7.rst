@@ -264,6 +264,30 @@ command or register reads, so that no wire joins them. Fix-12's netlist holds 59
 where the sixth pass's final netlist holds 574, so the 25 more are the seventh pass's tree's own
 dummy loads; no signal net lacks parasitics.
 
+signoff-24
+----------
+
+``make signoff NUM_CORES=8`` ran in a clean clone of 787a641 with an empty build folder and
+the lock laid beside the clone and beside the patched copy. The clone was brought to 2a1c7cf
+and then to 0d06d7d while placement and the clock tree ran. Those commits change no stage input
+of the base (the bench's link cases, the floor patch's hunk positions, the ECO's placement reach
+and repair rounds, records), so the ECO part ran on 0d06d7d's scripts and every later commit
+keeps its stage inputs. It took 13,247 s (``excerpts/signoff24-clone.txt``):
+
+::
+
+    base: SIGNOFF PASS xpic, 29 passed, lock compared; own checks: failed: none
+    ECO:  SIGNOFF PASS xpic-eco, 30 passed, lock compared; own checks: failed: none
+    make signoff: failed: none
+
+Every figure of ``runs/signoff.csv`` equals signoff-23's and floor-18's. The base's
+``6_final.odb`` is byte for byte signoff-23's, and so is the ECO's ``6_final.odb`` floor-18's; the
+base's ``6_final.gds`` differs from signoff-23's only in the date fields of its library and cell
+records (2,424 bytes). The loop's seven rounds read the same slacks as postroute-10, and the
+ECO's stage and rounds the same as floor-18's. This is the first ``make signoff`` of the
+seventh pass from an empty build folder, and both revisions of release 1.4 come out of it as
+they were signed off.
+
 Antenna probe
 -------------
 

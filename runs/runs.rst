@@ -1209,3 +1209,12 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF PASS, 31 checks, lock and record compared
      - ``excerpts/floor18-eco.txt``
+   * - signoff-24
+     - make signoff NUM_CORES=8 from an empty build folder, clean clone of 787a641 brought to 0d06d7d during placement; 13,247 s
+     - +0.165
+     - 0
+     - +0.028 fast
+     - 0
+     - 0
+     - SIGNOFF PASS xpic (29) and xpic-eco (30), lock compared in both, own checks pass; final databases byte for byte signoff-23's and floor-18's
+     - ``pass-7.rst``, ``excerpts/signoff24-clone.txt``

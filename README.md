@@ -34,8 +34,11 @@ with 29 checks passed and nothing pending, and the project's own checks passed o
 database (`runs/pass-7.rst`, `runs/excerpts/signoff23-base.txt`). Setup is +0.165 ns at the slow
 corner, hold +0.028 ns at the fast, port skew 0.336 ns (at most 0.5), 48.39 mW on the bench
 workload, 73,771 cells. signoff-22, on the database before the loop's useful skew left the port
-registers alone, failed only on port skew (0.529 ns at `u_cfg.parse_q[0]`). No `make signoff`
-has run from an empty build folder at one commit of this pass.
+registers alone, failed only on port skew (0.529 ns at `u_cfg.parse_q[0]`). signoff-24, `make
+signoff NUM_CORES=8` from an empty build folder in a clean clone whose stage inputs are those of
+0d06d7d and every later commit, passed both parts in 13,247 s (SIGNOFF PASS xpic, 29 checks, and
+xpic-eco, 30 checks, lock compared and own checks passing in both), and its final databases are
+byte for byte signoff-23's and floor-18's (`runs/pass-7.rst`, `runs/excerpts/signoff24-clone.txt`).
 
 The determinant floor ECO revision on the seventh-pass base is **signed off**: floor-18,
 `make eco-signoff NUM_CORES=8` on signoff-23's database in the same clone brought to 0d06d7d
@@ -289,9 +292,7 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
 
 ## Open items
 
-- No `make signoff` has run from an empty build folder at one commit of the seventh pass; the
-  base (signoff-23) and its ECO revision (floor-18) were built in one clone across commits whose
-  stage inputs agree with the last commit's. The base's hand-off views (views-7) and the ECO's
+- The base's hand-off views (views-7) and the ECO's
   (views-eco-5) find 603 drivers without parasitics where views-6 found 578: 599 outputs of the
   clock tree's dummy loads, which drive no net (574 on the sixth pass), and the four unread
   inputs `cfg_in_data[27:24]` (`runs/pass-7.rst`, views-7).
