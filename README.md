@@ -292,10 +292,6 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
 
 ## Open items
 
-- The base's hand-off views (views-7) and the ECO's
-  (views-eco-5) find 603 drivers without parasitics where views-6 found 578: 599 outputs of the
-  clock tree's dummy loads, which drive no net (574 on the sixth pass), and the four unread
-  inputs `cfg_in_data[27:24]` (`runs/pass-7.rst`, views-7).
 - The ECO revision on the seventh-pass base keeps 0.040 ns of setup at the slow corner, into the
   lane's `shift` register from `u_cfg.floor_cfg[1]` (floor-18), against 0.188 ns on the sixth
   pass. Its last round read that path with 0.040 ns on the flow's extraction and could only swap
