@@ -72,6 +72,18 @@ own-checks:
 	$(PYTHON) scripts/check_floorplan.py --db $(RESULTS)/6_final.odb --config $(FLOW_CONFIG) || failed="$$failed check_floorplan"; \
 	echo "own checks: failed:$${failed:- none}"; test -z "$$failed"
 
+# The kit's extra DRC decks, which every full run leaves out as a release of
+# over 10,000 cells does: signoff's drc alone on the final GDS, from a copy of
+# the configuration with extra_rules set, written at run time into build/.
+.PHONY: drc-extra eco-drc-extra
+drc_extra = cd $(1) && mkdir -p build/drc-extra && \
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(2).toml > build/drc-extra/$(2).toml && \
+	grep -qx 'extra_rules = true' build/drc-extra/$(2).toml && \
+	$(SIGNOFF) run build/drc-extra/$(2).toml --only drc -j $(NUM_CORES) --out build/signoff/drc-extra
+
+drc-extra:
+	$(call drc_extra,.,xpic)
+
 # the README's picture, from the final database
 picture:
 	test -s $(RESULTS)/6_final.odb
@@ -134,6 +146,9 @@ eco-synth: $(STAMPS)/synth.done $(ECO_DONE)
 		BUILD_DIR=$(CURDIR)/build/xpic-eco NUM_CORES=$(NUM_CORES)
 	$(PYTHON) scripts/cell_count.py $(RESULTS)/1_synth.v build/xpic-eco/results/1_synth.v \
 		| tee build/xpic-eco/cell_count.txt
+
+eco-drc-extra: $(ECO_DONE)
+	$(call drc_extra,$(ECO_SRC),xpic_eco)
 
 eco-function: $(ECO_DONE)
 	cd $(ECO_SRC) && $(SIGNOFF) run signoff/xpic_eco.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \

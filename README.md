@@ -151,8 +151,11 @@ pin sides, macro orientation, routing layers and chains (`scripts/check_floorpla
 stand for what `signoff` does not measure. Beside the base, `make signoff` builds and signs off
 the ECO revision (`make eco-signoff`: the patched copy, its synthesis, the layout ECO, `signoff
 run signoff/xpic_eco.toml` and the own checks on the ECO database, with its figures as
-`xpic-eco` rows of `runs/signoff.csv`); it fails if either revision fails. `build/` holds every product; a stage is redone when
-the content of its inputs changes.
+`xpic-eco` rows of `runs/signoff.csv`); it fails if either revision fails. `make drc-extra`
+and `make eco-drc-extra` run signoff's drc alone with the kit's extra rule decks, which the full
+runs leave out (below), on each revision's final GDS, from a copy of its configuration with
+`extra_rules` set that the target writes into `build/drc-extra`. `build/` holds every product; a
+stage is redone when the content of its inputs changes.
 
 ## Layout of the repository
 
