@@ -92,8 +92,9 @@ Supply
 ``VDD`` and ``VSS`` are the only supply pins, both on TopMetal2. Each net has horizontal straps of
 5 um at a pitch of 75.6 um, from x 6.24 to 2895.84 um, and ``VSS`` straps lie halfway between
 ``VDD`` straps. The ring's TopMetal2 sides along the north and south edges are part of the pins
-(8 um wide, ``VDD`` outside and ``VSS`` inside). The shapes below are those of the abstract in
-views-3.
+(8 um wide, ``VDD`` outside and ``VSS`` inside, 5.0 um apart). The shapes below are those of
+the abstract in views-3, but for the ring sides, which are read from signoff-25's final database;
+its straps and pin shape counts are those of views-3.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +107,7 @@ views-3.
    * - ``VDD``
      - 16
      - y 79.14 um
-     - y 6.24 and 1304.98 um
+     - y 3.24 and 1307.98 um
      - 18
    * - ``VSS``
      - 17

@@ -19,11 +19,10 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
 # The ring's sides are 8 um wide and run the core's full length. TopMetal2
 # lines wider than 5.0 um that run side by side for more than 50 um need
 # 5.0 um between them (kit layout rules, TopMetal2, TM2.bR), so the north and
-# south sides on TopMetal2 stand 5.0 um apart. The west and east sides on
-# TopMetal1 keep 2.0 um, which its rules allow at any width; below TopMetal2
-# the grid is then the same as with 2.0 um on both layers. The outer sides'
-# outer edges stand 3.24 um inside the die on TopMetal2 and 6.24 um on
-# TopMetal1.
+# south sides on TopMetal2 stand 5.0 um apart, the outer ones 3.24 um inside
+# the die. The west and east sides on TopMetal1 stand 2.0 um apart, which its
+# rules allow at any width (TM1.b, 1.64 um), the outer ones 6.24 um inside the
+# die.
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {8.0 8.0} -spacings {2.0 5.0} -core_offsets 6.0
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
