@@ -299,3 +299,56 @@ its inputs was not traced), with a cumulative ratio of 200.45 against 200 (Metal
 63.40) and no diode. The tool's notes let a ratio up to 220 stand. The
 third pass's probe had found 24 markers at six gates. Sign-off's own antenna check passes on
 this GDS (signoff-23).
+
+signoff-25: the ring's TopMetal2 sides 5.0 um apart
+----------------------------------------------------
+
+The kit's rule TM2.bR asks for 5.0 um between TopMetal2 lines where one of them is wider than
+5.0 um and they run side by side for more than 50 um. Sign-off's drc runs it only with the
+kit's extra rules, which this configuration leaves out (as a release of over 10,000 cells does).
+With them, on the GDS of signoff-23 and of floor-18 (release 1.4), the rule finds 2 markers in
+each, at (1451.04, 15.24) and (1451.04, 1303.98): the gaps between the power ring's north sides
+and between its south sides, 8 um wide on TopMetal2 and 2.0 um apart along the die.
+
+fc543a0 sets the ring's spacing to 2.0 um on TopMetal1 and 5.0 um on TopMetal2
+(``flow/pdn.tcl``). Read from the final database: the ``VDD`` sides on TopMetal2 lie at y 3.24
+to 11.24 um and 1307.98 to 1315.98 um, the ``VSS`` sides at 16.24 to 24.24 um and 1294.98 to
+1302.98 um as before; the TopMetal1 sides stay at x 6.24 to 14.24 and 16.24 to 24.24 um (and
+mirrored in the east), and the ``VDD`` TopMetal1 sides and straps now run from y 3.24 to
+1315.98 um. The TopMetal2 straps keep their place, and the supply pins keep 18 shapes for
+``VDD`` and 19 for ``VSS``.
+
+``make signoff NUM_CORES=8`` then ran in a clean clone of fc543a0 with an empty build folder and
+the lock laid beside the clone and beside the patched copy (the ECO's synthesis was started by
+hand in the same clone, ``make eco-synth NUM_CORES=8``, while the base's post-route loop ran).
+The post-route loop's seven rounds read postroute-10's slacks at their starts (round 1 +0.055 /
++0.019 ns, 143 hold buffers, to round 6 +0.131 / +0.014 ns, 6 hold buffers), and the base's
+sign-off ended:
+
+::
+
+    SIGNOFF PASS xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    setup +0.16453 ns slow, hold +0.02794 ns fast, 48.387 mW, cell area 1.1177e+06 um2
+    IR drop 0.1995% (2.39 mV) on VDD, 0.14017% on VSS, over 18 and 19 TopMetal2 pin shapes
+    drc: 590 KLayout rules, 0 markers (the extra rules not run)
+
+Every ``xpic`` row of ``runs/signoff.csv`` equals signoff-23's, and ``make picture`` on the new
+final database draws ``runs/layout.png`` byte for byte (it leaves wires out). The check lines
+are in ``excerpts/signoff25-clone.txt``.
+
+A scratch probe, not a sign-off check, put the rule's two operations (the TopMetal2 shapes wider
+than 5.0 um, and their separation from all TopMetal2 under 5.0 um over a projection of more
+than 50 um) into KLayout's tiled mode with tiles of 1,000 um: 0 markers on the new final GDS,
+and 4 on a GDS holding only the two old north sides (8 um wide, 2.0 um apart, 2,889.6 um long).
+The same two operations in KLayout's deep and flat modes find nothing on that bad input either,
+and so does the kit's own TopMetal2 table run by its ``run_drc.py`` (deep mode, recommended rules
+on); the kit's deck stops with an error in its tiling mode. That table's run on the new final GDS
+(119 s, no marker) therefore says nothing about TM2.bR.
+
+The ECO part of the same ``make signoff`` (floor-19) laid the patch out on signoff-25's
+database; it was stopped before its sign-off had ended, since the work had to land, and the
+ECO revision is not signed off on this base. ``make drc-extra`` (drc-extra-1: signoff's drc alone
+with the kit's extra rules, on signoff-25's GDS) ran beside it at 4 threads, niced; it had run
+its first four extra decks for over half an hour, with no result yet, when it was stopped in the
+same way. So no signoff run has judged TM2.bR on the new grid, and the GDS that carry a
+sign-off with the ECO (floor-18, release 1.4) keep both markers.

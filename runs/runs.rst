@@ -1218,3 +1218,30 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF PASS xpic (29) and xpic-eco (30), lock compared in both, own checks pass; final databases byte for byte signoff-23's and floor-18's
      - ``pass-7.rst``, ``excerpts/signoff24-clone.txt``
+   * - signoff-25
+     - make signoff NUM_CORES=8 from an empty build folder, clean clone of fc543a0 (ring's TopMetal2 sides 5.0 um apart); base part
+     - +0.165
+     - 0
+     - +0.028 fast
+     - 0
+     - 0
+     - SIGNOFF PASS xpic (29), lock compared, own checks pass; every xpic figure of runs/signoff.csv equals signoff-23's
+     - ``pass-7.rst``, ``excerpts/signoff25-clone.txt``
+   * - floor-19
+     - the ECO part of signoff-25's make signoff, on signoff-25's database; stopped before its sign-off had ended
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - not signed off
+     - ``pass-7.rst``
+   * - drc-extra-1
+     - make drc-extra (1713255's Makefile) in signoff-25's clone, -j 4, niced, beside the ECO part; stopped before its end
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - no verdict
+     - ``pass-7.rst``
