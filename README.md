@@ -43,14 +43,14 @@ The seventh pass's base with the ring's TopMetal2 sides 2.0 um apart was signed 
 signoff-23, `signoff run signoff/xpic.toml --record -j 8`
 in a clean clone at 2c0193e with the lock laid beside it, on the database that `make gds` built
 there (the first stages from an empty build folder at 3f1c66a, the post-route loop, the clean-up
-and the final stage at 2c0193e, whose stage inputs every later commit keeps), ended SIGNOFF PASS
+and the final stage at 2c0193e, whose stage inputs every later commit up to dbf0bda keeps), ended SIGNOFF PASS
 with 29 checks passed and nothing pending, and the project's own checks passed on the same
 database (`runs/pass-7.rst`, `runs/excerpts/signoff23-base.txt`). Setup is +0.165 ns at the slow
 corner, hold +0.028 ns at the fast, port skew 0.336 ns (at most 0.5), 48.39 mW on the bench
 workload, 73,771 cells. signoff-22, on the database before the loop's useful skew left the port
 registers alone, failed only on port skew (0.529 ns at `u_cfg.parse_q[0]`). signoff-24, `make
 signoff NUM_CORES=8` from an empty build folder in a clean clone whose stage inputs are those of
-0d06d7d and every later commit, passed both parts in 13,247 s (SIGNOFF PASS xpic, 29 checks, and
+0d06d7d and every later commit up to dbf0bda, passed both parts in 13,247 s (SIGNOFF PASS xpic, 29 checks, and
 xpic-eco, 30 checks, lock compared and own checks passing in both), and its final databases are
 byte for byte signoff-23's and floor-18's (`runs/pass-7.rst`, `runs/excerpts/signoff24-clone.txt`).
 
