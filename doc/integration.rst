@@ -92,9 +92,9 @@ Supply
 ``VDD`` and ``VSS`` are the only supply pins, both on TopMetal2. Each net has horizontal straps of
 5 um at a pitch of 75.6 um, from x 6.24 to 2895.84 um, and ``VSS`` straps lie halfway between
 ``VDD`` straps. The ring's TopMetal2 sides along the north and south edges are part of the pins
-(8 um wide, ``VDD`` outside and ``VSS`` inside, 5.0 um apart). The shapes below are those of
-the abstract in views-3, but for the ring sides, which are read from signoff-25's final database;
-its straps and pin shape counts are those of views-3.
+(8 um wide, ``VDD`` outside and ``VSS`` inside, 5.0 um apart). The straps and ring sides below
+are read from signoff-25's final database (the straps as in the abstract of views-3), and the
+pin shape counts are those over which signoff-25's drop analysis feeds each net.
 
 .. list-table::
    :header-rows: 1
