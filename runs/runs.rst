@@ -1228,7 +1228,7 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - SIGNOFF PASS xpic (29), lock compared, own checks pass; every xpic figure of runs/signoff.csv equals signoff-23's
      - ``pass-7.rst``, ``excerpts/signoff25-clone.txt``
    * - floor-19
-     - the ECO part of signoff-25's make signoff, on signoff-25's database; stopped before its sign-off had ended
+     - the ECO part of signoff-25's make signoff, on signoff-25's database; stopped by hand in its first repair round
      - n/j
      - n/j
      - n/j
@@ -1237,7 +1237,7 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - not signed off
      - ``pass-7.rst``
    * - drc-extra-1
-     - make drc-extra (1713255's Makefile) in signoff-25's clone, -j 4, niced, beside the ECO part; stopped before its end
+     - make drc-extra (1713255's Makefile) in signoff-25's clone, -j 4, niced, beside the ECO part; stopped by hand after 57 minutes
      - n/j
      - n/j
      - n/j

@@ -56,7 +56,8 @@ byte for byte signoff-23's and floor-18's (`runs/pass-7.rst`, `runs/excerpts/sig
 
 The determinant floor ECO revision is **signed off** on signoff-23's base, with the ring's
 TopMetal2 sides 2.0 um apart, and not yet on signoff-25's: the same `make signoff` laid it out
-on signoff-25's database, and that run was stopped before its sign-off (`runs/pass-7.rst`).
+on signoff-25's database, and that part was stopped by hand in its first repair round
+(`runs/pass-7.rst`).
 floor-18, `make eco-signoff NUM_CORES=8` on signoff-23's database in the same clone brought to 0d06d7d
 with the lock laid beside the patched copy, ended SIGNOFF PASS xpic-eco with 30 checks passed
 and nothing pending, and the own checks passed on its database (`runs/eco-floor.rst`,
@@ -457,7 +458,7 @@ and none moved, `det_m` keeping 0.804 ns of its 1.029 ns (`runs/eco-floor.rst`).
   signoff-23's and floor-18's GDS, `xpic:drc:rule/TM2.bR` and `xpic-eco:drc:rule/TM2.bR`, at
   (1451.04, 15.24) and (1451.04, 1303.98) in `xpic`: the ring's north and south TopMetal2
   sides there stand 2.0 um apart. signoff-25's grid puts them 5.0 um apart, but no signoff run
-  with the extra rules has judged its GDS yet (drc-extra-1 was stopped before its end), and the
+  with the extra rules has judged its GDS yet (drc-extra-1 was stopped by hand before its end), and the
   ECO revision has not been laid out and signed off on that base (floor-19 was stopped). A
   scratch probe of the rule's operations in KLayout's tiled mode found 0 markers on signoff-25's
   GDS and 4 on a GDS of the old north sides alone; in deep or flat mode, and in the kit's own
