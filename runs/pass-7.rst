@@ -349,6 +349,6 @@ The ECO part of the same ``make signoff`` (floor-19) laid the patch out on signo
 database; it was stopped by hand in its first repair round, after the patch's layout stage, to
 free the cores for CI, and the ECO revision is not signed off on this base. ``make drc-extra``
 (drc-extra-1: signoff's drc alone with the kit's extra rules, on signoff-25's GDS) ran beside it
-at 4 threads, niced; it was stopped by hand at the same time, after 57 minutes, with four of its
-six extra decks running for 47 minutes and the main deck not started, and gave no result. So no signoff run has judged TM2.bR on the new grid, and the GDS that carry a
+at 4 threads, niced; it was stopped by hand at the same time, after 57 minutes, with two of its
+six extra decks finished and four still running, and gave no result. So no signoff run has judged TM2.bR on the new grid, and the GDS that carry a
 sign-off with the ECO (floor-18, release 1.4) keep both markers.
