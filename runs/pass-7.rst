@@ -347,8 +347,42 @@ on); the kit's deck stops with an error in its tiling mode. That table's run on 
 
 The ECO part of the same ``make signoff`` (floor-19) laid the patch out on signoff-25's
 database; it was stopped by hand in its first repair round, after the patch's layout stage, to
-free the cores for CI, and the ECO revision is not signed off on this base. ``make drc-extra``
-(drc-extra-1: signoff's drc alone with the kit's extra rules, on signoff-25's GDS) ran beside it
-at 4 threads, niced; it was stopped by hand at the same time, after 57 minutes, with two of its
-six extra decks finished and four still running, and gave no result. So no signoff run has judged TM2.bR on the new grid, and the GDS that carry a
-sign-off with the ECO (floor-18, release 1.4) keep both markers.
+free the cores for CI. ``make drc-extra`` (drc-extra-1: signoff's drc alone with the kit's extra
+rules, on signoff-25's GDS) ran beside it at 4 threads, niced; it was stopped by hand at the same
+time, after 57 minutes, with two of its six extra decks finished and four still running, and
+gave no result.
+
+floor-20: the ECO revision on signoff-25's base
+-----------------------------------------------
+
+``make eco-signoff NUM_CORES=8`` then ran in signoff-25's clone (still at fc543a0), with the
+lock laid beside the patched copy. The ECO's synthesis and the patch's layout stage were
+floor-19's and were not redone (their stamps held the same inputs); the three repair rounds, the
+final stage and the sign-off ran here, in 74 minutes. The rounds read floor-18's slacks: round 1
+-0.434 ns setup before its repair and -0.372 ns after (four buffers for the ECO's loads on a
+missing path, one driver sized up, one wire repeater), round 2 -0.010 ns before and +0.153 ns
+after, round 3 +0.040 ns before, where a repair that changed no cell left it; hold +0.026 ns at
+the fast corner from round 1 on. The proof of the patch on the final database found the 16,835
+outputs of the cut equivalent. The sign-off ended:
+
+::
+
+    SIGNOFF PASS xpic-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    setup +0.040029 ns slow, hold +0.025687 ns fast, 48.545 mW, 372 cells added or moved
+    IR drop 0.19975% (2.4 mV) on VDD, 0.14025% on VSS, over 18 and 19 TopMetal2 pin shapes
+    drc: 590 KLayout rules, 0 markers (the extra rules not run)
+
+and the own checks passed on its database (8 chains of 838 to 843 flops, 0.60%). Every
+``xpic-eco`` row of ``runs/signoff.csv`` equals floor-18's. The check lines are in
+``excerpts/floor20-eco.txt``.
+
+floorplan-check-1: the floorplan stage at de391b8
+-------------------------------------------------
+
+The commits after fc543a0 change the comment in ``flow/pdn.tcl`` above the ring, so the
+floorplan stamp of a build at de391b8 differs from signoff-25's and ``make`` lays the layout out
+again from the floorplan on. In a clean clone of de391b8, with signoff-25's synthesis results,
+logs, stamps and flow objects copied into an empty build folder, ``make floorplan NUM_CORES=1``
+redid the floorplan stage alone: ``2_1_floorplan.odb``, ``2_2_floorplan_macro.odb``,
+``2_3_floorplan_tapcell.odb``, ``2_4_floorplan_pdn.odb``, ``2_floorplan.odb`` and their SDC are
+byte for byte signoff-25's. The later stages were not run at those inputs.

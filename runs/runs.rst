@@ -1245,3 +1245,21 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - n/j
      - no verdict
      - ``pass-7.rst``
+   * - floorplan-check-1
+     - make floorplan NUM_CORES=1 in a clean clone of de391b8, signoff-25's synthesis results, logs, stamps and flow objects copied into an empty build folder
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 2_1 to 2_4 and 2_floorplan databases and SDC byte for byte signoff-25's
+     - ``pass-7.rst``
+   * - floor-20
+     - make eco-signoff NUM_CORES=8 in signoff-25's clone (fc543a0), from floor-19's patch stage: three repair rounds, final stage, sign-off
+     - +0.040
+     - 0
+     - +0.026 fast
+     - 0
+     - 0
+     - SIGNOFF PASS xpic-eco, 30 passed, lock compared; own checks pass; 372 cells added or moved; 48.55 mW; every xpic-eco row of runs/signoff.csv equals floor-18's
+     - ``pass-7.rst``, ``excerpts/floor20-eco.txt``

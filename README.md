@@ -35,9 +35,11 @@ own checks passed (`runs/pass-7.rst`, `runs/excerpts/signoff25-clone.txt`). Its 
 signoff-23's: setup +0.165 ns at the slow corner, hold +0.028 ns at the fast, 48.39 mW, IR drop
 0.20%; the post-route loop read the same slacks in every round, and the grid's change lies on
 TopMetal1 and TopMetal2 alone (its west and east sides, which the Metal1 rails reach, keep their
-place). The commit after fc543a0 changes a comment in `flow/pdn.tcl`, so `make` lays the
-layout out again from the floorplan on; no run has been made at that commit's stage inputs.
-The ECO revision has not been signed off on this base (below).
+place). The commits after fc543a0 change a comment in `flow/pdn.tcl`, so `make` lays the
+layout out again from the floorplan on; the floorplan stage so redone at de391b8 from
+signoff-25's synthesis wrote signoff-25's floorplan databases and SDC byte for byte
+(floorplan-check-1), and the later stages were not run again at those inputs. The ECO revision
+is signed off on this base too (below).
 
 The seventh pass's base with the ring's TopMetal2 sides 2.0 um apart was signed off as
 signoff-23, `signoff run signoff/xpic.toml --record -j 8`
@@ -54,11 +56,16 @@ signoff NUM_CORES=8` from an empty build folder in a clean clone whose stage inp
 xpic-eco, 30 checks, lock compared and own checks passing in both), and its final databases are
 byte for byte signoff-23's and floor-18's (`runs/pass-7.rst`, `runs/excerpts/signoff24-clone.txt`).
 
-The determinant floor ECO revision is **signed off** on signoff-23's base, with the ring's
-TopMetal2 sides 2.0 um apart, and not yet on signoff-25's: the same `make signoff` laid it out
-on signoff-25's database, and that part was stopped by hand in its first repair round
-(`runs/pass-7.rst`).
-floor-18, `make eco-signoff NUM_CORES=8` on signoff-23's database in the same clone brought to 0d06d7d
+The determinant floor ECO revision is **signed off** on signoff-25's base: floor-20, `make
+eco-signoff NUM_CORES=8` in signoff-25's clone with the lock laid beside the patched copy, on
+the patch's layout stage that the ECO part of signoff-25's `make signoff` had written before it
+was stopped by hand (floor-19), ran the three repair rounds and the final stage, and ended
+SIGNOFF PASS xpic-eco with 30 checks passed and nothing pending; the own checks passed on its
+database (`runs/pass-7.rst`, `runs/excerpts/floor20-eco.txt`). Its figures are floor-18's:
+setup +0.040 ns at the slow corner, hold +0.026 ns at the fast, 372 cells added or moved,
+48.55 mW, and every `xpic-eco` row of `runs/signoff.csv` is unchanged. On signoff-23's base,
+with the ring's TopMetal2 sides 2.0 um apart, the same revision was signed off as floor-18:
+`make eco-signoff NUM_CORES=8` on signoff-23's database in the same clone brought to 0d06d7d
 with the lock laid beside the patched copy, ended SIGNOFF PASS xpic-eco with 30 checks passed
 and nothing pending, and the own checks passed on its database (`runs/eco-floor.rst`,
 `runs/excerpts/floor18-eco.txt`). Setup is +0.040 ns at the slow corner, hold +0.026 ns at the
@@ -117,19 +124,20 @@ a row names no seventh-pass run, its figure is the sixth pass's (release 1.3) or
 | clock skew at the registers | under 0.35 ns, slow corner | Seventh pass: 0.434 ns slow after the tree (route-8), 1.107 ns slow and 0.628 ns fast on the final database (fix-12); missed. Earlier: 0.769 ns after the tree (cts-8), 1.186 ns on the final database (fix-2), with the post-route stage's repeaters and useful-skew buffers; missed. Sixth pass: 0.558 ns slow, 0.376 ns fast after the tree (cts-12), 0.404 ns without six `lambda_q` registers that no net of their tree reaches; 0.295 ns in trial cts-9 on the base's placement; 0.421 ns slow, 0.275 ns fast on route-6's extraction before post-route repair (route-5: 0.715 ns); 0.936 ns slow, 0.599 ns fast on the final database (fix-6), where the post-route loop's stacked clock repeaters put 96 registers over 0.2 ns later; 0.937 ns and 0.601 ns after the clean-up's change (fix-8); 0.804 ns and 0.490 ns with the loop's hold margin at 0.1 ns (fix-9); missed | `runs/pass-7.rst`, `runs/pass-5.rst`, `runs/pass-6.rst` |
 | estimate against extraction | 90% of the 200 worst endpoints within 0.1 ns | global route: setup 8%, hold 100%; after the tree: 18% and 78% (route-5; route-4: 50%, 100%, 19%, 82%); missed for setup. Sixth pass (route-6): global route 8% and 100%, after the tree 30% and 89%; clock latency after the tree within -0.135 to +0.086 ns of the extraction for 90% of the registers | `runs/pass-5.rst`, `runs/pass-6.rst`, `runs/excerpts/slack-correlation.txt` |
 
-The ECO revision's figures on the seventh-pass base, from its sign-off (floor-18,
-`runs/eco-floor.rst`), with the sixth pass's (floor-17, release 1.3), release 1.2's (floor-16),
+The ECO revision's figures on the seventh-pass base, from its sign-offs on signoff-25's base
+(floor-20, `runs/pass-7.rst`) and on signoff-23's (floor-18, `runs/eco-floor.rst`), which read
+the same figures, with the sixth pass's (floor-17, release 1.3), release 1.2's (floor-16),
 release 1.1's (floor-15) and release 1.0's (floor-12, on the fifth-pass base) after them:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, signed off | 0 ns setup and hold, every mode and corner | Seventh pass: setup +0.040 ns slow; hold +0.026 ns fast (floor-18). Sixth pass: setup +0.188 ns slow; hold +0.014 ns fast (floor-17). Release 1.2: +0.120 ns, +0.030 ns (floor-16). Release 1.1: +0.125 ns, +0.026 ns (floor-15). Release 1.0: +0.084 ns, +0.136 ns (floor-12) | floor-18, floor-17, floor-16, floor-15, floor-12 |
-| determinant path | at least 0.7 ns of setup slack into the determinant register in the base, for the compare and substitution | Seventh pass: base `det_m` +0.844 ns slow, +0.680 ns after the ECO, whose worst path is the lane's `shift` at +0.040 ns (floor-18, eco-timing-18). Sixth pass: base `det_m` +0.729 ns slow, +0.247 ns after the ECO (floor-17, `make eco-floor-timing`: eco-timing-17). Release 1.2: +0.748, +0.140 (floor-16, eco-timing-16). Release 1.1: +0.748, +0.152 (floor-15). Release 1.0: base +1.029, ECO +0.804 (floor-12) | floor-18, floor-17, floor-16, floor-15, floor-12 |
-| cells added or moved | at most 400 | Seventh pass: 372 added, 0 moved, 0 resized, 67 removed (floor-18). Sixth pass: 377 added, 0 moved, 0 resized, 74 removed (floor-17). Release 1.2: 380 (floor-16). Release 1.1: 382 (floor-15). Release 1.0: 398 added, 0 moved, 0 resized, 82 removed (floor-12) | floor-18, floor-17, floor-16, floor-15, floor-12 |
-| electrical | Liberty's limits | 0 slew, 0 capacitance and 0 fanout misses (floor-18, floor-17, floor-16, floor-15, floor-12); no driver over 300 fF on the flow's timing of the kit's extraction (floor-18's, floor-17's and floor-16's last rounds) | floor-18, floor-17, floor-16, floor-15, floor-12 |
-| equivalence, DRC, LVS, frozen tree | pass | pass (equiv against the patched synthesis; frozen reads 0 clock tree changes beside the seven new FLOOR and FLOORED flops, which its configuration excepts) (floor-18, floor-17, floor-16, floor-15, floor-12) | floor-18, floor-17, floor-16, floor-15, floor-12 |
-| scan | 8 chains within 2% | flushed by the own checks (floor-18: 838 to 843 flops, 0.60%; floor-17, floor-16, floor-15); 839 to 844 flops (0.60%) (floor-12) | floor-18, floor-17, floor-16, floor-15, floor-12 own checks |
-| power | on the bench workload | Seventh pass: 48.55 mW (floor-18). Sixth pass: 47.38 mW (floor-17). Release 1.2: 49.45 mW (floor-16). Release 1.1: 49.70 mW (floor-15). Release 1.0: 48.87 mW (floor-12) | floor-18, floor-17, floor-16, floor-15, floor-12 |
+| core clock, signed off | 0 ns setup and hold, every mode and corner | Seventh pass: setup +0.040 ns slow; hold +0.026 ns fast (floor-20, floor-18). Sixth pass: setup +0.188 ns slow; hold +0.014 ns fast (floor-17). Release 1.2: +0.120 ns, +0.030 ns (floor-16). Release 1.1: +0.125 ns, +0.026 ns (floor-15). Release 1.0: +0.084 ns, +0.136 ns (floor-12) | floor-20, floor-18, floor-17, floor-16, floor-15, floor-12 |
+| determinant path | at least 0.7 ns of setup slack into the determinant register in the base, for the compare and substitution | Seventh pass: base `det_m` +0.844 ns slow, +0.680 ns after the ECO, whose worst path is the lane's `shift` at +0.040 ns (floor-18, eco-timing-18). Sixth pass: base `det_m` +0.729 ns slow, +0.247 ns after the ECO (floor-17, `make eco-floor-timing`: eco-timing-17). Release 1.2: +0.748, +0.140 (floor-16, eco-timing-16). Release 1.1: +0.748, +0.152 (floor-15). Release 1.0: base +1.029, ECO +0.804 (floor-12) | floor-20, floor-18, floor-17, floor-16, floor-15, floor-12 |
+| cells added or moved | at most 400 | Seventh pass: 372 added, 0 moved, 0 resized, 67 removed (floor-18; floor-20: 372 added or moved). Sixth pass: 377 added, 0 moved, 0 resized, 74 removed (floor-17). Release 1.2: 380 (floor-16). Release 1.1: 382 (floor-15). Release 1.0: 398 added, 0 moved, 0 resized, 82 removed (floor-12) | floor-20, floor-18, floor-17, floor-16, floor-15, floor-12 |
+| electrical | Liberty's limits | 0 slew, 0 capacitance and 0 fanout misses (floor-20, floor-18, floor-17, floor-16, floor-15, floor-12); no driver over 300 fF on the flow's timing of the kit's extraction (floor-18's, floor-17's and floor-16's last rounds) | floor-20, floor-18, floor-17, floor-16, floor-15, floor-12 |
+| equivalence, DRC, LVS, frozen tree | pass | pass (equiv against the patched synthesis; frozen reads 0 clock tree changes beside the seven new FLOOR and FLOORED flops, which its configuration excepts) (floor-20, floor-18, floor-17, floor-16, floor-15, floor-12) | floor-20, floor-18, floor-17, floor-16, floor-15, floor-12 |
+| scan | 8 chains within 2% | flushed by the own checks (floor-20 and floor-18: 838 to 843 flops, 0.60%; floor-17, floor-16, floor-15); 839 to 844 flops (0.60%) (floor-12) | floor-20, floor-18, floor-17, floor-16, floor-15, floor-12 own checks |
+| power | on the bench workload | Seventh pass: 48.55 mW (floor-20, floor-18). Sixth pass: 47.38 mW (floor-17). Release 1.2: 49.45 mW (floor-16). Release 1.1: 49.70 mW (floor-15). Release 1.0: 48.87 mW (floor-12) | floor-20, floor-18, floor-17, floor-16, floor-15, floor-12 |
 | release | `signoff run --release` | SIGNOFF PASS, 31 checks, lock and record compared (release 1.4: release-eco-5; release 1.3: release-eco-4; release 1.2: release-eco-3; release 1.1: release-eco-2; release 1.0: release-eco-1) | release-eco-5, release-eco-4, release-eco-3, release-eco-2, release-eco-1 |
 
 ## Build and test
