@@ -1263,3 +1263,21 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF PASS xpic-eco, 30 passed, lock compared; own checks pass; 372 cells added or moved; 48.55 mW; every xpic-eco row of runs/signoff.csv equals floor-18's
      - ``pass-7.rst``, ``excerpts/floor20-eco.txt``
+   * - release-base-9
+     - ``signoff run signoff/xpic.toml --release -j 4`` at 73bc7a2 on signoff-25's build (in its clone)
+     - +0.165
+     - 0
+     - +0.028 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, lock and record compared
+     - ``excerpts/signoff25-clone.txt``
+   * - release-eco-6
+     - ``signoff run signoff/xpic_eco.toml --release -j 4`` on floor-20's build, from a patched copy made at 73bc7a2 (``make eco-src ECO_SRC=build/eco/src-rel``)
+     - +0.040
+     - 0
+     - +0.026 fast
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 checks, lock and record compared
+     - ``excerpts/floor20-eco.txt``
