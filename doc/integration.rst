@@ -555,7 +555,8 @@ pending. The project's own checks passed on the same database. The README lists 
 - The ECO revision is signed off (floor-12) with 398 of the 400 cells that its goal allows.
   Its models have not been checked against flat timing of its netlist.
 - DRC ran the kit's main decks (590 rules, 0 markers). The kit's extra decks were left out, as
-  sign-off does for a design of over 10,000 cells. Density was not checked, and the SRAMs were
+  sign-off does for a design of over 10,000 cells; on release 1.5's GDS they were run on their
+  own (the README's open items give their state). Density was not checked, and the SRAMs were
   treated as black boxes.
 - A stricter copy of the kit's antenna deck, in which a diode joined only by a higher metal does
   not count, found 24 markers of rule Ant.b at six gates on the third pass's GDS, where sign-off's

@@ -373,8 +373,9 @@ outputs of the cut equivalent. The sign-off ended:
     drc: 590 KLayout rules, 0 markers (the extra rules not run)
 
 and the own checks passed on its database (8 chains of 838 to 843 flops, 0.60%). Every
-``xpic-eco`` row of ``runs/signoff.csv`` equals floor-18's. The check lines are in
-``excerpts/floor20-eco.txt``.
+``xpic-eco`` row of ``runs/signoff.csv`` equals floor-18's, and ``make picture-eco`` on its final
+database (run in the clone at 73bc7a2) draws ``runs/layout-eco.png`` byte for byte. The check
+lines are in ``excerpts/floor20-eco.txt``.
 
 floorplan-check-1: the floorplan stage at de391b8
 -------------------------------------------------
@@ -386,3 +387,39 @@ logs, stamps and flow objects copied into an empty build folder, ``make floorpla
 redid the floorplan stage alone: ``2_1_floorplan.odb``, ``2_2_floorplan_macro.odb``,
 ``2_3_floorplan_tapcell.odb``, ``2_4_floorplan_pdn.odb``, ``2_floorplan.odb`` and their SDC are
 byte for byte signoff-25's. The later stages were not run at those inputs.
+
+Release 1.5
+-----------
+
+In signoff-25's clone brought to 73bc7a2 (which records floor-20 and floorplan-check-1),
+``signoff run signoff/xpic.toml --release -j 4`` on signoff-25's build passed 30 checks with the
+lock and the record compared (release-base-9, ``SIGNOFF PASS xpic: 30 passed``). The ECO's
+patched copy in ``build/eco/src`` was in use by drc-extra-3 (below), so a second copy was made at
+the same commit beside it, ``make eco-src ECO_SRC=build/eco/src-rel ECO_DONE=build/eco/src-rel.done
+ECO_SRC_SUM=build/eco/src-rel.sum`` (the Makefile's recipe with its three names set on the
+command line; its build link reaches the same ECO build), the lock laid beside it, and from it
+``signoff run signoff/xpic_eco.toml --release -j 4`` on floor-20's build passed 31 checks with
+the lock and the record compared (release-eco-6, ``SIGNOFF PASS xpic-eco: 31 passed``). The check
+lines are in ``excerpts/signoff25-clone.txt`` and ``excerpts/floor20-eco.txt``. A release of
+over 10,000 cells leaves the kit's extra rules out.
+
+drc-extra-2 and drc-extra-3: the extra rules on release 1.5's GDS
+-----------------------------------------------------------------
+
+``make drc-extra NUM_CORES=6`` on signoff-25's GDS (drc-extra-2, from 02:28 UTC) and ``make
+eco-drc-extra NUM_CORES=6`` on floor-20's (drc-extra-3, from 03:45 UTC) ran in signoff-25's
+clone beside the runs above. Each runs nine KLayout decks, each on one or two threads.
+
+drc-extra-2 ended after 16,921 s with signoff's drc passing on signoff-25's GDS: 862 KLayout
+rules, 0 markers, ``PASS drc 3 of 3 items passed`` (the verdict line reads SIGNOFF PARTIAL, as
+for any ``--only`` run). Its slowest decks were the latch-up deck (``extra4``, rules LU.c and
+LU.c1, flat mode, one thread, 16,448 s) and the front-end extra deck (``extra0``, flat mode,
+11,654 s); the back-end deck, whose TopMetal2 table holds TM2.b and TM2.bR, took 674 s. So TM2.bR
+finds no marker on the base of release 1.5.
+
+drc-extra-3 had ended eight of its nine decks on floor-20's GDS with 0 markers in each report
+(the back-end deck in 642 s, the front-end extra deck in 11,518 s) when these records were
+written, and its latch-up deck, which took 16,448 s on the base, was still running; the run had
+not given signoff's verdict, and it ends with the session. So TM2.bR's 0 on the ECO revision's
+GDS is read from the report that the back-end deck wrote, not from a finished sign-off run.
+The per-deck lines are in ``excerpts/drc-extra-2-3.txt``.

@@ -1281,3 +1281,21 @@ mode ``func``; "n/j" means the stage did not judge the figure.
      - 0
      - SIGNOFF PASS, 31 checks, lock and record compared
      - ``excerpts/floor20-eco.txt``
+   * - drc-extra-2
+     - make drc-extra NUM_CORES=6 in signoff-25's clone, on signoff-25's GDS, beside the release runs; 16,921 s
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 0 (862 rules)
+     - drc PASS, 3 of 3 items (SIGNOFF PARTIAL, --only)
+     - ``pass-7.rst``, ``excerpts/drc-extra-2-3.txt``
+   * - drc-extra-3
+     - make eco-drc-extra NUM_CORES=6 in signoff-25's clone, on floor-20's GDS, beside the release runs; its latch-up deck still running when recorded
+     - n/j
+     - n/j
+     - n/j
+     - n/j
+     - 0 on 8 of 9 decks (TM2.bR 0)
+     - no verdict
+     - ``pass-7.rst``, ``excerpts/drc-extra-2-3.txt``
